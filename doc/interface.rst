@@ -195,7 +195,8 @@ offset  name              type  fields
 0x020   ``CHUNK_BASE_HI`` RW    bits 7:0, address bits 39:32
 0x024   ``CHUNK_COUNT``   RW    bits 27:0, chunks in the pool (1024 and more)
 0x028   ``GRID``          RW    bits 5:0 TILES_X, bits 13:8 TILES_Y (1 to 32;
-                                0 reads back as written and is taken as 32)
+                                a field of 0 or above 32 reads back as written
+                                and is taken as 32)
 0x02C   ``DRAIN_IDLE``    RW    bits 15:0, idle cycles before the builder
                                 drains; reset value 64
 0x030   ``DUMP_BASE_LO``  RW    bits 31:5 of the tail dump base; 4:0 read 0
@@ -232,6 +233,11 @@ The minimum lengths cover the two synchronizer stages, the replicated reset
 register and the longest internal pipeline that must clear (the write master's
 output registers), with margin. Both resets may be asserted at any time,
 alone or together, and released in any order.
+
+Both clocks must run while a reset is held, because every flop has a
+synchronous reset. A reset takes effect three cycles of its own clock after
+its pin falls (two synchronizer stages and the reset register). Transfers in
+those cycles are ordinary transfers, and the reset then discards them.
 
 While ``rst_core_n`` holds the core in reset, ``vtx_ready``, ``tri_ready``,
 ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are low. A core reset

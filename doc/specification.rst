@@ -13,8 +13,9 @@ counters. The block is one flat ASAP7 macro, `duxbury_pbc`, clocked at
 
 Ports, registers and the behaviour seen at them are given in the interface
 manual (*Duxbury-PBC interface*). The integration rules are in
-*Duxbury-PBC integration notes*. This manual gives the data formats, the
-pipeline, the sizes and the physical plan.
+*Duxbury-PBC integration notes*, and the floorplan, power grid and clock
+tree in *Duxbury-PBC physical plan*. This manual gives the data formats, the
+pipeline and the sizes.
 
 Parameters
 ----------
@@ -67,7 +68,8 @@ triangles in arrival order. Each emit picks one entry:
    include both ``e0`` and ``e1`` is emitted as a *strip step*. Its third slot
    is the new vertex ``n``. The edge becomes ``(e1, n)``.
 #. Otherwise the oldest entry is emitted as a *restart*. The edge becomes
-   ``(slot1, slot2)`` of that triangle.
+   ``(slot1, slot2)`` of that triangle. An edge whose two slots are equal
+   matches no entry.
 
 The builder emits when it holds W triangles. It also emits with fewer while it
 drains, which it does from FLUSH until it is empty, and from the cycle in
@@ -93,7 +95,9 @@ to slot ``s`` is looked up among the valid entries, newest first.
   position 0. The entry at position 31 falls out.
 
 A vertex write for slot ``s`` invalidates every FIFO entry of slot ``s``.
-The FIFO is empty at the start of each block.
+An invalidated entry keeps its position, so a hit position counts every entry
+pushed since, valid or not, as a decoder does. The FIFO is empty at the start
+of each block.
 
 Each triangle is coded as
 
@@ -164,7 +168,7 @@ Block layout
 
 A block is a run of 32-byte beats at a beat-aligned address in the block
 region. Blocks are placed one after the other from ``BLOCK_BASE`` in the order
-in which they close. The *block pointer* is the block's offset from
+in which they close, starting again at ``BLOCK_BASE`` at every START. The *block pointer* is the block's offset from
 ``BLOCK_BASE`` in beats.
 
 Beat 0 is the header:
@@ -208,7 +212,7 @@ width. Each tile owns a list of 16-byte entries in 1 KB chunks of the chunk
 pool. Chunk ``c`` lies at ``CHUNK_BASE + 1024 c``, and slot ``s`` of it at
 ``+ 16 s``. Chunks 0 to 1023 are pre-assigned: tile ``id`` starts in chunk
 ``id``. Chunks from 1024 up to ``CHUNK_COUNT - 1`` are allocated in order as
-lists grow.
+lists grow, from 1024 again at every START.
 
 A tail pointer holds a 28-bit chunk index and a 6-bit fill count (0 to 63),
 the number of entries in that chunk. START sets every tile's tail to
@@ -321,8 +325,9 @@ the tile walk and the index section do not wait for the vertex section.
 
 At a width of 16 bits a vertex takes 80 bits, so 66 vertices take
 ceil(66 x 80 / 256) = 21 beats. The codes take 7 + 63 x 5 = 322 to
-22 + 63 x 10 bits; along a plain strip of new vertices they take 322 bits,
-11 words and 2 beats. With the header, the block is 24 beats, and each tile
+7 + 63 x 10 = 637 bits; along a plain strip of new vertices they take
+322 bits, 11 words and 2 beats. The longest code stream of any block,
+64 full triangles of hits, is 7 + 63 x 22 = 1393 bits, 44 words and 6 beats. With the header, the block is 24 beats, and each tile
 of its footprint that some triangle covers adds one entry beat. The W channel
 carries one beat a clock, so the strip rate holds while
 
@@ -343,12 +348,14 @@ triangle).
 Walk rate
 ~~~~~~~~~
 
-A footprint of ``T`` tiles is read in ``ceil(T / 4)`` to ``T`` cycles: a row
-of four or more tiles, or a column, puts consecutive tiles in different banks
-and reads four a cycle; the worst case, a 2 x 16 box, still reads four a cycle,
-because each group of two rows covers all four banks. The entries and
-write-backs then take one cycle a tile. A 1 x 32 column therefore takes 8 + 32
-cycles, not the 64 that one bank would need.
+A footprint of ``T`` tiles is read in ``ceil(T / 4)`` cycles when its tiles
+spread evenly over the four banks, which holds for every row of four or more
+tiles and every column of four or more, since consecutive tiles of a row or a
+column fall in consecutive banks. A 2 x 16 box also spreads evenly (eight tiles
+in each bank), but its two rows put two tiles of one group of four in the same
+bank, so the reads are scheduled by bank, not by position. The entries and
+write-backs then take one cycle a tile. A 1 x 32 column therefore takes about
+8 + 32 cycles, not the 64 that one bank would need.
 
 Clocks, resets and modes
 ------------------------

@@ -1,0 +1,156 @@
+Duxbury-PBC design review
+=========================
+
+The design review examined the specification, the interface and the physical
+plan of ``duxbury_pbc`` for cases that break the block. Each finding below
+gives the failing case, its severity, the fix that the design carries, or the
+reason for none, and the test or run that covers the case. The tables say what
+covers each case. Results are reported with the runs.
+
+========  ==========================================================
+severity  meaning
+========  ==========================================================
+high      wrong memory image, lost or repeated data, deadlock, or a
+          failure that sign-off would not see
+medium    rate or margin below its target, or a layout limit exceeded
+low       a limit of the architecture, documented and bounded
+========  ==========================================================
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A strip runs across a block boundary. The new block's FIFO has been
+       cleared, so the strip step cannot decode. Variants are a restart at
+       127 vertices and a FIFO push or hit across the boundary.
+     - high
+     - The close is decided before any code is committed. The FIFO and its
+       bypass are cleared at block start. The first triangle of each block is
+       coded full with three new vertices. The edge records are kept in flops.
+     - ``+test=review``, model unit tests, ``+test=image``
+   * - R2
+     - The edge is (11, 12) after T1 (10, 11, 12). Slot 11 is then reused,
+       and T2 (11, 12, 13) decodes as B, C, D instead of X, C, D.
+     - high
+     - A vertex write to a slot of the edge clears the edge. Holding the write
+       back instead can deadlock with an empty window.
+     - ``+test=review``, ``+test=random +seed=1``,
+       ``+test=random +seed=2``, model unit tests
+   * - R3
+     - Writing out a 64-triangle strip block from a single-port vertex buffer
+       of two macros takes 80 to 115 cycles against 64.
+     - medium
+     - The write-out is budgeted in macro port cycles. The vertex section, the
+       index section and the tile walk run in parallel into an output queue.
+       The first two records of a block are held in header flops.
+     - ``+test=workload``
+   * - R4
+     - A strip along one tile row closes its blocks on the 32-tile footprint
+       after 32 triangles, and each block needs 45 beats.
+     - low
+     - None is possible on one 256-bit write port. The specification derives
+       the envelope in which the strip rate holds and the bound beyond it.
+     - ``+test=footprint``
+   * - R5
+     - A window bank conflict makes the strip rate depend on the parity of the
+       distance between a vertex write and its read.
+     - medium
+     - Reads have priority. A write buffer of at least two entries drains into
+       a free bank and answers reads of the slots it holds.
+     - ``+test=workload``, the window-parity project test at even and odd W,
+       ``+test=review``
+   * - R6
+     - A 1 x 32 column falls in one tail bank and reads one tile a cycle.
+     - medium
+     - Tile (x, y) lies in bank (x + y) mod 4. The walk reads the whole
+       footprint first and forwards tails across consecutive blocks.
+     - ``+test=footprint``
+   * - R7
+     - A register file gated by its write strobe stays X through reset, and
+       ``irq`` with it. Valid bits behind clock gates do the same.
+     - high
+     - The synchronous reset is ORed into every clock gate's enable.
+     - the four-state reset simulation, ``+test=resets``
+   * - R8
+     - One region stands at 86% local density while the west of the block is
+       at 20%.
+     - medium
+     - Region widths come from the synthesized area at no more than 65% local
+       density. The bounding-box store sits beside the tile list writer.
+     - the floorplan check script, the placement run's density map
+   * - R9
+     - A registered ``m_axi_wready`` either sends a beat twice or halves the
+       write rate.
+     - high
+     - The readies drive the output registers' enables in the same cycle,
+       within a 595 ps budget. The W pins lie together under the write master.
+     - ``+test=review``, ``+test=random +seed=1``,
+       ``+test=random +seed=2``
+   * - R10
+     - The clock pin of an R0 or MY macro lies 41 um from any cell, which
+       gives a 70 ps clock transition against 40 ps.
+     - medium
+     - MX and R180 bring the clock, enable and address pins to the channel
+       mouth. Each SRAM clock has its own buffer within 15 um of the pin.
+     - the clock slew script, the floorplan check script
+
+Second review
+-------------
+
+A second review of the plan added five cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A vertex held back for slot reuse lets a later triangle be coded with
+       the old record, or deadlocks if the triangle waits for it.
+     - high
+     - A vertex is held only for triangles transferred before it. Later
+       triangles wait at the intake until the write has entered the window.
+     - ``+test=review``
+   * - S2
+     - A triangle not yet accepted loses its vertex to slot reuse.
+     - high
+     - The culler offers a new record for a slot only after all triangles
+       naming the old record have transferred (*Duxbury-PBC interface*,
+       section Culler streams).
+     - ``+test=review``, with a triangle held at ``tri_ready`` low
+   * - S3
+     - No check applied the aging derates to the final layout.
+     - high
+     - The constraints apply aging by corner in every timing run, so the
+       sign-off timing includes it.
+     - the sign-off timing runs, with the worst derated slack reported per
+       mode and corner
+   * - S4
+     - The skew between the two clock pins was unlimited.
+     - high
+     - A skew of 10 ps at each corner is assumed and added to the uncertainty
+       between the clocks. The integration notes set it as a limit on the
+       chip.
+     - the sign-off timing runs, and chip timing against the limit in
+       *Duxbury-PBC integration notes*, section Clocks
+   * - S5
+     - Triangles offered between FLUSH and the next START could join the wrong
+       frame.
+     - high
+     - ``tri_ready`` stays low from FLUSH until the next START has cleared the
+       tails. Every triangle transferred before then belongs to the flushed
+       frame.
+     - ``+test=commands``

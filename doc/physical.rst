@@ -1,0 +1,300 @@
+Duxbury-PBC physical plan
+=========================
+
+``duxbury_pbc`` is one flat ASAP7 block with a row of fourteen SRAM macros
+along its north edge and the pipeline laid out beneath them from west to east
+in data-flow order. Signals use M1 to M7. M8 and M9 belong to the top's power
+grid. The figures below are derived from the specification's planned sizes and
+the kit's macro and wire data. Every figure that no run has produced yet is
+marked as planned, and the first synthesis and placement runs replace them.
+
+Limits
+------
+
+=======================================  =====================================
+item                                     limit
+=======================================  =====================================
+clock period, ``clk_core``               1,250 ps
+clock period, ``clk_reg``                2,500 ps
+clock period, ``shift``                  10 ns on both clocks
+uncertainty, setup                       30 ps ``clk_core``, 60 ps ``clk_reg``
+uncertainty, hold                        8 ps
+transition                               80 ps on data, 40 ps on clocks
+fanout                                   24
+clock skew                               80 ps
+clock insertion delay                    420 ps
+non-leaf clock wire on M6 and M7         at least 90%
+SLVT cells                               at most 25% of instances
+static IR drop                           2% on each rail
+scan chains                              8, balanced within 10%
+=======================================  =====================================
+
+Setup and transition are checked at SS, 0.63 V, 100 C with 5% on-chip
+variation and 6% late aging on all cells. Hold is checked at FF with 6% late
+on the capture clock's cells.
+
+Outline
+-------
+
+The outline follows from a starting utilization of 52% and an aspect ratio of
+5:1. The standard-cell area is the specification's estimate of 42,000 cells at
+synthesis, about 10,300 of them flops.
+
+==================================  =============  ===========================
+item                                area (um2)     source
+==================================  =============  ===========================
+standard cells at synthesis         about 6,300    planned, 10,300 flops at
+                                                   0.29 um2 and 31,700 other
+                                                   cells at about 0.10 um2
+8 x ``fakeram7_128x64``             2,889          16.72 x 21.6 um each
+2 x ``fakeram7_256x32``             702            8.36 x 42.0 um each
+4 x ``fakeram7_256x34``             1,500          8.93 x 42.0 um each
+total placed                        11,392
+core at 52%                         21,908         planned
+==================================  =============  ===========================
+
+At 5:1 this gives a core of 331 x 66.2 um. Rounded to whole rows of 0.27 um
+and sites of 0.054 um, the core is 330.05 x 66.15 um (6,112 sites by 245
+rows), about 330 x 66 um. The long edges face the culler and the fabric, which
+between them carry 565 of the 700 signal pins.
+
+Macro row
+---------
+
+All fourteen macros stand in one row with their north sides against the north
+edge of the core, in the order of the data flow.
+
+========================  =====  ======================  ==================
+group                     count  macro                   x (um, planned)
+========================  =====  ======================  ==================
+vertex window             4      ``fakeram7_128x64``     19 to 100
+assembler vertex buffers  4      ``fakeram7_128x64``     121 to 202
+assembler index words     2      ``fakeram7_256x32``     204 to 227
+tail pointers             4      ``fakeram7_256x34``     241 to 291
+========================  =====  ======================  ==================
+
+Each macro of the kit has all its signal pins on M4 along one short side. In
+R0 the clock, chip enable, write enable and address pins lie at the top of that
+side and the read data at the bottom. With the macro's top against the north
+edge, an R0 or MY macro would have its clock pin 21 um (``128x64``) or 41 um
+(``256x32`` and ``256x34``) from the nearest standard cell.
+
+The macros are therefore placed in pairs, R180 on the west and MX on the east,
+with their pin sides facing each other across a channel of at least 6 um. Both
+orientations bring the clock, enable and address pins to the south end of the
+channel, its mouth, next to the standard cells. A 6 um channel holds 166 M3 and
+125 M5 tracks for the 276 signal pins of a pair. The channel carries a partial
+placement blockage that admits only the read-data registers of its two macros
+and one clock buffer for each macro. The read data pins lie deep in the channel
+in these orientations, and the registers capture the data there in the cycle
+after the read. Each macro's clock buffer stands within 15 um of its clock pin.
+
+The macros block M1 to M4. Signals and the M5, M6 and M7 supply straps pass
+over them.
+
+Regions
+-------
+
+The standard cells are placed in regions from west to east. The width of each
+region comes from its units' synthesized area so that no region exceeds 65%
+local density over its free area. Free area is the region's area less the
+macros and a 2 um halo below them. The box registers of the block assembler,
+64 boxes of 32 bits for each of its two buffers, are placed as a region of
+their own beside the tile list writer, which reads them for every tile mask.
+
+==========================================  =======  ===========  ==========  =======
+region (west to east)                       x (um)   cells (um2)  free (um2)  density
+==========================================  =======  ===========  ==========  =======
+registers, frame control, synchronizers     0-18     533          1,188       45%
+intake, vertex window, strip builder        18-100   1,057        3,550       30%
+reference coder                             100-120  703          1,320       53%
+block assembler, block writer               120-184  1,355        2,784       49%
+assembler box registers                     184-240  1,236        2,274       54%
+tile list writer                            240-292  718          1,332       54%
+write master                                292-330  697          2,508       28%
+==========================================  =======  ===========  ==========  =======
+
+All figures in this table are planned. The floorplan check script recomputes
+the densities from the synthesized areas, and the placement run's density map
+shows the result in place.
+
+Pins
+----
+
+Pins on the long edges use M5, which runs vertically, and pins on the west edge
+use M4 and M6, which run horizontally. The pin placer skips the tracks of the
+M5 supply straps.
+
+=====  ============================  =====  =======  ============  ===========
+edge   group                         pins   layer    pitch (um)    x or y (um)
+=====  ============================  =====  =======  ============  ===========
+north  ``vtx_*``, ``tri_*``          196    M5       0.384         x 22 to 97
+south  ``m_axi_w*``                  291    M5       0.096         x 298 to 329
+south  ``m_axi_aw*``, ``m_axi_b*``   78     M5       0.192         x 282 to 298
+west   ``clk_core``, ``clk_reg``     2      M6       shielded      y 33, 31
+west   resets, scan, register port   133    M4       0.384         y 7 to 59
+east   none                          0
+=====  ============================  =====  =======  ============  ===========
+
+The north pins lie over the window macros and reach the intake registers over
+them on M5 to M7. The W pins lie together under the write master, so that
+``m_axi_wready`` reaches all its output registers in a small area. The clock
+pins sit on the horizontal centre line, where the clock trunk starts, with an
+empty track on either side.
+
+Power grid
+----------
+
+=====  ==========  ============================  ===========  ============
+layer  direction   use                           width (um)   pitch (um)
+=====  ==========  ============================  ===========  ============
+M1     horizontal  follow-pin rails on each row  0.018        0.54
+M2     horizontal  follow-pin rails on each row  0.018        0.54
+M5     vertical    straps, also over the macros  0.12         5.4
+M6     horizontal  straps                        0.288        5.4
+M7     vertical    straps, the supply pins       0.288        10.8
+=====  ==========  ============================  ===========  ============
+
+Widths and pitches are planned. Each pitch holds one ``VDD`` and one ``VSS``
+strap. Over the macros the M5 straps meet the macros' M4 supply stripes. The M7
+straps run the full height of the block and are its supply pins. The top feeds
+them from its M8 straps, which the IR analysis assumes at y = 13, 33 and 53 um,
+a pitch of 20 um.
+
+The static IR analysis uses the workload activity for the standard cells and
+fixed powers for the macros, 3 mW for each ``fakeram7_128x64`` and 2 mW for
+each ``fakeram7_256x32`` and ``fakeram7_256x34``, 36 mW for all fourteen.
+
+Clock tree
+----------
+
+``clk_core`` enters on the west edge at the horizontal centre line. Its tree is
+a fishbone. A trunk on M6 runs along the centre line across the core, and ribs
+on M7 cross it and run north and south to the core's edges. The trunk and ribs
+use a non-default rule of double width and double spacing. The leaf buffers and
+clock gates sit directly under the ribs and drive leaf clusters of at most 24
+flops. The tree is buffered for a 40 ps transition at SS with aged cells.
+
+The SRAM clocks are joined to the flop tree after it is built. A rib runs over
+each of the seven channel mouths, and each SRAM's clock buffer is tapped from
+that rib at the point that brings its clock pin to the tree's insertion delay.
+
+``clk_reg`` has a small tree of its own in the west region. Both trees are
+balanced to one insertion delay, so that the paths between ``clk_core`` and
+``clk_reg`` close without hold padding.
+
+Wire budget
+~~~~~~~~~~~
+
+The kit's extraction table gives these figures per micrometre of minimum-width
+wire. The last column is the length at which the wire alone adds 20 ps of
+transition, half the budget, from 0.9 r c L^2 = 20 ps.
+
+=====  ===========  ============  =============================
+layer  R (ohm/um)   C (fF/um)     length for 20 ps (um)
+=====  ===========  ============  =============================
+M2     46.2         0.185         51
+M4     20.3         0.189         76
+M6     11.9         0.176         103
+M7     12.5         0.147         110
+=====  ===========  ============  =============================
+
+A 330 um trunk on M6 has 3.9 kohm and 58 fF. Unbuffered, its Elmore delay
+is 0.5 RC, about 114 ps, and its far-end transition about 0.9 RC, about 205 ps,
+five times the limit. It must be repeated, and the layer sets how often.
+
+The clock tree uses the low-Vt cells of the kit. A ``BUFx24_ASAP7_75t_L`` at
+SS holds a 40 ps output transition up to about 47 fF, about 44 fF with aging.
+With the non-default rule a trunk segment presents about 0.2 fF/um, and each
+half-rib driver on it, a ``BUFx12f_ASAP7_75t_L``, about 2.3 fF. A segment of
+about 82 um with its four or five ribs is then near 39 fF. The trunk is driven
+at the west pin and repeated at about 82, 165 and 247 um. On M6 with the
+non-default rule the wire adds less than 10 ps of transition over such a
+segment, so the driver's load sets the spacing.
+
+On M2 the wire alone would limit a segment to about 50 um, six repeaters along
+the trunk instead of three. The three extra stages would take about 150 ps of
+the 420 ps insertion budget, and the clock would take the tracks that the data
+needs most. The clock therefore stays on M6 and M7 for everything but the leaf
+nets.
+
+About eighteen ribs carry the roughly 430 leaf clusters, seven of them over the
+channel mouths and the others between, no more than about 20 um apart. Each
+half rib of 33 um has its own driver on the trunk and about twelve taps. The
+non-leaf wire is then about 330 um of trunk and 1,190 um of ribs. The stubs
+from the ribs down to about 450 taps must stay within 0.3 um each, about
+135 um together, to keep at least 90% of the non-leaf wire on M6 and M7.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+=====================================  ==================
+stage at the far east end              estimate at SS
+=====================================  ==================
+pin driver, ``BUFx24``                 45 ps
+three trunk repeaters                  130 ps
+half-rib driver, ``BUFx12f``           30 ps
+clock gate or leaf buffer              45 ps
+cell derate, about 11% late            28 ps
+wire, trunk, rib and leaf              20 ps
+total                                  about 300 ps
+=====================================  ==================
+
+The far end meets the 420 ps insertion target with about 120 ps to spare, which
+the balancing delay and the SRAM taps use. The ribs nearer the pin take delay
+at their drivers to match it within the 80 ps skew target. The derates make
+balance worth more than speed. On the part of the clock path that two registers
+do not share, late and early derates differ by about 16%. A path between
+registers at opposite ends of the trunk shares only the pin driver and loses
+about 30 ps of its cycle, while registers on one half rib share all but the
+last stage and lose about 7 ps. All figures in this section are planned until
+the clock tree run and the clock slew script report them.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the registers.
+
+=====================  ===========  =========  ===========  ===========
+edge                   period (ps)  outside    uncertainty  inside
+=====================  ===========  =========  ===========  ===========
+north, culler streams  1,250        500        30           720
+south, write master    1,250        625        30           595
+west, register port    2,500        1,100      60           1,340
+=====================  ===========  =========  ===========  ===========
+
+Every other input is captured in a flop and every other output comes from a
+flop, so these budgets hold only the wire and buffers between the pin and its
+register, with the register's setup or clock-to-output time. The ready inputs
+``m_axi_awready`` and ``m_axi_wready`` are the exception. Each drives the
+enables of its channel's output registers in the same cycle, about 290 flops
+on the W channel and 69 on AW.
+
+=======================================================  ===============
+step of the ``m_axi_wready`` path at SS                  estimate
+=======================================================  ===============
+pin to first buffer                                      26 ps
+enable gate, load when not valid or ready                19 ps
+fanout tree to 290 enables, root and 13 leaves           68 ps
+enable multiplexer                                       23 ps
+register setup                                           19 ps
+cell derate, about 11% late                              17 ps
+wire across the W register group                         15 ps
+total                                                    about 190 ps
+=======================================================  ===============
+
+The estimate holds only while the W pins and their registers stay together in
+the 31 um under the write master. Spread along the 330 um edge, the enable net
+would need four or five repeaters on the signal layers and would take
+another 150 to 200 ps, with the output registers scattered along the edge.
+That would leave about 200 ps of the 595 ps before the spread of the
+registers' clock arrivals around the mean and the fabric's own variation are
+counted. The
+figures are planned until the first timing run.
+
+Scan
+----
+
+The eight chains hold about 1,290 flops each (planned). They are ordered after
+placement to keep the chain wire short. A chain passes between the ``clk_reg``
+and ``clk_core`` trees at most once, through a lockup latch.

@@ -1,0 +1,20 @@
+from .pbc_model import (
+    PbcModel,
+    Memory,
+    Block,
+    FrameConfig,
+    FrameError,
+    run_case,
+    config_writes,
+    make_record,
+    make_box,
+    clip_box,
+    box_area,
+    walk_tiles,
+    tail_bank,
+    tail_address,
+    block_width,
+    beat_count,
+    strip_perm,
+)
+from .decode import DecodeError, decode_block, decode_frame, read_image_file
