@@ -94,7 +94,8 @@ Slot reuse
 ~~~~~~~~~~
 
 A triangle is coded with the record that its slot held when the triangle was
-transferred. The intake holds a vertex write for slot ``S`` back from the
+transferred. A triangle and a vertex transferred in the same cycle count as
+the triangle first. The intake holds a vertex write for slot ``S`` back from the
 window while any triangle transferred before the vertex still has to read
 ``S``. A triangle transferred after such a held vertex waits at the intake
 until the held write has entered the window, and so is coded with the new

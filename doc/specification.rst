@@ -309,7 +309,12 @@ Throughput
 ----------
 
 Along a strip the builder emits one triangle a clock, and the coder codes one
-new vertex a clock with one window read. A restart needs three window reads
+new vertex a clock with one window read. The intake writes the new vertex in
+the same cycle, and the write buffer (three entries) drains it into whichever
+bank the read leaves free. A culler that allocates slots in order alternates
+the banks and keeps the full rate at every W and every distance between write
+and read. Slots all of one parity put every read and write in one single-port
+bank, which halves the rate. A restart needs three window reads
 and costs up to two more cycles, as does a read that meets a write of the same
 bank when the write buffer is full. W changes the strip length, not the rate.
 
