@@ -168,7 +168,10 @@ code  cause
       ``CHUNK_COUNT``
 ====  ===============================================================
 
-A block that does not fit is not written. The first error is kept.
+A block that does not fit is not written. The first error is kept. After an
+error the frame's image is not defined beyond this: every write still falls
+in the block region, the chunk pool or the dump area, and every issued burst
+is completed (with WSTRB zero for beats whose data was dropped).
 
 Registers
 ---------

@@ -270,8 +270,9 @@ unit                 job
                      priority and the write buffer drains into a free bank
 ``pbc_strip_builder`` W entries, edge match, oldest-first select
 ``pbc_ref_coder``    close decision, FIFO lookup and push, window reads, codes
-``pbc_block_assembler`` two block buffers: vertex records (two
-                     ``fakeram7_128x64`` each), index words (one
+``pbc_block_assembler`` two block buffers: vertex records 3 to 127 (two
+                     ``fakeram7_128x64`` each), records 0 to 2 in
+                     flops, index words (one
                      ``fakeram7_256x32`` each), 64 boxes in flops, header
                      fields and width
 ``pbc_block_writer``  header, vertex section at the block's width, index section
@@ -301,8 +302,10 @@ Tile ``(x, y)`` lies in tail bank ``(x + y) mod 4`` at address
 ``8 y + x / 4``. Consecutive tiles of a row and of a column therefore fall in
 different banks. The walk reads the tails of the whole footprint (at most 32)
 first, four a cycle where the banks allow, then writes the entries and the
-tails back. A tile updated by consecutive blocks is forwarded from the
-previous block's write-back, not read again. A large triangle's walk reads,
+tails back. The walks of consecutive blocks run one after the other, so a
+tile updated by two blocks is read by the second walk only after the first
+has written it back. The footprint-bound strip, whose walks are longest,
+still stays within its bound (section Throughput). A large triangle's walk reads,
 appends and writes back one tile a cycle along its box.
 
 Throughput
@@ -322,10 +325,10 @@ Write-out of a 64-triangle strip block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A block of 64 strip triangles has 66 vertices (three for its first triangle
-and one for each other). Its assembly takes 64 clocks. The first two records
-of a block are held in header flops, so the 64 others take exactly one write
-each of the block's vertex buffer during assembly and one read each during
-write-out. The index words go to their own memory and the boxes to flops, so
+and one for each other). Its assembly takes 64 clocks. The first three records
+of a block are held in header flops, so the 63 others take one write each of
+the block's vertex buffer during assembly and one read each during write-out,
+which leaves one cycle for the hand-over between the two buffers. The index words go to their own memory and the boxes to flops, so
 the tile walk and the index section do not wait for the vertex section.
 
 At a width of 16 bits a vertex takes 80 bits, so 66 vertices take

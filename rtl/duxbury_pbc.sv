@@ -334,6 +334,7 @@ module duxbury_pbc
   // vertex window
   logic              rd_valid;
   logic [SLOT_W-1:0] rd_slot;
+  logic              rd_capture;
   logic [REC_W-1:0]  rd_data;
   logic              rd_block_valid;
   logic              rd_block_bank;
@@ -349,6 +350,7 @@ module duxbury_pbc
     .wb_record      (wb_record),
     .rd_valid       (rd_valid),
     .rd_slot        (rd_slot),
+    .rd_capture     (rd_capture),
     .rd_data        (rd_data),
     .rd_block_valid (rd_block_valid),
     .rd_block_bank  (rd_block_bank),
@@ -439,6 +441,7 @@ module duxbury_pbc
     .emit_large     (emit_large),
     .rd_valid       (rd_valid),
     .rd_slot        (rd_slot),
+    .rd_capture     (rd_capture),
     .rd_data        (rd_data),
     .rd_block_valid (rd_block_valid),
     .rd_block_bank  (rd_block_bank),
@@ -465,6 +468,7 @@ module duxbury_pbc
   assign front_idle = intake_idle & builder_idle & coder_idle;
 
   // block assembler
+  logic [1:0]                       blk_sealed;
   logic [1:0]                       blk_closed;
   logic [1:0]                       blk_pending_write;
   logic [1:0]                       blk_pending_tile;
@@ -473,9 +477,9 @@ module duxbury_pbc
   logic [1:0][1:0]                  blk_width;
   logic [1:0][7:0]                  blk_index_words;
   logic [1:0][BOX_W-1:0]            blk_footprint;
-  logic [1:0]                       blk_large;
   logic [1:0][REC_W-1:0]            blk_record0;
   logic [1:0][REC_W-1:0]            blk_record1;
+  logic [1:0][REC_W-1:0]            blk_record2;
   logic                             vertex_read_en;
   logic                             vertex_read_buf;
   logic [6:0]                       vertex_read_addr;
@@ -486,10 +490,10 @@ module duxbury_pbc
   logic [31:0]                      index_read_data;
   logic                             box_buf;
   logic [BLOCK_TRIS-1:0][BOX_W-1:0] box_table;
-  logic                             write_release;
-  logic                             write_release_buf;
-  logic                             tile_release;
-  logic                             tile_release_buf;
+  logic [1:0]                       vertex_taken;
+  logic [1:0]                       vertex_release;
+  logic [1:0]                       write_release;
+  logic [1:0]                       tile_release;
   logic                             asm_idle;
 
   pbc_block_assembler u_block_assembler (
@@ -511,6 +515,7 @@ module duxbury_pbc
     .asm_tri_end       (asm_tri_end),
     .asm_tri_box       (asm_tri_box),
     .asm_tri_large     (asm_tri_large),
+    .blk_sealed        (blk_sealed),
     .blk_closed        (blk_closed),
     .blk_pending_write (blk_pending_write),
     .blk_pending_tile  (blk_pending_tile),
@@ -519,9 +524,9 @@ module duxbury_pbc
     .blk_width         (blk_width),
     .blk_index_words   (blk_index_words),
     .blk_footprint     (blk_footprint),
-    .blk_large         (blk_large),
     .blk_record0       (blk_record0),
     .blk_record1       (blk_record1),
+    .blk_record2       (blk_record2),
     .vertex_read_en    (vertex_read_en),
     .vertex_read_buf   (vertex_read_buf),
     .vertex_read_addr  (vertex_read_addr),
@@ -532,10 +537,10 @@ module duxbury_pbc
     .index_read_data   (index_read_data),
     .box_buf           (box_buf),
     .box_table         (box_table),
+    .vertex_taken      (vertex_taken),
+    .vertex_release    (vertex_release),
     .write_release     (write_release),
-    .write_release_buf (write_release_buf),
     .tile_release      (tile_release),
-    .tile_release_buf  (tile_release_buf),
     .asm_idle          (asm_idle),
     .ev_block          (ev_block)
   );
@@ -568,6 +573,7 @@ module duxbury_pbc
     .frame_abort       (frame_abort),
     .cfg_block_base    (cfg_block_base),
     .cfg_block_size    (cfg_block_size),
+    .blk_sealed        (blk_sealed),
     .blk_closed        (blk_closed),
     .blk_pending_write (blk_pending_write),
     .blk_tri_count     (blk_tri_count),
@@ -577,6 +583,7 @@ module duxbury_pbc
     .blk_footprint     (blk_footprint),
     .blk_record0       (blk_record0),
     .blk_record1       (blk_record1),
+    .blk_record2       (blk_record2),
     .vertex_read_en    (vertex_read_en),
     .vertex_read_buf   (vertex_read_buf),
     .vertex_read_addr  (vertex_read_addr),
@@ -585,8 +592,9 @@ module duxbury_pbc
     .index_read_buf    (index_read_buf),
     .index_read_addr   (index_read_addr),
     .index_read_data   (index_read_data),
+    .vertex_taken      (vertex_taken),
+    .vertex_release    (vertex_release),
     .write_release     (write_release),
-    .write_release_buf (write_release_buf),
     .blk_pointer       (blk_pointer),
     .blk_pointer_valid (blk_pointer_valid),
     .err_block_region  (err_block_region),
@@ -625,6 +633,7 @@ module duxbury_pbc
     .rst               (rst_back),
     .frame_start       (frame_start),
     .frame_abort       (frame_abort),
+    .frame_clear       (frame_clear),
     .frame_dump        (frame_dump),
     .cfg_chunk_base    (cfg_chunk_base),
     .cfg_chunk_count   (cfg_chunk_count),
@@ -632,13 +641,11 @@ module duxbury_pbc
     .blk_pending_tile  (blk_pending_tile),
     .blk_tri_count     (blk_tri_count),
     .blk_footprint     (blk_footprint),
-    .blk_large         (blk_large),
     .blk_pointer       (blk_pointer),
     .blk_pointer_valid (blk_pointer_valid),
     .box_buf           (box_buf),
     .box_table         (box_table),
     .tile_release      (tile_release),
-    .tile_release_buf  (tile_release_buf),
     .tile_beat_valid   (tile_beat_valid),
     .tile_beat_ready   (tile_beat_ready),
     .tile_beat_addr    (tile_beat_addr),
