@@ -319,7 +319,9 @@ the banks and keeps the full rate at every W and every distance between write
 and read. Slots all of one parity put every read and write in one single-port
 bank, which halves the rate. A restart needs three window reads
 and costs up to two more cycles, as does a read that meets a write of the same
-bank when the write buffer is full. W changes the strip length, not the rate.
+bank when the write buffer is full. The intake's triangle skid buffer holds two
+triangles beyond what its registered ready needs, so an occasional restart
+along a strip is absorbed there and does not reach the triangle port. W changes the strip length, not the rate.
 
 Write-out of a 64-triangle strip block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -39,6 +39,8 @@ module pbc_intake
 );
 
   localparam int D = 3;
+  // two triangles beyond the ready latency, so that a restart's extra cycles do not reach the port
+  localparam int TD = 5;
 
   // port registers
   logic              vin_valid;
@@ -67,15 +69,15 @@ module pbc_intake
 
   // triangle skid, head at 0
   // ahead counts the vertices transferred before a triangle that have not entered the window yet
-  logic [D-1:0]      tq_valid;
-  logic [2:0][SLOT_W-1:0] tq_slot [D];
-  logic [BOX_W-1:0]  tq_box [D];
-  logic [D-1:0]      tq_empty;
-  logic [1:0]        tq_ahead [D];
-  logic [1:0]        tq_count;
-  logic [1:0]        tq_count_next;
+  logic [TD-1:0]      tq_valid;
+  logic [2:0][SLOT_W-1:0] tq_slot [TD];
+  logic [BOX_W-1:0]  tq_box [TD];
+  logic [TD-1:0]      tq_empty;
+  logic [1:0]        tq_ahead [TD];
+  logic [2:0]        tq_count;
+  logic [2:0]        tq_count_next;
   logic              t_pop;
-  logic [D-1:0]      tq_place;
+  logic [TD-1:0]      tq_place;
 
   // clipping
   logic [7:0]        last_x;
@@ -88,8 +90,8 @@ module pbc_intake
   logic              area_over;
 
   // hold query
-  logic [D-1:0]      tq_before;
-  logic [D-1:0]      tq_names;
+  logic [TD-1:0]      tq_before;
+  logic [TD-1:0]      tq_names;
   logic              tin_before;
   logic              tin_names;
 
@@ -173,7 +175,7 @@ module pbc_intake
   end
 
   // triangles transferred before that vertex
-  for (genvar i = 0; i < D; i++) begin : g_tq_hold
+  for (genvar i = 0; i < TD; i++) begin : g_tq_hold
     assign tq_before[i] = tq_valid[i] & ((tq_ahead[i] == 2'd0) | ((tq_ahead[i] == 2'd1) & v_pop));
     assign tq_names[i] = (tq_slot[i][0] == hold_slot) | (tq_slot[i][1] == hold_slot) | (tq_slot[i][2] == hold_slot);
   end
@@ -213,10 +215,10 @@ module pbc_intake
 
   // triangle skid
   assign t_pop = strip_valid & strip_ready;
-  assign tq_count_next = tq_count + {1'b0, tin_take} - {1'b0, t_pop};
+  assign tq_count_next = tq_count + {2'b0, tin_take} - {2'b0, t_pop};
 
-  for (genvar i = 0; i < D; i++) begin : g_tplace
-    assign tq_place[i] = tin_take & (tq_count_next == 2'(i + 1));
+  for (genvar i = 0; i < TD; i++) begin : g_tplace
+    assign tq_place[i] = tin_take & (tq_count_next == 3'(i + 1));
   end
 
   always_ff @(posedge clk) begin
@@ -225,24 +227,24 @@ module pbc_intake
       tq_count <= '0;
     end else begin
       tq_count <= tq_count_next;
-      for (int i = 0; i < D; i++) begin
-        tq_valid[i] <= tq_count_next > 2'(i);
+      for (int i = 0; i < TD; i++) begin
+        tq_valid[i] <= tq_count_next > 3'(i);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < D; i++) begin
+    for (int i = 0; i < TD; i++) begin
       if (tq_place[i]) begin
         tq_slot[i] <= tin_slot;
         tq_box[i] <= clip_box;
         tq_empty[i] <= clip_empty;
         tq_ahead[i] <= clip_ahead;
-      end else if (t_pop & (i < D - 1)) begin
-        tq_slot[i] <= tq_slot[(i + 1) % D];
-        tq_box[i] <= tq_box[(i + 1) % D];
-        tq_empty[i] <= tq_empty[(i + 1) % D];
-        tq_ahead[i] <= (v_pop & (tq_ahead[(i + 1) % D] != 2'd0)) ? tq_ahead[(i + 1) % D] - 2'd1 : tq_ahead[(i + 1) % D];
+      end else if (t_pop & (i < TD - 1)) begin
+        tq_slot[i] <= tq_slot[(i + 1) % TD];
+        tq_box[i] <= tq_box[(i + 1) % TD];
+        tq_empty[i] <= tq_empty[(i + 1) % TD];
+        tq_ahead[i] <= (v_pop & (tq_ahead[(i + 1) % TD] != 2'd0)) ? tq_ahead[(i + 1) % TD] - 2'd1 : tq_ahead[(i + 1) % TD];
       end else if (v_pop & (tq_ahead[i] != 2'd0)) begin
         tq_ahead[i] <= tq_ahead[i] - 2'd1;
       end
@@ -291,7 +293,7 @@ module pbc_intake
       intake_idle <= 1'b1;
     end else begin
       vtx_ready <= {1'b0, vq_count_next} + {2'd0, vtx_ready} < 3'(D);
-      tri_ready <= frame_run & ~frame_abort & ({1'b0, tq_count_next} + {2'd0, tri_ready} < 3'(D));
+      tri_ready <= frame_run & ~frame_abort & ({1'b0, tq_count_next} + {3'd0, tri_ready} < 4'(TD));
       strip_hold <= vq_valid[0] & v_conflict & ((tq_valid[0] & (tq_ahead[0] != 2'd0)) | vq_valid[D-1]);
       ev_vertex <= vin_take;
       ev_triangle <= tin_valid & tin_ready;
