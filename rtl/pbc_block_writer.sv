@@ -57,36 +57,32 @@ module pbc_block_writer
   output logic                   writer_idle
 );
 
-  localparam int VQ_DEPTH = 5;
-  localparam int OQ_DEPTH = 4;
-  localparam int IQ_DEPTH = 2;
+  localparam int RQ_DEPTH = 5;
 
   logic flush;
 
   // pointer allocation
   logic        alloc_sel;
+  logic        alloc_start;
   logic [4:0]  alloc_stage;
-  logic [7:0]  alloc_vtx;
-  logic [1:0]  alloc_width;
-  logic [7:0]  alloc_words;
-  logic [14:0] alloc_bits;
+  logic [31:0] alloc_end;
+  logic [7:0]  width_beats [4];
+  logic [32:0] room_q;
+  logic [34:0] next_addr_q;
   logic [7:0]  alloc_index_beats;
   logic [7:0]  alloc_vertex_beats;
   logic [7:0]  alloc_total;
-  logic [32:0] alloc_end;
-  logic [34:0] alloc_addr;
   logic        alloc_bad;
   logic [31:0] next_pointer;
   logic [1:0]  ptr_valid;
   logic [1:0]  ptr_bad;
   logic [31:0] ptr_q [2];
   logic [34:0] addr_q [2];
-  logic [34:0] index_addr_q [2];
   logic [7:0]  vertex_beats_q [2];
   logic [7:0]  index_beats_q [2];
+  logic [6:0]  page_last_q [2];
   logic [1:0]  section_valid;
   logic [1:0]  section_bad;
-  logic [34:0] section_addr [2];
 
   // vertex reads, records 3 and up
   logic        v_sel;
@@ -106,151 +102,154 @@ module pbc_block_writer
   logic        read_buf_q;
   logic [1:0]  vertex_release_q;
   logic [1:0]  vertex_taken_q;
-  logic        width_ok;
-  logic [1:0]  first_width;
+  logic [95:0] anchor_q;
 
-  // records held from the header flops
-  logic              first_pending;
-  logic              third_pending;
-  logic              first_buf;
-  logic [REC_W-1:0]  first_rec0;
-  logic [REC_W-1:0]  first_rec1;
-  logic [REC_W-1:0]  first_rec2;
-  logic [7:0]        first_count;
-  logic [95:0]       anchor_q;
-  logic [1:0]        cur_width;
-  logic              cur_buf;
+  // first token from the header records
+  logic        first_pending;
+  logic        first_buf;
+  logic [1:0]  cur_width;
+  logic        cur_buf;
 
-  // record queue
-  logic [REC_W-1:0]  rq_rec [VQ_DEPTH];
-  logic              rq_last [VQ_DEPTH];
-  logic              rq_buf [VQ_DEPTH];
-  logic [2:0]        rq_count;
-  logic [1:0]        rq_pop;
+  // delta queue
+  logic [REC_W-1:0] rq_delta [RQ_DEPTH];
+  logic             rq_last [RQ_DEPTH];
+  logic             rq_buf [RQ_DEPTH];
+  logic [2:0]       rq_wr;
+  logic [2:0]       rq_rd;
+  logic [2:0]       rq_count;
+  logic [1:0]       rq_pop;
 
-  // token of up to two records
-  logic              tok_valid;
-  logic              tok_first;
-  logic              tok_last;
-  logic              tok_two;
-  logic              tok_buf;
-  logic [REC_W-1:0]  tok_lane [2];
-  logic [95:0]       tok_anchor;
-  logic [1:0]        tok_width;
-  logic              take_first;
-  logic              take_third;
+  // token
+  logic             tok_valid;
+  logic             tok_first;
+  logic             tok_last;
+  logic             tok_two;
+  logic             tok_buf;
+  logic [1:0]       tok_width;
+  logic [1:0]       tok_fields;
+  logic [REC_W-1:0] tok_lane [3];
+  logic [5:0]       tok_bytes;
+  logic [4:0]       tok_fill;
+  logic [5:0]       tok_end;
+  logic             tok_cross;
+  logic             tok_end_zero;
+  logic             take_first;
+  logic             vgo;
 
-  // packer pipeline
-  logic              vgo;
-  logic              d_valid;
-  logic              d_first;
-  logic              d_last;
-  logic              d_two;
-  logic              d_buf;
-  logic [1:0]        d_width;
-  logic [31:0]       d_delta [2][3];
-  logic [31:0]       d_attr [2];
-  logic              w_valid;
-  logic              w_first;
-  logic              w_last;
-  logic              w_buf;
-  logic [255:0]      w_word;
-  logic [7:0]        w_fill;
-  logic              w_cross;
-  logic              w_end_zero;
-  logic [7:0]        fill_q;
-  logic              r1_valid;
-  logic              r1_first;
-  logic              r1_last;
-  logic              r1_buf;
-  logic [255:0]      r1_word;
-  logic [7:0]        r1_fill;
-  logic              r1_cross;
-  logic              r1_end_zero;
-  logic              r2_valid;
-  logic              r2_first;
-  logic              r2_last;
-  logic              r2_buf;
-  logic [255:0]      r2_word;
-  logic [7:0]        r2_fill;
-  logic              r2_cross;
-  logic              r2_end_zero;
-  logic [255:0]      current;
-  logic [7:0]        beat_index;
-  logic [255:0]      upper_mask;
-  logic [255:0]      merged;
-  logic              push0;
-  logic              push1;
-  logic [255:0]      push1_data;
-  logic [7:0]        push0_index;
-  logic              push0_end;
-  logic              push1_end;
+  // packer
+  logic [383:0]     packed_word;
+  logic [255:0]     rotated;
+  logic [255:0]     upper_mask;
+  logic [255:0]     low_part;
+  logic [255:0]     spill_part;
+  logic [4:0]       fill_q;
+  logic [6:0]       index_q;
+  logic             write_sel;
+  logic [1:0]       complete_now;
+  logic             ok_write;
+  logic             ok_other;
 
-  // vertex beat queue and port
-  logic [255:0]      oq_data [OQ_DEPTH];
-  logic [7:0]        oq_index [OQ_DEPTH];
-  logic              oq_buf [OQ_DEPTH];
-  logic              oq_end [OQ_DEPTH];
-  logic [1:0]        oq_wr;
-  logic [1:0]        oq_rd;
-  logic [2:0]        oq_count;
-  logic [2:0]        oq_count_n;
-  logic              oq_pop;
-  logic              oq_drop;
-  logic              head_ready;
-  logic [6:0]        head_page;
-  logic              block_load;
-  logic              burst_second;
-  logic              burst_two;
+  // two beat accumulators, beats alternate between them
+  logic [255:0]     acc_data [2];
+  logic [1:0]       acc_full;
+  logic [6:0]       acc_index [2];
+  logic [1:0]       acc_buf;
+  logic [1:0]       acc_end;
+  logic             read_sel;
+  logic             head_buf;
+  logic             head_single;
+  logic             second_ready;
+  logic             block_free;
+  logic             block_load;
+  logic             head_drop;
+  logic [1:0]       acc_free;
+  logic             burst_second;
 
   // header and index section
-  logic              i_sel;
-  logic              i_dispatch;
-  logic              i_skip;
-  logic              i_active;
-  logic              i_buf;
-  logic [7:0]        i_next;
-  logic [7:0]        i_words;
-  logic [34:0]       i_addr;
-  logic              i_issue;
-  logic              i_last_issue;
-  logic              i_data_valid;
-  logic              i_data_end;
-  logic [2:0]        i_data_slot;
-  logic [1:0]        i_open;
-  logic [255:0]      i_acc;
-  logic [34:0]       i_beat_addr;
-  logic              i_push_beat;
-  logic [255:0]      i_beat;
-  logic [255:0]      header_beat;
-  logic [1:0]        write_release_q;
-  logic [255:0]      iq_data [IQ_DEPTH];
-  logic [34:0]       iq_addr [IQ_DEPTH];
-  logic              iq_wr;
-  logic              iq_rd;
-  logic [1:0]        iq_count;
-  logic              index_load;
+  logic             i_sel;
+  logic             i_dispatch;
+  logic             i_skip;
+  logic             i_active;
+  logic             i_buf;
+  logic [7:0]       i_next;
+  logic [7:0]       i_words;
+  logic [34:0]      i_addr;
+  logic             i_issue;
+  logic             i_last_issue;
+  logic             i_data_valid;
+  logic             i_data_end;
+  logic [2:0]       i_data_slot;
+  logic             index_free;
+  logic [255:0]     header_beat;
+  logic [1:0]       release_pending;
+  logic [1:0]       release_hold;
+  logic [1:0]       release_fire;
+  logic [1:0]       write_release_q;
 
-  function automatic logic [127:0] field(input logic [1:0] wc, input logic [31:0] attr,
-                                         input logic [31:0] dx, input logic [31:0] dy,
-                                         input logic [31:0] dz);
+  function automatic logic [383:0] compact(input logic [1:0] wc, input logic [127:0] l0,
+                                           input logic [127:0] l1, input logic [127:0] l2);
+    logic [383:0] word;
+    word = '0;
     case (wc)
-      2'd0: return {72'd0, attr, dz[7:0], dy[7:0], dx[7:0]};
-      2'd1: return {48'd0, attr, dz[15:0], dy[15:0], dx[15:0]};
-      2'd2: return {24'd0, attr, dz[23:0], dy[23:0], dx[23:0]};
-      default: return {attr, dz, dy, dx};
+      2'd0: word[167:0] = {l2[127:96], l2[71:64], l2[39:32], l2[7:0],
+                           l1[127:96], l1[71:64], l1[39:32], l1[7:0],
+                           l0[127:96], l0[71:64], l0[39:32], l0[7:0]};
+      2'd1: word[239:0] = {l2[127:96], l2[79:64], l2[47:32], l2[15:0],
+                           l1[127:96], l1[79:64], l1[47:32], l1[15:0],
+                           l0[127:96], l0[79:64], l0[47:32], l0[15:0]};
+      2'd2: word[311:0] = {l2[127:96], l2[87:64], l2[55:32], l2[23:0],
+                           l1[127:96], l1[87:64], l1[55:32], l1[23:0],
+                           l0[127:96], l0[87:64], l0[55:32], l0[23:0]};
+      default: word = {l2, l1, l0};
     endcase
+    return word;
   endfunction
 
-  function automatic logic [7:0] field_bits(input logic [1:0] wc);
-    return 8'd56 + {1'b0, wc, 5'd0} - {3'd0, wc, 3'd0};
+  function automatic logic [2:0] advance(input logic [2:0] pointer, input logic [1:0] step);
+    logic [3:0] sum;
+    sum = {1'b0, pointer} + {2'd0, step};
+    if (sum >= 4'(RQ_DEPTH)) begin
+      sum = sum - 4'(RQ_DEPTH);
+    end
+    return sum[2:0];
+  endfunction
+
+  function automatic logic [95:0] delta(input logic [95:0] rec, input logic [95:0] anchor);
+    logic [95:0] d;
+    for (int c = 0; c < 3; c++) begin
+      d[32*c +: 32] = rec[32*c +: 32] - anchor[32*c +: 32];
+    end
+    return d;
   endfunction
 
   assign flush = frame_start | frame_abort;
 
-  // allocation, five steps a block
-  // A buffer is allocated again only once its previous vertex section has left the queue,
-  // because queued beats find their section address by buffer.
+  // allocation, a start step, a commit step in bit 4 of the step vector and a settle step in bit 3
+  // The vertex beat counts for the four widths, the room left and the next block address are
+  // kept ready, so that the pointer is valid two cycles after the block shows as closed. They
+  // follow the selected buffer and the pointer one cycle late, hence the settle step.
+  // A buffer is allocated again only once its previous vertex section has left the accumulators,
+  // because completed beats find their section address by buffer.
+  always_ff @(posedge clk) begin
+    logic [7:0]  vtx;
+    logic [14:0] bits [4];
+    vtx = blk_vtx_count[alloc_sel];
+    bits[0] = {1'b0, vtx, 6'd0} - {4'd0, vtx, 3'd0};
+    bits[1] = {1'b0, vtx, 6'd0} + {3'd0, vtx, 4'd0};
+    bits[2] = {1'b0, vtx, 6'd0} + {2'd0, vtx, 5'd0} + {4'd0, vtx, 3'd0};
+    bits[3] = {vtx, 7'd0};
+    for (int w = 0; w < 4; w++) begin
+      width_beats[w] <= {1'b0, bits[w][14:8]} + {7'd0, bits[w][7:0] != 8'd0};
+    end
+    room_q <= {1'b0, cfg_block_size} - {1'b0, next_pointer};
+    next_addr_q <= cfg_block_base + {3'd0, next_pointer};
+  end
+
+  assign alloc_start = (alloc_stage == 5'd0) & blk_closed[alloc_sel] & ~ptr_valid[alloc_sel]
+                     & ~section_valid[alloc_sel];
+  assign alloc_bad = (room_q[32:8] == 25'd0) & (alloc_total > room_q[7:0]);
+  assign alloc_end = next_pointer + {24'd0, alloc_total};
+
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       alloc_stage <= 5'd0;
@@ -259,11 +258,7 @@ module pbc_block_writer
       err_block_region <= 1'b0;
     end else begin
       err_block_region <= 1'b0;
-      alloc_stage <= {alloc_stage[3:0], 1'b0};
-      if ((alloc_stage == 5'd0) & blk_closed[alloc_sel] & ~ptr_valid[alloc_sel]
-          & ~section_valid[alloc_sel]) begin
-        alloc_stage <= 5'd1;
-      end
+      alloc_stage <= {alloc_start, alloc_stage[4], 3'd0};
       if (alloc_stage[4]) begin
         ptr_valid[alloc_sel] <= 1'b1;
         ptr_bad[alloc_sel] <= alloc_bad;
@@ -278,47 +273,32 @@ module pbc_block_writer
     end
   end
 
-  assign alloc_bad = alloc_end > {1'b0, cfg_block_size};
-
   always_ff @(posedge clk) begin
     if (rst | frame_start) begin
       next_pointer <= 32'd0;
     end else if (alloc_stage[4] & ~alloc_bad) begin
-      next_pointer <= alloc_end[31:0];
+      next_pointer <= alloc_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_stage == 5'd0) begin
-      alloc_vtx <= blk_vtx_count[alloc_sel];
-      alloc_width <= blk_width[alloc_sel];
-      alloc_words <= blk_index_words[alloc_sel];
+    logic [7:0] words;
+    logic [7:0] index_beats;
+    logic [7:0] vertex_beats;
+    words = blk_index_words[alloc_sel];
+    index_beats = {3'd0, words[7:3]} + {7'd0, words[2:0] != 3'd0};
+    vertex_beats = width_beats[blk_width[alloc_sel]];
+    if (alloc_start) begin
+      alloc_vertex_beats <= vertex_beats;
+      alloc_index_beats <= index_beats;
+      alloc_total <= 8'd1 + vertex_beats + index_beats;
     end
-    if (alloc_stage[0]) begin
-      case (alloc_width)
-        2'd0: alloc_bits <= {1'b0, alloc_vtx, 6'd0} - {4'd0, alloc_vtx, 3'd0};
-        2'd1: alloc_bits <= {1'b0, alloc_vtx, 6'd0} + {3'd0, alloc_vtx, 4'd0};
-        2'd2: alloc_bits <= {1'b0, alloc_vtx, 6'd0} + {2'd0, alloc_vtx, 5'd0} + {4'd0, alloc_vtx, 3'd0};
-        default: alloc_bits <= {alloc_vtx, 7'd0};
-      endcase
-      alloc_index_beats <= {3'd0, alloc_words[7:3]} + {7'd0, alloc_words[2:0] != 3'd0};
-    end
-    if (alloc_stage[1]) begin
-      alloc_vertex_beats <= {1'b0, alloc_bits[14:8]} + {7'd0, alloc_bits[7:0] != 8'd0};
-      alloc_total <= 8'd1 + {1'b0, alloc_bits[14:8]} + {7'd0, alloc_bits[7:0] != 8'd0}
-                   + alloc_index_beats;
-    end
-    if (alloc_stage[2]) begin
-      alloc_end <= {1'b0, next_pointer} + {25'd0, alloc_total};
-      alloc_addr <= cfg_block_base + {3'd0, next_pointer};
-    end
-    if (alloc_stage[3]) begin
+    if (alloc_stage[4]) begin
       ptr_q[alloc_sel] <= next_pointer;
-      addr_q[alloc_sel] <= alloc_addr;
-      index_addr_q[alloc_sel] <= alloc_addr + {27'd0, alloc_vertex_beats} + 35'd1;
+      addr_q[alloc_sel] <= next_addr_q;
       vertex_beats_q[alloc_sel] <= alloc_vertex_beats;
       index_beats_q[alloc_sel] <= alloc_index_beats;
-      section_addr[alloc_sel] <= alloc_addr + 35'd1;
+      page_last_q[alloc_sel] <= 7'h7e - next_addr_q[6:0];
     end
   end
 
@@ -328,9 +308,9 @@ module pbc_block_writer
   assign blk_pointer_valid = ptr_valid;
 
   // vertex section starts as soon as the assembler seals the buffer
-  assign v_credit = (rq_count + {2'd0, read_inflight}) < 3'(VQ_DEPTH);
+  assign v_credit = (rq_count + {2'd0, read_inflight}) < 3'(RQ_DEPTH);
   assign v_last_read = v_reading & v_credit & (v_next == v_count - 8'd1);
-  assign v_free = (~v_reading | v_last_read) & ~first_pending & ~third_pending;
+  assign v_free = (~v_reading | v_last_read) & ~first_pending;
   assign v_dispatch = blk_sealed[v_sel] & v_free & (vertex_release_q == 2'b00);
   assign v_addr = v_reading ? v_next[6:0] : 7'd3;
   assign v_issue = v_credit & (v_reading | (v_dispatch & (blk_vtx_count[v_sel] > 8'd3)));
@@ -343,22 +323,12 @@ module pbc_block_writer
       v_reading <= 1'b0;
       read_inflight <= 1'b0;
       first_pending <= 1'b0;
-      third_pending <= 1'b0;
       vertex_release_q <= 2'b00;
       vertex_taken_q <= 2'b00;
-      width_ok <= 1'b0;
     end else begin
       read_inflight <= v_issue;
       vertex_release_q <= 2'b00;
       vertex_taken_q <= 2'b00;
-      // the width is final once the block is visible as closed
-      if (v_dispatch) begin
-        width_ok <= blk_closed[v_sel];
-        vertex_taken_q[v_sel] <= blk_closed[v_sel];
-      end else if (first_pending & ~width_ok & blk_closed[first_buf]) begin
-        width_ok <= 1'b1;
-        vertex_taken_q[first_buf] <= 1'b1;
-      end
       if (v_last_issue) begin
         vertex_release_q[v_reading ? v_buf : v_sel] <= 1'b1;
       end
@@ -376,10 +346,7 @@ module pbc_block_writer
       end
       if (take_first) begin
         first_pending <= 1'b0;
-        third_pending <= first_count > 8'd2;
-      end
-      if (take_third) begin
-        third_pending <= 1'b0;
+        vertex_taken_q[first_buf] <= 1'b1;
       end
     end
   end
@@ -390,19 +357,19 @@ module pbc_block_writer
       v_count <= blk_vtx_count[v_sel];
       v_next <= (v_issue & ~v_reading) ? 8'd4 : 8'd3;
       first_buf <= v_sel;
-      first_rec0 <= blk_record0[v_sel];
-      first_rec1 <= blk_record1[v_sel];
-      first_rec2 <= blk_record2[v_sel];
-      first_count <= blk_vtx_count[v_sel];
-      first_width <= blk_width[v_sel];
     end else if (v_issue) begin
       v_next <= v_next + 8'd1;
     end
-    if (~v_dispatch & first_pending & ~width_ok) begin
-      first_width <= blk_width[first_buf];
-    end
     read_last_q <= v_last_issue;
     read_buf_q <= v_reading ? v_buf : v_sel;
+  end
+
+  // The anchor follows the read, not the dispatch: the last read of the previous block may
+  // return in the cycle after the dispatch and still needs the previous anchor.
+  always_ff @(posedge clk) begin
+    if (v_issue & (v_addr == 7'd3)) begin
+      anchor_q <= blk_record0[vertex_read_buf][95:0];
+    end
   end
 
   assign vertex_read_en = v_issue;
@@ -411,283 +378,195 @@ module pbc_block_writer
   assign vertex_release = vertex_release_q;
   assign vertex_taken = vertex_taken_q;
 
+  // delta queue
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      rq_count <= 3'd0;
+      rq_wr <= 3'd0;
+      rq_rd <= 3'd0;
+    end else begin
+      rq_count <= rq_count + {2'd0, read_inflight} - (vgo ? {1'b0, rq_pop} : 3'd0);
+      rq_wr <= advance(rq_wr, {1'b0, read_inflight});
+      rq_rd <= advance(rq_rd, vgo ? rq_pop : 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_inflight) begin
+      rq_delta[rq_wr] <= {vertex_read_data[127:96], delta(vertex_read_data[95:0], anchor_q)};
+      rq_last[rq_wr] <= read_last_q;
+      rq_buf[rq_wr] <= read_buf_q;
+    end
+  end
+
   // token select
-  // The first token waits for the block width, which is final once the block shows as closed.
+  // The first token carries records 0 to 2 straight from the header flops, which the assembler
+  // keeps until the write release, and waits for the width, which is final once the block is closed.
   always_comb begin
     logic head_old;
-    head_old = (rq_count != 3'd0) & (rq_buf[0] != first_buf);
+    logic [2:0] next_rd;
+    logic [REC_W-1:0] rec0;
+    logic [REC_W-1:0] rec1;
+    logic [REC_W-1:0] rec2;
+    logic [7:0] count;
+    head_old = (rq_count != 3'd0) & (rq_buf[rq_rd] != first_buf);
+    next_rd = advance(rq_rd, 2'd1);
+    rec0 = blk_record0[first_buf];
+    rec1 = blk_record1[first_buf];
+    rec2 = blk_record2[first_buf];
+    count = blk_vtx_count[first_buf];
     tok_valid = 1'b0;
     tok_first = 1'b0;
     tok_last = 1'b0;
     tok_two = 1'b0;
     tok_buf = cur_buf;
-    take_first = 1'b0;
-    take_third = 1'b0;
-    rq_pop = 2'd0;
-    tok_lane[0] = rq_rec[0];
-    tok_lane[1] = rq_rec[1];
-    tok_anchor = anchor_q;
     tok_width = cur_width;
+    tok_fields = 2'd1;
+    rq_pop = 2'd0;
+    tok_lane[0] = rq_delta[rq_rd];
+    tok_lane[1] = rq_delta[next_rd];
+    tok_lane[2] = '0;
     if (first_pending & ~head_old) begin
-      if (width_ok | blk_closed[first_buf]) begin
-        tok_valid = 1'b1;
-        tok_first = 1'b1;
-        tok_lane[0] = first_rec0;
-        tok_lane[1] = first_rec1;
-        tok_anchor = first_rec0[95:0];
-        tok_width = width_ok ? first_width : blk_width[first_buf];
-        tok_buf = first_buf;
-        tok_two = first_count != 8'd1;
-        tok_last = first_count <= 8'd2;
-        take_first = vgo;
+      tok_valid = blk_closed[first_buf] & ~(v_reading & (v_next == 8'd3));
+      tok_first = 1'b1;
+      tok_last = count <= 8'd3;
+      tok_buf = first_buf;
+      tok_width = blk_width[first_buf];
+      tok_fields = (count >= 8'd3) ? 2'd3 : count[1:0];
+      tok_lane[0] = {rec0[127:96], 96'd0};
+      tok_lane[1] = {rec1[127:96], delta(rec1[95:0], rec0[95:0])};
+      tok_lane[2] = {rec2[127:96], delta(rec2[95:0], rec0[95:0])};
+      if (count < 8'd2) begin
+        tok_lane[1] = '0;
       end
-    end else if (third_pending) begin
-      tok_valid = 1'b1;
-      tok_lane[0] = first_rec2;
-      tok_lane[1] = rq_rec[0];
-      tok_two = rq_count != 3'd0;
-      tok_last = (first_count == 8'd3) | ((rq_count != 3'd0) & rq_last[0]);
-      rq_pop = {1'b0, rq_count != 3'd0};
-      take_third = vgo;
+      if (count < 8'd3) begin
+        tok_lane[2] = '0;
+      end
     end else if (rq_count != 3'd0) begin
       tok_valid = 1'b1;
-      tok_two = ~rq_last[0] & (rq_count > 3'd1);
-      tok_last = tok_two ? rq_last[1] : rq_last[0];
+      tok_two = ~rq_last[rq_rd] & (rq_count > 3'd1);
+      tok_last = tok_two ? rq_last[next_rd] : rq_last[rq_rd];
+      tok_fields = tok_two ? 2'd2 : 2'd1;
       rq_pop = tok_two ? 2'd2 : 2'd1;
+      if (~tok_two) begin
+        tok_lane[1] = '0;
+      end
     end
   end
 
-  // record queue
+  always_comb begin
+    logic [5:0] field_bytes;
+    field_bytes = 6'd7 + {3'd0, tok_width, 1'b0} + {4'd0, tok_width};
+    case (tok_fields)
+      2'd3: tok_bytes = {field_bytes[4:0], 1'b0} + field_bytes;
+      2'd2: tok_bytes = {field_bytes[4:0], 1'b0};
+      default: tok_bytes = field_bytes;
+    endcase
+    tok_fill = tok_first ? 5'd0 : fill_q;
+    tok_end = {1'b0, tok_fill} + tok_bytes;
+    tok_cross = tok_end[5];
+    tok_end_zero = tok_end[4:0] == 5'd0;
+  end
+
+  // pack at byte granularity
+  // A first token starts at byte 0 and skips the rotator.
+  always_comb begin
+    logic [255:0] r;
+    packed_word = compact(tok_width, tok_lane[0], tok_lane[1], tok_lane[2]);
+    r = packed_word[255:0];
+    for (int s = 0; s < 5; s++) begin
+      if (tok_fill[s]) begin
+        r = (r << (8 << s)) | (r >> (256 - (8 << s)));
+      end
+    end
+    rotated = r;
+    for (int k = 0; k < 32; k++) begin
+      upper_mask[8*k +: 8] = (5'(k) >= tok_fill) ? 8'hff : 8'h00;
+    end
+    if (tok_first) begin
+      low_part = packed_word[255:0];
+      spill_part = {128'd0, packed_word[383:256]};
+    end else begin
+      low_part = rotated & upper_mask;
+      spill_part = rotated & ~upper_mask;
+    end
+  end
+
+  // beats completed by this token: the one being filled, and at the block end maybe the next
+  assign complete_now[0] = tok_cross | tok_last;
+  assign complete_now[1] = tok_cross & tok_last & ~tok_end_zero;
+  assign ok_write = ~acc_full[write_sel] | acc_free[write_sel];
+  assign ok_other = ~acc_full[~write_sel] | acc_free[~write_sel];
+  assign vgo = tok_valid & ok_write & (~tok_cross | ok_other);
+  assign take_first = vgo & tok_first;
+
   always_ff @(posedge clk) begin
     if (rst | flush) begin
-      rq_count <= 3'd0;
+      write_sel <= 1'b0;
+      acc_full <= 2'b00;
     end else begin
-      rq_count <= rq_count + {2'd0, read_inflight} - (vgo ? {1'b0, rq_pop} : 3'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [2:0] shift;
-    logic [2:0] base;
-    shift = vgo ? {1'b0, rq_pop} : 3'd0;
-    base = rq_count - shift;
-    for (int i = 0; i < VQ_DEPTH; i++) begin
-      if (read_inflight & (3'(i) == base)) begin
-        rq_rec[i] <= vertex_read_data;
-        rq_last[i] <= read_last_q;
-        rq_buf[i] <= read_buf_q;
-      end else if ((i + int'(shift)) < VQ_DEPTH) begin
-        rq_rec[i] <= rq_rec[i + int'(shift)];
-        rq_last[i] <= rq_last[i + int'(shift)];
-        rq_buf[i] <= rq_buf[i + int'(shift)];
+      acc_full <= acc_full & ~acc_free;
+      if (vgo) begin
+        if (complete_now[0]) begin
+          acc_full[write_sel] <= 1'b1;
+        end
+        if (complete_now[1]) begin
+          acc_full[~write_sel] <= 1'b1;
+        end
+        write_sel <= write_sel ^ (complete_now[0] & ~complete_now[1]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    logic [6:0] index;
+    index = tok_first ? 7'd0 : index_q;
+    if (vgo) begin
+      fill_q <= tok_end[4:0];
+      index_q <= index + {6'd0, tok_cross};
+      acc_data[write_sel] <= tok_first ? low_part : (acc_data[write_sel] | low_part);
+      acc_index[write_sel] <= index;
+      acc_buf[write_sel] <= tok_buf;
+      acc_end[write_sel] <= tok_last & ~complete_now[1];
+      if (tok_cross) begin
+        acc_data[~write_sel] <= spill_part;
+        acc_index[~write_sel] <= index + 7'd1;
+        acc_buf[~write_sel] <= tok_buf;
+        acc_end[~write_sel] <= tok_last;
+      end
+    end
     if (take_first) begin
-      anchor_q <= first_rec0[95:0];
-      cur_width <= width_ok ? first_width : blk_width[first_buf];
+      cur_width <= blk_width[first_buf];
       cur_buf <= first_buf;
     end
   end
 
-  // deltas
-  always_ff @(posedge clk) begin
-    if (rst | flush) begin
-      d_valid <= 1'b0;
-    end else if (vgo) begin
-      d_valid <= tok_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (vgo) begin
-      d_first <= tok_first;
-      d_last <= tok_last;
-      d_two <= tok_two;
-      d_buf <= tok_buf;
-      d_width <= tok_width;
-      for (int k = 0; k < 2; k++) begin
-        d_attr[k] <= tok_lane[k][127:96];
-        for (int c = 0; c < 3; c++) begin
-          d_delta[k][c] <= tok_lane[k][32*c +: 32] - tok_anchor[32*c +: 32];
-        end
-      end
-    end
-  end
-
-  // fields at the block width
-  always_ff @(posedge clk) begin
-    if (rst | flush) begin
-      w_valid <= 1'b0;
-    end else if (vgo) begin
-      w_valid <= d_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [127:0] f [2];
-    logic [7:0]   fbits;
-    logic [8:0]   nbits;
-    logic [7:0]   fill;
-    logic [8:0]   fill_end;
-    if (vgo & d_valid) begin
-      for (int k = 0; k < 2; k++) begin
-        f[k] = field(d_width, d_attr[k], d_delta[k][0], d_delta[k][1], d_delta[k][2]);
-      end
-      if (~d_two) begin
-        f[1] = '0;
-      end
-      case (d_width)
-        2'd0: w_word <= {144'd0, f[1][55:0], f[0][55:0]};
-        2'd1: w_word <= {96'd0, f[1][79:0], f[0][79:0]};
-        2'd2: w_word <= {48'd0, f[1][103:0], f[0][103:0]};
-        default: w_word <= {f[1], f[0]};
-      endcase
-      fbits = field_bits(d_width);
-      nbits = d_two ? {fbits, 1'b0} : {1'b0, fbits};
-      fill = d_first ? 8'd0 : fill_q;
-      fill_end = {1'b0, fill} + nbits;
-      w_fill <= fill;
-      w_cross <= fill_end[8];
-      w_end_zero <= fill_end[7:0] == 8'd0;
-      fill_q <= fill_end[7:0];
-      w_first <= d_first;
-      w_last <= d_last;
-      w_buf <= d_buf;
-    end
-  end
-
-  // rotate by the fill, two steps
-  always_ff @(posedge clk) begin
-    if (rst | flush) begin
-      r1_valid <= 1'b0;
-      r2_valid <= 1'b0;
-    end else if (vgo) begin
-      r1_valid <= w_valid;
-      r2_valid <= r1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (vgo) begin
-      r1_word <= (w_word << w_fill[4:0]) | (w_word >> (9'd256 - {4'd0, w_fill[4:0]}));
-      r1_fill <= w_fill;
-      r1_cross <= w_cross;
-      r1_end_zero <= w_end_zero;
-      r1_first <= w_first;
-      r1_last <= w_last;
-      r1_buf <= w_buf;
-      r2_word <= (r1_word << {r1_fill[7:5], 5'd0}) | (r1_word >> (9'd256 - {1'b0, r1_fill[7:5], 5'd0}));
-      r2_fill <= r1_fill;
-      r2_cross <= r1_cross;
-      r2_end_zero <= r1_end_zero;
-      r2_first <= r1_first;
-      r2_last <= r1_last;
-      r2_buf <= r1_buf;
-    end
-  end
-
-  // beat merge, the last token may close two beats
-  // mask of bits at and above the fill, by 32-bit word
-  always_comb begin
-    logic [31:0] part;
-    part = ~((32'd1 << r2_fill[4:0]) - 32'd1);
-    for (int k = 0; k < 8; k++) begin
-      if (3'(k) > r2_fill[7:5]) begin
-        upper_mask[32*k +: 32] = '1;
-      end else if (3'(k) == r2_fill[7:5]) begin
-        upper_mask[32*k +: 32] = part;
-      end else begin
-        upper_mask[32*k +: 32] = '0;
-      end
-    end
-  end
-
-  always_comb begin
-    merged = (r2_first ? 256'd0 : current) | (r2_word & upper_mask);
-    push1_data = r2_word & ~upper_mask;
-    push0 = 1'b0;
-    push1 = 1'b0;
-    push0_end = 1'b0;
-    push1_end = 1'b0;
-    push0_index = r2_first ? 8'd0 : beat_index;
-    if (vgo & r2_valid) begin
-      if (r2_cross) begin
-        push0 = 1'b1;
-        if (r2_last & ~r2_end_zero) begin
-          push1 = 1'b1;
-          push1_end = 1'b1;
-        end else begin
-          push0_end = r2_last;
-        end
-      end else if (r2_last) begin
-        push0 = 1'b1;
-        push0_end = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (vgo & r2_valid) begin
-      current <= r2_cross ? push1_data : merged;
-      beat_index <= push0_index + {7'd0, push0};
-    end
-  end
-
-  // vertex beat queue, two writes a cycle
-  assign oq_count_n = oq_count + {2'd0, push0} + {2'd0, push1} - {2'd0, oq_pop};
-
-  always_ff @(posedge clk) begin
-    if (rst | flush) begin
-      oq_count <= 3'd0;
-      oq_wr <= 2'd0;
-      oq_rd <= 2'd0;
-      vgo <= 1'b0;
-    end else begin
-      oq_count <= oq_count_n;
-      oq_wr <= oq_wr + {1'b0, push0} + {1'b0, push1};
-      oq_rd <= oq_rd + {1'b0, oq_pop};
-      vgo <= oq_count_n <= 3'(OQ_DEPTH - 2);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push0) begin
-      oq_data[oq_wr] <= merged;
-      oq_index[oq_wr] <= push0_index;
-      oq_buf[oq_wr] <= r2_buf;
-      oq_end[oq_wr] <= push0_end;
-    end
-    if (push1) begin
-      oq_data[oq_wr + 2'd1] <= push1_data;
-      oq_index[oq_wr + 2'd1] <= push0_index + 8'd1;
-      oq_buf[oq_wr + 2'd1] <= r2_buf;
-      oq_end[oq_wr + 2'd1] <= push1_end;
-    end
-  end
-
-  // vertex port, two-beat bursts once both beats are queued, never across 4 KB
-  assign head_ready = (oq_count != 3'd0) & section_valid[oq_buf[oq_rd]];
-  assign oq_drop = head_ready & section_bad[oq_buf[oq_rd]];
-  assign head_page = section_addr[oq_buf[oq_rd]][6:0] + oq_index[oq_rd][6:0];
-  assign burst_two = ~oq_end[oq_rd] & (head_page != 7'h7f);
-  assign block_load = (~block_beat_valid | block_beat_ready) & head_ready & ~oq_drop
-                    & (burst_second | (oq_count > 3'd1) | ~burst_two);
-  assign oq_pop = block_load | oq_drop;
+  // vertex port, two-beat bursts once both beats are complete, never across 4 KB
+  // The second beat may complete in the cycle the first is loaded.
+  assign head_buf = acc_buf[read_sel];
+  assign head_single = acc_end[read_sel] | (acc_index[read_sel] == page_last_q[head_buf]);
+  assign second_ready = acc_full[~read_sel]
+                      | (tok_valid & (write_sel == ~read_sel) & (tok_cross | tok_last));
+  assign block_free = ~block_beat_valid | block_beat_ready;
+  assign head_drop = acc_full[read_sel] & section_valid[head_buf] & section_bad[head_buf];
+  assign block_load = block_free & acc_full[read_sel] & section_valid[head_buf]
+                    & ~section_bad[head_buf] & (burst_second | head_single | second_ready);
+  assign acc_free[0] = ~read_sel & (block_load | head_drop);
+  assign acc_free[1] = read_sel & (block_load | head_drop);
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       section_valid <= 2'b00;
+      read_sel <= 1'b0;
     end else begin
       if (alloc_stage[4]) begin
         section_valid[alloc_sel] <= 1'b1;
         section_bad[alloc_sel] <= alloc_bad;
       end
-      if (oq_pop & oq_end[oq_rd]) begin
-        section_valid[oq_buf[oq_rd]] <= 1'b0;
+      if ((block_load | head_drop) & acc_end[read_sel]) begin
+        section_valid[head_buf] <= 1'b0;
       end
+      read_sel <= read_sel ^ (block_load | head_drop);
     end
   end
 
@@ -698,7 +577,7 @@ module pbc_block_writer
     end else begin
       if (block_load) begin
         block_beat_valid <= 1'b1;
-        burst_second <= ~burst_second & burst_two;
+        burst_second <= ~burst_second & ~head_single;
       end else if (block_beat_ready) begin
         block_beat_valid <= 1'b0;
       end
@@ -707,35 +586,40 @@ module pbc_block_writer
 
   always_ff @(posedge clk) begin
     if (block_load) begin
-      block_beat_data <= oq_data[oq_rd];
-      block_beat_addr <= {section_addr[oq_buf[oq_rd]] + {27'd0, oq_index[oq_rd]}, 5'd0};
+      block_beat_data <= acc_data[read_sel];
+      block_beat_addr <= {addr_q[head_buf] + {27'd0, {1'b0, acc_index[read_sel]} + 8'd1}, 5'd0};
       block_beat_first <= ~burst_second;
-      block_beat_last <= burst_second | ~burst_two;
-      block_beat_len <= (~burst_second & burst_two) ? 4'd1 : 4'd0;
+      block_beat_last <= burst_second | head_single;
+      block_beat_len <= (~burst_second & ~head_single) ? 4'd1 : 4'd0;
     end
   end
 
   assign block_beat_strb = '1;
 
   // header and index section once the pointer is allocated
+  // The release of a buffer waits until its first token has left the header flops.
+  for (genvar b = 0; b < 2; b++) begin : g_release
+    assign release_fire[b] = release_pending[b] & ~(first_pending & (first_buf == 1'(b)));
+    assign release_hold[b] = release_pending[b] | write_release_q[b];
+  end
+
+  assign index_free = ~index_beat_valid | index_beat_ready;
   assign i_skip = ptr_valid[i_sel] & blk_pending_write[i_sel] & ptr_bad[i_sel]
-                & (write_release_q == 2'b00);
+                & (release_hold == 2'b00);
   assign i_dispatch = ptr_valid[i_sel] & blk_pending_write[i_sel] & ~ptr_bad[i_sel]
-                    & (write_release_q == 2'b00) & ~i_active & ~i_data_valid
-                    & (iq_count != 2'd2);
-  assign i_issue = i_active & ((i_next[2:0] != 3'd0)
-                             | ({1'b0, iq_count} + {1'b0, i_open} < 3'(IQ_DEPTH)));
+                    & (release_hold == 2'b00) & ~i_active & ~i_data_valid & index_free;
+  assign i_issue = i_active & ((i_next[2:0] != 3'd0) | (index_free & ~(i_data_valid & i_data_end)));
   assign i_last_issue = i_issue & (i_next == i_words - 8'd1);
 
   always_comb begin
     logic [95:0] anchor;
-    anchor = 96'(blk_record0[i_sel]);
+    anchor = blk_record0[i_sel][95:0];
     header_beat = '0;
     header_beat[6:0] = blk_tri_count[i_sel];
     header_beat[15:8] = blk_vtx_count[i_sel];
     header_beat[17:16] = blk_width[i_sel];
     header_beat[31:24] = blk_index_words[i_sel];
-    header_beat[127:32] = anchor[95:0];
+    header_beat[127:32] = anchor;
     header_beat[159:128] = blk_footprint[i_sel];
     header_beat[167:160] = vertex_beats_q[i_sel];
     header_beat[175:168] = index_beats_q[i_sel];
@@ -746,26 +630,26 @@ module pbc_block_writer
       i_sel <= 1'b0;
       i_active <= 1'b0;
       i_data_valid <= 1'b0;
-      i_open <= 2'd0;
+      release_pending <= 2'b00;
       write_release_q <= 2'b00;
     end else begin
       i_data_valid <= i_issue;
-      write_release_q <= 2'b00;
+      write_release_q <= release_fire;
+      release_pending <= release_pending & ~release_fire;
       if (i_skip | i_dispatch) begin
         i_sel <= ~i_sel;
       end
       if (i_skip | (i_dispatch & (blk_index_words[i_sel] == 8'd0))) begin
-        write_release_q[i_sel] <= 1'b1;
+        release_pending[i_sel] <= 1'b1;
       end
       if (i_last_issue) begin
-        write_release_q[i_buf] <= 1'b1;
+        release_pending[i_buf] <= 1'b1;
       end
       if (i_dispatch) begin
         i_active <= blk_index_words[i_sel] != 8'd0;
       end else if (i_last_issue) begin
         i_active <= 1'b0;
       end
-      i_open <= i_open + {1'b0, i_issue & (i_next[2:0] == 3'd0)} - {1'b0, i_push_beat};
     end
   end
 
@@ -774,15 +658,11 @@ module pbc_block_writer
       i_buf <= i_sel;
       i_next <= 8'd0;
       i_words <= blk_index_words[i_sel];
-      i_addr <= index_addr_q[i_sel];
     end else if (i_issue) begin
       i_next <= i_next + 8'd1;
     end
     i_data_end <= i_issue & ((i_next[2:0] == 3'd7) | (i_next == i_words - 8'd1));
     i_data_slot <= i_next[2:0];
-    if (i_issue & (i_next[2:0] == 3'd0)) begin
-      i_beat_addr <= i_addr + {30'd0, i_next[7:3]};
-    end
   end
 
   assign index_read_en = i_issue;
@@ -790,47 +670,11 @@ module pbc_block_writer
   assign index_read_addr = i_next;
   assign write_release = write_release_q;
 
-  always_comb begin
-    i_beat = (i_data_slot == 3'd0) ? 256'd0 : i_acc;
-    i_beat[32*i_data_slot +: 32] = index_read_data;
-    i_push_beat = i_data_valid & i_data_end;
-  end
-
-  always_ff @(posedge clk) begin
-    if (i_data_valid) begin
-      i_acc <= i_beat;
-    end
-  end
-
-  // header and index queue
-  always_ff @(posedge clk) begin
-    if (rst | flush) begin
-      iq_count <= 2'd0;
-      iq_wr <= 1'b0;
-      iq_rd <= 1'b0;
-    end else begin
-      iq_count <= iq_count + {1'b0, i_dispatch} + {1'b0, i_push_beat} - {1'b0, index_load};
-      iq_wr <= iq_wr ^ i_dispatch ^ i_push_beat;
-      iq_rd <= iq_rd ^ index_load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (i_dispatch) begin
-      iq_data[iq_wr] <= header_beat;
-      iq_addr[iq_wr] <= addr_q[i_sel];
-    end else if (i_push_beat) begin
-      iq_data[iq_wr] <= i_beat;
-      iq_addr[iq_wr] <= i_beat_addr;
-    end
-  end
-
-  assign index_load = (~index_beat_valid | index_beat_ready) & (iq_count != 2'd0);
-
+  // index port, the beat is filled in the port register
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       index_beat_valid <= 1'b0;
-    end else if (index_load) begin
+    end else if (i_dispatch | (i_data_valid & i_data_end)) begin
       index_beat_valid <= 1'b1;
     end else if (index_beat_ready) begin
       index_beat_valid <= 1'b0;
@@ -838,9 +682,22 @@ module pbc_block_writer
   end
 
   always_ff @(posedge clk) begin
-    if (index_load) begin
-      index_beat_data <= iq_data[iq_rd];
-      index_beat_addr <= {iq_addr[iq_rd], 5'd0};
+    if (i_dispatch) begin
+      index_beat_data <= header_beat;
+      index_beat_addr <= {addr_q[i_sel], 5'd0};
+      i_addr <= addr_q[i_sel] + {26'd0, {1'b0, vertex_beats_q[i_sel]} + 9'd1};
+    end else if (i_data_valid) begin
+      for (int k = 0; k < 8; k++) begin
+        if (i_data_slot == 3'(k)) begin
+          index_beat_data[32*k +: 32] <= index_read_data;
+        end else if (i_data_slot == 3'd0) begin
+          index_beat_data[32*k +: 32] <= 32'd0;
+        end
+      end
+      if (i_data_slot == 3'd0) begin
+        index_beat_addr <= {i_addr, 5'd0};
+        i_addr <= i_addr + 35'd1;
+      end
     end
   end
 
@@ -855,10 +712,9 @@ module pbc_block_writer
       writer_idle <= 1'b1;
     end else begin
       writer_idle <= (alloc_stage == 5'd0) & ~(|blk_closed) & ~(|blk_sealed) & ~v_reading
-                   & ~first_pending & ~third_pending & ~read_inflight & (rq_count == 3'd0)
-                   & ~d_valid & ~w_valid & ~r1_valid & ~r2_valid & (oq_count == 3'd0)
-                   & ~block_beat_valid & ~i_active & ~i_data_valid & (iq_count == 2'd0)
-                   & ~index_beat_valid & (section_valid == 2'b00);
+                   & ~first_pending & ~read_inflight & (rq_count == 3'd0) & (acc_full == 2'b00)
+                   & ~block_beat_valid & ~i_active & ~i_data_valid & ~index_beat_valid
+                   & (section_valid == 2'b00) & (release_pending == 2'b00);
     end
   end
 
