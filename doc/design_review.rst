@@ -51,7 +51,8 @@ Findings
      - medium
      - The write-out is budgeted in macro port cycles. The vertex section, the
        index section and the tile walk run in parallel into an output queue.
-       The first two records of a block are held in header flops.
+       The first three records of a block are held in header flops, which
+       leaves one cycle for the hand-over between the buffers.
      - ``+test=workload``
    * - R4
      - A strip along one tile row closes its blocks on the 32-tile footprint
@@ -72,8 +73,12 @@ Findings
      - A 1 x 32 column falls in one tail bank and reads one tile a cycle.
      - medium
      - Tile (x, y) lies in bank (x + y) mod 4. The walk reads the whole
-       footprint first and forwards tails across consecutive blocks.
-     - ``+test=footprint``
+       footprint first, four tails a cycle. Walks of consecutive blocks run
+       one after the other in place of forwarding, so a second update of a
+       tile reads the first one's write-back. The reads of a 2 x 16 box are
+       scheduled by bank, because its walk order repeats a bank at each row
+       change.
+     - ``+test=footprint``, model unit tests
    * - R7
      - A register file gated by its write strobe stays X through reset, and
        ``irq`` with it. Valid bits behind clock gates do the same.
