@@ -627,7 +627,7 @@ module duxbury_pbc_tb;
   bit [55:0] case_tri [MAX_LINES];
   bit [3:0] case_seq [2*MAX_LINES];
   bit [255:0] case_mem [3*MAX_MEM_LINES];
-  bit [31:0] case_sum [4];
+  bit [31:0] case_sum [5];
   string case_files [6] = '{".cfg.hex", ".vtx.hex", ".tri.hex", ".seq.hex", ".mem.hex", ".sum.hex"};
 
   // frame check work arrays
@@ -2092,6 +2092,7 @@ module duxbury_pbc_tb;
     int ti;
     bit [31:0] st;
     bit [39:0] a;
+    bit [31:0] d;
     int mism;
     string base;
     base = {"tests/cases/", name};
@@ -2102,6 +2103,7 @@ module duxbury_pbc_tb;
     case_sum[1] = 0;
     case_sum[2] = 0;
     case_sum[3] = 0;
+    case_sum[4] = 32'hFFFF_FFFF;
     foreach (case_files[i]) begin
       fd = $fopen({base, case_files[i]}, "r");
       if (fd == 0) begin
@@ -2180,6 +2182,14 @@ module duxbury_pbc_tb;
       end
       wait_culler(200000);
       frame_finish();
+
+      // restarts against the model's count, which no decoder can recover
+      if (case_sum[4] == 32'hFFFF_FFFF) begin
+        fail($sformatf("case %s: summary has no restart count", name));
+      end else begin
+        reg_read(RESTARTS_ADDR, d);
+        if (d != case_sum[4]) fail($sformatf("case %s: RESTARTS %0d, the model emits %0d restarts", name, d, case_sum[4]));
+      end
 
       // bit for bit
       mism = 0;
@@ -2426,6 +2436,46 @@ module duxbury_pbc_tb;
     if (st[6]) fail($sformatf("%s: REJECT not cleared by W1C", what));
   endtask
 
+  // the builder drains on its own after DRAIN_IDLE idle cycles, seen as the first restart
+  task automatic idle_drain_check(input int drain);
+    localparam int TRIANGLES = 5;
+    localparam int LATENCY = 40;
+    longint unsigned last;
+    longint unsigned due;
+    longint unsigned issued;
+    longint unsigned previous_issued;
+    longint unsigned answered;
+    bit [31:0] d;
+    reg_write(DRAIN_IDLE_ADDR, drain);
+    frame_start();
+    g.gen_restarts(TRIANGLES, 0, make_box(2, 2, 3, 3));
+    wait_culler(20000);
+    last = tri_cycles[tri_done - 1];
+    due = last + drain;
+    previous_issued = cycle;
+    d = 0;
+    forever begin
+      issued = cycle;
+      reg_read(RESTARTS_ADDR, d);
+      answered = cycle;
+      if (d != 0) break;
+      previous_issued = issued;
+      if (cycle > due + 4 * LATENCY) break;
+    end
+    if (d == 0) begin
+      fail($sformatf("DRAIN_IDLE %0d: nothing emitted %0d cycles after the last triangle", drain, cycle - last));
+    end else begin
+      $display("DRAIN_IDLE %0d: first restart read between %0d and %0d cycles after the last triangle",
+        drain, previous_issued - last, answered - last);
+      if (answered < due) fail($sformatf("DRAIN_IDLE %0d: restart read %0d cycles after the last triangle, before the drain was due",
+        drain, answered - last));
+      if (previous_issued > due + LATENCY) fail($sformatf("DRAIN_IDLE %0d: no restart %0d cycles after the drain was due",
+        drain, previous_issued - due));
+    end
+    frame_finish();
+    reg_expect(RESTARTS_ADDR, TRIANGLES, "RESTARTS after an idle drain");
+  endtask
+
   task automatic test_commands();
     cfg_t c;
     cfg_t c2;
@@ -2511,6 +2561,12 @@ module duxbury_pbc_tb;
     g.gen_restarts(5, 0, make_box(0, 0, 1, 1));
     wait_culler(20000);
     frame_finish();
+
+    // idle drain without FLUSH, at the reset value and on both sides of it
+    fabric_fast();
+    idle_drain_check(64);
+    idle_drain_check(40);
+    idle_drain_check(100);
   endtask
 
   // resets

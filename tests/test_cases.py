@@ -4,8 +4,15 @@ from collections import Counter
 
 import pytest
 
-from model import decode_frame, read_image_file, run_case
-from model.gen_cases import CASES, write_cases
+from model import box_area, decode_frame, read_image_file, run_case
+from model.gen_cases import (
+    AREA_LIMIT_SHAPES,
+    AREA_OVER_SHAPES,
+    CASES,
+    MatchRecorder,
+    write_cases,
+)
+from model.pbc_model import STRIP_WINDOW
 
 CASE_DIR = os.path.join(os.path.dirname(__file__), "cases")
 KINDS = ("cfg", "vtx", "tri", "seq", "mem", "sum")
@@ -15,7 +22,7 @@ LINE_FORMATS = {
     "tri": r"[0-9a-f]{14}",
     "seq": r"[01]",
     "mem": r"[0-9a-f]{10} [0-9a-f]{64} [0-9a-f]{8}",
-    "sum": r"[0-9a-f]{8} [0-9a-f]{8} [0-9a-f]{8} [0-9a-f]{8}",
+    "sum": r"[0-9a-f]{8} [0-9a-f]{8} [0-9a-f]{8} [0-9a-f]{8} [0-9a-f]{8}",
 }
 
 
@@ -86,10 +93,13 @@ def test_case_round_trip(name):
     registers = dict(cfg)
     assert registers[0x02C] == 0xFFFF
     config = model.config
-    blocks, entries, links, count = (int(word, 16) for word in case_lines(name, "sum")[0].split())
+    summary = [int(word, 16) for word in case_lines(name, "sum")[0].split()]
+    blocks, entries, links, count, restarts = summary
     frame = decode_frame(image, config.block_base, config.chunk_base, config.dump_base)
     assert (len(frame.blocks), frame.entries, frame.links) == (blocks, entries, links)
     assert count == len(triangles)
+    assert restarts == model.counters["restarts"]
+    assert restarts == sum(c.builder_kind == "restart" for c in model.coded)
 
     decoded = frame.triangles()
     assert [records for records, _ in decoded] == [c.triangle.records for c in model.coded]
@@ -125,3 +135,23 @@ def test_cases_cover_the_required_features():
                for t in large.triangles)
     slots = Counter(slot for slot, _ in load_case("strip_plain")[1])
     assert max(slots.values()) >= 2
+
+
+def test_strip_window_matches_at_every_window_position():
+    model = run_case(*load_case("strip_window"), model=MatchRecorder())
+    assert set(model.match_positions) == set(range(STRIP_WINDOW))
+    assert model.counters["restarts"] == 1
+    assert not model.hazards
+
+
+def test_footprint_union_closes_exactly_over_the_limit():
+    model = run_case(*load_case("footprint_union"))
+    areas = [w * h for w, h in AREA_LIMIT_SHAPES] + [w * h for w, h in AREA_OVER_SHAPES]
+    assert set(areas) >= {32, 33, 34}
+    assert all(box_area(t.clipped) == 1 for t in model.triangles)
+    assert max(box_area(b.footprint) for b in model.blocks) == 32
+    unions = [b.footprint for b in model.blocks if len(b.triangles) == 3]
+    shapes = {(u[2] - u[0] + 1, u[3] - u[1] + 1) for u in unions}
+    assert shapes == set(AREA_LIMIT_SHAPES)
+    sizes = Counter(len(b.triangles) for b in model.blocks)
+    assert sizes == {3: len(unions), 2: 6 * len(AREA_OVER_SHAPES), 1: 6 * len(AREA_OVER_SHAPES)}
