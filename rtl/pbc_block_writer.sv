@@ -102,6 +102,7 @@ module pbc_block_writer
   logic        read_buf_q;
   logic [1:0]  vertex_release_q;
   logic [1:0]  vertex_taken_q;
+  logic [REC_W-1:0] read_record0;
   logic [95:0] anchor_q;
 
   // first token from the header records
@@ -366,9 +367,11 @@ module pbc_block_writer
 
   // The anchor follows the read, not the dispatch: the last read of the previous block may
   // return in the cycle after the dispatch and still needs the previous anchor.
+  assign read_record0 = blk_record0[vertex_read_buf];
+
   always_ff @(posedge clk) begin
     if (v_issue & (v_addr == 7'd3)) begin
-      anchor_q <= blk_record0[vertex_read_buf][95:0];
+      anchor_q <= read_record0[95:0];
     end
   end
 
@@ -612,8 +615,10 @@ module pbc_block_writer
   assign i_last_issue = i_issue & (i_next == i_words - 8'd1);
 
   always_comb begin
+    logic [REC_W-1:0] record0;
     logic [95:0] anchor;
-    anchor = blk_record0[i_sel][95:0];
+    record0 = blk_record0[i_sel];
+    anchor = record0[95:0];
     header_beat = '0;
     header_beat[6:0] = blk_tri_count[i_sel];
     header_beat[15:8] = blk_vtx_count[i_sel];
