@@ -1,0 +1,133 @@
+DESIGN := duxbury_pbc
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NUM_THREADS ?= 8
+VIEW_CORNERS := SS FF
+BUILD_DIR ?= build/flow
+SIGNOFF_DIR ?= build/signoff
+PYTHON ?= python3
+
+RTL_FILES ?= rtl/pbc_pkg.sv $(filter-out rtl/pbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_UNITS := u_intake u_vertex_window u_strip_builder u_ref_coder u_block_assembler \
+  u_block_writer u_tile_writer u_axi_master u_frame_ctrl u_regs
+
+SDC_FILES := flow/$(DESIGN)_func.sdc flow/$(DESIGN)_shift.sdc
+COMMON_TCL := flow/setup.tcl
+FLOORPLAN_TCL := flow/floorplan.tcl flow/plan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+GLOBAL_PLACE_TCL := flow/global_place.tcl flow/scan_stitch.tcl
+PLACE_TCL := flow/place.tcl
+CTS_TCL := flow/cts.tcl flow/cts_hold.tcl
+ROUTE_TCL := flow/route.tcl
+FINISH_TCL := flow/finish.tcl flow/views.tcl
+
+export FLOW_HOME BUILD_DIR NUM_THREADS
+export RTL_FILES SYNTH_UNITS
+
+B := $(BUILD_DIR)
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+ODB_PYTHON := openroad -no_init -python -exit
+
+.PHONY: synth floorplan global_place place cts route finish views picture report ci-flow signoff clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+global_place: $(B)/3_1_global_place.odb
+place: $(B)/3_place.odb
+cts: $(B)/4_cts.odb
+route: $(B)/5_route.odb
+finish: $(B)/6_final.odb
+views: $(B)/views.done
+
+# a stage's signature changes only with the content of its inputs; the floorplan and global placement
+# read the constraints for their reports alone, so those stages do not depend on them
+define signature
+$(B)/stamps/$(1).sig: FORCE $(4)
+	@mkdir -p $$(@D)
+	@{ echo "$(3)"; cat $(2); } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+endef
+
+$(eval $(call signature,synth,$(RTL_FILES) flow/synth.tcl,$(SYNTH_UNITS),))
+$(eval $(call signature,floorplan,$(B)/1_synth.v $(COMMON_TCL) $(FLOORPLAN_TCL),,$(B)/1_synth.v))
+$(eval $(call signature,global_place,$(B)/2_floorplan.odb $(COMMON_TCL) $(GLOBAL_PLACE_TCL),,$(B)/2_floorplan.odb))
+$(eval $(call signature,place,$(B)/3_1_global_place.odb $(COMMON_TCL) $(PLACE_TCL) $(SDC_FILES),,$(B)/3_1_global_place.odb))
+$(eval $(call signature,cts,$(B)/3_place.odb $(COMMON_TCL) $(CTS_TCL) $(SDC_FILES),,$(B)/3_place.odb))
+$(eval $(call signature,route,$(B)/4_cts.odb $(COMMON_TCL) $(ROUTE_TCL) $(SDC_FILES),,$(B)/4_cts.odb))
+$(eval $(call signature,finish,$(B)/5_route.odb $(COMMON_TCL) $(FINISH_TCL) $(SDC_FILES),,$(B)/5_route.odb))
+
+# run-time copies of the kit's compressed Liberty
+MACRO_CELLS := fakeram7_128x64 fakeram7_256x32 fakeram7_256x34
+# one typical view for the memories, under a library name for each corner
+KIT_LIBS := $(foreach vt,L SL R,$(foreach corner,SS FF TT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(corner)_nldm_2*.lib*)))
+$(B)/lib/.done:
+	@mkdir -p $(@D)
+	for f in $(KIT_LIBS); do \
+	  case $$f in *.gz) gunzip -c $$f > $(@D)/$$(basename $$f .gz) ;; *) cp $$f $(@D)/ ;; esac; done
+	for cell in $(MACRO_CELLS); do for corner in SS FF; do \
+	  sed "s/^library *( *$$cell *)/library ($${cell}_$$corner)/" $(PLATFORM_DIR)/lib/NLDM/$$cell.lib > $(@D)/$${cell}_$$corner.lib; done; done
+	touch $@
+
+$(B)/1_synth.v: $(B)/stamps/synth.sig | $(B)/lib/.done
+	@mkdir -p $(B)/logs $(B)/reports
+	yosys -c flow/synth.tcl > $(B)/logs/1_synth.log 2>&1 || { tail -30 $(B)/logs/1_synth.log; exit 1; }
+
+$(B)/2_floorplan.odb: $(B)/stamps/floorplan.sig
+	$(OPENROAD) flow/floorplan.tcl > $(B)/logs/2_floorplan.log 2>&1 || { tail -30 $(B)/logs/2_floorplan.log; exit 1; }
+
+$(B)/3_1_global_place.odb: $(B)/stamps/global_place.sig
+	$(OPENROAD) flow/global_place.tcl > $(B)/logs/3_1_global_place.log 2>&1 || { tail -30 $(B)/logs/3_1_global_place.log; exit 1; }
+
+$(B)/3_place.odb: $(B)/stamps/place.sig
+	$(OPENROAD) flow/place.tcl > $(B)/logs/3_place.log 2>&1 || { tail -30 $(B)/logs/3_place.log; exit 1; }
+
+$(B)/4_cts.odb: $(B)/stamps/cts.sig
+	$(OPENROAD) flow/cts.tcl > $(B)/logs/4_1_cts.log 2>&1 || { tail -30 $(B)/logs/4_1_cts.log; exit 1; }
+	$(OPENROAD) flow/cts_hold.tcl > $(B)/logs/4_cts_hold.log 2>&1 || { tail -30 $(B)/logs/4_cts_hold.log; exit 1; }
+
+$(B)/5_route.odb: $(B)/stamps/route.sig
+	$(OPENROAD) flow/route.tcl > $(B)/logs/5_route.log 2>&1 || { tail -30 $(B)/logs/5_route.log; exit 1; }
+
+$(B)/6_final.odb: $(B)/stamps/finish.sig
+	$(OPENROAD) flow/finish.tcl > $(B)/logs/6_finish.log 2>&1 || { tail -30 $(B)/logs/6_finish.log; exit 1; }
+
+$(B)/views.done: $(B)/6_final.odb flow/views.tcl
+	@mkdir -p $(B)/views
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/views.tcl > $(B)/logs/7_views_$$corner.log 2>&1 || { tail -30 $(B)/logs/7_views_$$corner.log; exit 1; }; \
+	  cp $(B)/6_final_$$corner.spef $(B)/views/$(DESIGN)_$$corner.spef; done
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(B)/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef) --reference-dir $(B)
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def \
+	  -rd in_files="$(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file="" \
+	  -rd out_file=$(B)/6_final.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/7_gds.log 2>&1 || { tail -30 $(B)/logs/7_gds.log; exit 1; }
+	cp $(B)/6_final.gds $(B)/views/$(DESIGN).gds
+	touch $@
+
+# worst paths and violations by unit, for any saved stage: make report REPORT_STAGE=3_place
+REPORT_STAGE ?= 3_place
+report:
+	REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) flow/timing_report.tcl > $(B)/logs/report_$(REPORT_STAGE).log 2>&1 || { tail -30 $(B)/logs/report_$(REPORT_STAGE).log; exit 1; }
+	cat $(B)/reports/$(REPORT_STAGE)_units.rpt
+
+# the placement picture, cells coloured by region
+picture: $(B)/3_place.odb
+	klayout -zz -rd outlines=$(B)/reports/3_place_outlines.txt -rd image=runs/$(DESIGN)_placement.png -rd width=1600 -rd height=340 \
+	  -r scripts/placement_picture.py
+
+# through global placement, with the checks that stop a landing
+ci-flow: $(B)/3_1_global_place.odb
+	$(OPENROAD) flow/ci_checks.tcl > $(B)/logs/ci_checks.log 2>&1 || { tail -30 $(B)/logs/ci_checks.log; exit 1; }
+	$(PYTHON) scripts/check_logs.py $(B)/logs/2_floorplan.log $(B)/logs/3_1_global_place.log $(B)/logs/ci_checks.log
+	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/3_1_global_place.odb --global-placement
+
+signoff: views
+	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/6_final.odb
+	$(ODB_PYTHON) scripts/slvt_share.py $(B)/6_final.odb
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR)/$(DESIGN)
+
+clean:
+	rm -rf $(B)

@@ -1,0 +1,11 @@
+run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
+stub_scripts,stub top (42134 cells),global_place,-3302.6,-4939329.5,,0.10,,7835.9,scripts through floorplan pins grid scan swap placement and stitch; stub logic not representative
+units_floorplan,real units under a generated top,floorplan,,,,,,20002.9,region plan reworked (floorplan_plan.rst)
+first_synthesis,full RTL,synth,,,,,,14205.5,110477 cells and 20757 flops; outline fixed (first_synthesis.rst)
+global_place_1,full RTL,global_place,-26972.6,-104628954.4,-6.0,0.10,,17036.7,unbuffered before repair; slack is not meaningful yet
+repair_stall,full RTL,place,,,,,,,repair_design stalled in the thread pool; one corner and one thread a session (repair_threads.rst)
+dpl_regions,full RTL,place,,,,,,,legalization failed on 3472 added buffers outside their regions; added cells now join the region they stand in
+ci_flow_1,full RTL with reworked block writer,global_place,-26379.9,-49497422.9,-1.4,0.10,,14879.4,ci-flow failed on VSS rails in the macro pin channels; rows now stay out of the channels
+ci_flow_2,full RTL with reworked block writer,global_place,-26379.9,-49497422.9,-1.4,0.10,,14879.4,ci-flow passes: endpoints constrained, macros legal, grid connected, floorplan and scan checks
+placed_1,full RTL (block writer before its rework),place,-2.3,-65.1,-0.3,,,17809.0,repair_design then repair_timing at SS func; 41 violating endpoints all in u_block_writer (placed_timing.rst)
+legal_2,full RTL with reworked block writer,place (legalized; setup repair stopped),-750.8,-430191.2,-1.3,,,15914.0,worst u_block_writer.first_buf to acc_data[0][14] with 17 levels and 1946 ps arrival
