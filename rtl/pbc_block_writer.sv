@@ -106,6 +106,7 @@ module pbc_block_writer
   logic [95:0] anchor_q;
 
   // first token from the header records
+  logic [REC_W-1:0] first_lane [3];
   logic        first_pending;
   logic        first_buf;
   logic [1:0]  cur_width;
@@ -402,22 +403,32 @@ module pbc_block_writer
     end
   end
 
-  // token select
-  // The first token carries records 0 to 2 straight from the header flops, which the assembler
-  // keeps until the write release, and waits for the width, which is final once the block is closed.
-  always_comb begin
-    logic head_old;
-    logic [2:0] next_rd;
+  // first token lanes
+  // Records 0 to 2 come from the header flops, which the assembler keeps until the write
+  // release and which are final once the block is sealed. Their deltas are registered from
+  // the buffer about to be dispatched, so the subtract stays out of the packer's cycle.
+  always_ff @(posedge clk) begin
+    logic lane_buf;
     logic [REC_W-1:0] rec0;
     logic [REC_W-1:0] rec1;
     logic [REC_W-1:0] rec2;
     logic [7:0] count;
+    lane_buf = first_pending ? first_buf : v_sel;
+    rec0 = blk_record0[lane_buf];
+    rec1 = blk_record1[lane_buf];
+    rec2 = blk_record2[lane_buf];
+    count = blk_vtx_count[lane_buf];
+    first_lane[0] <= {rec0[127:96], 96'd0};
+    first_lane[1] <= (count < 8'd2) ? '0 : {rec1[127:96], delta(rec1[95:0], rec0[95:0])};
+    first_lane[2] <= (count < 8'd3) ? '0 : {rec2[127:96], delta(rec2[95:0], rec0[95:0])};
+  end
+
+  // token select
+  always_comb begin
+    logic head_old;
+    logic [2:0] next_rd;
     head_old = (rq_count != 3'd0) & (rq_buf[rq_rd] != first_buf);
     next_rd = advance(rq_rd, 2'd1);
-    rec0 = blk_record0[first_buf];
-    rec1 = blk_record1[first_buf];
-    rec2 = blk_record2[first_buf];
-    count = blk_vtx_count[first_buf];
     tok_valid = 1'b0;
     tok_first = 1'b0;
     tok_last = 1'b0;
@@ -432,19 +443,13 @@ module pbc_block_writer
     if (first_pending & ~head_old) begin
       tok_valid = blk_closed[first_buf] & ~(v_reading & (v_next == 8'd3));
       tok_first = 1'b1;
-      tok_last = count <= 8'd3;
+      tok_last = blk_vtx_count[first_buf] <= 8'd3;
       tok_buf = first_buf;
       tok_width = blk_width[first_buf];
-      tok_fields = (count >= 8'd3) ? 2'd3 : count[1:0];
-      tok_lane[0] = {rec0[127:96], 96'd0};
-      tok_lane[1] = {rec1[127:96], delta(rec1[95:0], rec0[95:0])};
-      tok_lane[2] = {rec2[127:96], delta(rec2[95:0], rec0[95:0])};
-      if (count < 8'd2) begin
-        tok_lane[1] = '0;
-      end
-      if (count < 8'd3) begin
-        tok_lane[2] = '0;
-      end
+      tok_fields = (blk_vtx_count[first_buf] >= 8'd3) ? 2'd3 : blk_vtx_count[first_buf][1:0];
+      tok_lane[0] = first_lane[0];
+      tok_lane[1] = first_lane[1];
+      tok_lane[2] = first_lane[2];
     end else if (rq_count != 3'd0) begin
       tok_valid = 1'b1;
       tok_two = ~rq_last[rq_rd] & (rq_count > 3'd1);
