@@ -27,7 +27,7 @@ B := $(BUILD_DIR)
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -no_init -python -exit
 
-.PHONY: synth floorplan global_place place cts route finish views picture report ci-flow signoff clean FORCE
+.PHONY: synth floorplan global_place place cts route finish views picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -117,6 +117,27 @@ report:
 picture: $(B)/3_place.odb
 	klayout -zz -rd outlines=$(B)/reports/3_place_outlines.txt -rd image=runs/$(DESIGN)_placement.png -rd width=1600 -rd height=340 \
 	  -r scripts/placement_picture.py
+
+# the landing test: model, sign-off's function checks, the flow through global placement,
+# sign-off's early check on the placed database, and the project's own checks
+ci:
+	$(MAKE) -j2 ci-function ci-flow-model
+	$(MAKE) ci-early ci-checks
+
+ci-flow-model: ci-model ci-flow
+
+ci-model:
+	$(PYTHON) -m pytest -q tests/
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_DIR)/function
+
+ci-early: $(B)/3_1_global_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(B)/3_1_global_place.odb -j 4 --out $(SIGNOFF_DIR)/early
+
+ci-checks:
+	$(PYTHON) scripts/reset_xsim.py
+	$(PYTHON) scripts/scan_shift_sim.py tests/scan_shift/scan_shift_sample.v
 
 # through global placement, with the checks that stop a landing
 ci-flow: $(B)/3_1_global_place.odb

@@ -7,6 +7,12 @@ create_clock -name clk_reg -period 2500 [get_ports clk_reg]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 60 [get_clocks clk_reg]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_reg}]
+# the two clock pins may differ by up to 10 ps at every corner (integration notes), which the
+# paths between the clocks carry on top of the capture clock's own uncertainty
+set_clock_uncertainty -setup 40 -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_clock_uncertainty -setup 70 -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_clock_uncertainty -hold 18 -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 18 -from [get_clocks clk_core] -to [get_clocks clk_reg]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -6,6 +6,12 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 60 [get_clocks {clk_core clk_reg}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_reg}]
+# the two clock pins may differ by up to 10 ps at every corner (integration notes), which the
+# paths between the clocks carry on top of the capture clock's own uncertainty
+set_clock_uncertainty -setup 70 -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_clock_uncertainty -setup 70 -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_clock_uncertainty -hold 18 -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 18 -from [get_clocks clk_core] -to [get_clocks clk_reg]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -60,7 +66,12 @@ set_output_delay {*}$reg_clock -max 1100 $west_outputs
 set_output_delay {*}$reg_clock -min 0 $west_outputs
 
 # resets
-# scan shift deselects every D input, so the reset pins reach no timed endpoint in this mode and need no constraint
+# scan shift deselects every D input, so the reset pins reach no timed endpoint in this mode; they get the
+# west edge's budget on their own clocks so that no input is left without a delay
+set_input_delay {*}$core_clock -max 1100 [get_ports rst_core_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_core_n]
+set_input_delay {*}$reg_clock -max 1100 [get_ports rst_reg_n]
+set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
 
 # on-chip variation on cells and nets
 set_timing_derate -early 0.95 -cell_delay

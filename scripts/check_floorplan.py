@@ -16,6 +16,7 @@ MACRO_ORDER = [
     ("u_tile_writer.*", "fakeram7_256x34"),
 ]
 CHAINS = 8
+REGION_SLACK_UM = 5.0
 TOP_LAYER = 7
 
 failures = []
@@ -185,6 +186,7 @@ def main():
     for region in block.getRegions():
         boxes = list(region.getBoundaries())
         outside = 0
+        farthest = 0.0
         members = 0
         area = 0.0
         for group in region.getGroups():
@@ -195,9 +197,20 @@ def main():
                 x = (box.xMin() + box.xMax()) // 2
                 y = (box.yMin() + box.yMax()) // 2
                 if not any(b.xMin() <= x <= b.xMax() and b.yMin() <= y <= b.yMax() for b in boxes):
+                    # the scan enable's tree is built by location over all regions and joins a
+                    # region only so that the legalizer can place it
+                    if args.global_placement and inst.getName().startswith("scan_enable_"):
+                        continue
                     outside += 1
+                    gap = min(max(b.xMin() - x, x - b.xMax(), b.yMin() - y, y - b.yMax(), 0) for b in boxes) / dbu
+                    farthest = max(farthest, gap)
         free = sum(b.getDX() * b.getDY() for b in boxes) / dbu / dbu
-        check(outside == 0, f"region {region.getName()}: {members} cells, {outside} outside, placed density {area / free:.2f}")
+        summary = f"region {region.getName()}: {members} cells, {outside} outside (farthest {farthest:.1f} um), placed density {area / free:.2f}"
+        # the global placer treats regions as soft; the legalizer then moves strays in
+        if args.global_placement:
+            check(farthest <= REGION_SLACK_UM, summary + f", held to {REGION_SLACK_UM} um before legalization")
+        else:
+            check(outside == 0, summary)
 
     # scan chains
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("SDFH", "DFF", "SDFL"))]

@@ -27,6 +27,13 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
 
+# the specification puts the resets on the west edge at 1,100 ps; in shift mode they have no
+# synchronizer and no bound of their own, so that budget holds them
+[[timing.port]]
+name = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+input_ns = [0.0, 1.100]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
