@@ -54,3 +54,39 @@ levels with a data arrival of 1,946 ps against 1,192 ps required, and the next e
 other bits of acc_data[0] and acc_data[1] and the read pointer rq_rd[0]. That is about 60% over the
 period and past what placement repair recovers; the accumulator's input selection needs another
 pipeline stage. Setup repair on this netlist was stopped unfinished.
+
+Token-select stage of the block writer
+--------------------------------------
+
+The first token's deltas were then registered one cycle ahead (commit e5e3cbb), which took the
+subtract out of the packer's cycle without costing a cycle a block. Placement of that RTL, with
+the constraints of commit 4e89810 (10 ps more uncertainty between the two clocks), legalized
+at::
+
+    stage 3_3_legal: wns -692.7 ps, tns -436747.1 ps, whs -11.2 ps
+
+The worst path now starts at the record queue's read pointer rq_rd[1] and ends on the beat
+accumulator's enable (acc_index, acc_data): queue select, two-token decision, byte count, the
+crossing test and the accumulator handshake, with 20-load fanout trees on the select lines. Setup
+repair mended it within its own estimate::
+
+        final |      30 |     346 |       19 |      5 |    13 |    +0.0% |    0.115 |   -14125.0 |        0.0 |      0
+    stage 3_place: wns -6.4 ps, tns -272.0 ps, whs -11.2 ps
+
+=====================  ==========================================
+figure                 placed_2
+=====================  ==========================================
+worst setup slack      -6.4 ps (SS, func, ideal clocks)
+total negative slack   -272.0 ps, 100 endpoints, all u_block_writer
+worst hold slack       -11.2 ps (ideal clocks; hold is repaired after the tree)
+SLVT share             8.5% of 112,925 instances
+utilization            47.6% of the fixed core
+region densities       0.71 to 0.78 after repair
+=====================  ==========================================
+
+The slack is within the 62 ps that the placement stage allows. Two things remain for the clock
+tree stage. The writer's token select is the design's worst path with no margin, so the next
+RTL change there should split the token decision from the accumulator write. The report lists
+4,067 slew misses, all on the buffer trees of the scan enable and the test enable, which the
+functional constraints hold constant, so repair in that mode leaves them alone; they need a
+repair pass under the shift constraints.
