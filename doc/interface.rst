@@ -182,36 +182,36 @@ Every access gets an OKAY response. An address outside the map reads 0 and
 ignores writes. Reads and writes are served one at a time; a read is served
 before a write presented in the same cycle.
 
-======  ================  ====  ================================================
-offset  name              type  fields
-======  ================  ====  ================================================
-0x000   ``ID``            RO    0x50424301
-0x004   ``CTRL``          WO    bit 0 START, bit 1 FLUSH; reads 0
-0x008   ``STATUS``        R/W1C bits 2:0 state (0 IDLE, 1 CLEAR, 2 RUN,
-                                3 FLUSH, 4 STOP), bit 4 DONE (W1C), bit 5
-                                ERROR (W1C), bit 6 REJECT (W1C), bit 7 core
-                                in reset, bits 11:8 CODE (cleared with ERROR)
-0x00C   ``IRQ_ENABLE``    RW    bit 0 DONE, bit 1 ERROR
-0x010   ``BLOCK_BASE_LO`` RW    bits 31:5 of the block region base; 4:0 read 0
-0x014   ``BLOCK_BASE_HI`` RW    bits 7:0, address bits 39:32
-0x018   ``BLOCK_SIZE``    RW    block region size in beats
-0x01C   ``CHUNK_BASE_LO`` RW    bits 31:10 of the chunk pool base; 9:0 read 0
-0x020   ``CHUNK_BASE_HI`` RW    bits 7:0, address bits 39:32
-0x024   ``CHUNK_COUNT``   RW    bits 27:0, chunks in the pool (1024 and more)
-0x028   ``GRID``          RW    bits 5:0 TILES_X, bits 13:8 TILES_Y (1 to 32;
-                                a field of 0 or above 32 reads back as written
-                                and is taken as 32)
-0x02C   ``DRAIN_IDLE``    RW    bits 15:0, idle cycles before the builder
-                                drains; reset value 64
-0x030   ``DUMP_BASE_LO``  RW    bits 31:5 of the tail dump base; 4:0 read 0
-0x034   ``DUMP_BASE_HI``  RW    bits 7:0, address bits 39:32
-0x040   ``TRIANGLES``     RO    triangles transferred in the frame
-0x044   ``VERTICES``      RO    vertices transferred since START
-0x048   ``BLOCKS``        RO    blocks closed
-0x04C   ``RESTARTS``      RO    restarts emitted by the strip builder
-0x050   ``ENTRIES``       RO    tile entries written, links aside
-0x054   ``BEATS``         RO    W beats sent
-======  ================  ====  ================================================
+======  =================  =====  ================================================
+offset  name               type   fields
+======  =================  =====  ================================================
+0x000   ``ID``             RO     0x50424301
+0x004   ``CTRL``           WO     bit 0 START, bit 1 FLUSH; reads 0
+0x008   ``STATUS``         R/W1C  bits 2:0 state (0 IDLE, 1 CLEAR, 2 RUN,
+                                   3 FLUSH, 4 STOP), bit 4 DONE (W1C), bit 5
+                                   ERROR (W1C), bit 6 REJECT (W1C), bit 7 core
+                                   in reset, bits 11:8 CODE (cleared with ERROR)
+0x00C   ``IRQ_ENABLE``     RW     bit 0 DONE, bit 1 ERROR
+0x010   ``BLOCK_BASE_LO``  RW     bits 31:5 of the block region base; 4:0 read 0
+0x014   ``BLOCK_BASE_HI``  RW     bits 7:0, address bits 39:32
+0x018   ``BLOCK_SIZE``     RW     block region size in beats
+0x01C   ``CHUNK_BASE_LO``  RW     bits 31:10 of the chunk pool base; 9:0 read 0
+0x020   ``CHUNK_BASE_HI``  RW     bits 7:0, address bits 39:32
+0x024   ``CHUNK_COUNT``    RW     bits 27:0, chunks in the pool (1024 and more)
+0x028   ``GRID``           RW     bits 5:0 TILES_X, bits 13:8 TILES_Y (1 to 32;
+                                   a field of 0 or above 32 reads back as written
+                                   and is taken as 32)
+0x02C   ``DRAIN_IDLE``     RW     bits 15:0, idle cycles before the builder
+                                   drains; reset value 64
+0x030   ``DUMP_BASE_LO``   RW     bits 31:5 of the tail dump base; 4:0 read 0
+0x034   ``DUMP_BASE_HI``   RW     bits 7:0, address bits 39:32
+0x040   ``TRIANGLES``      RO     triangles transferred in the frame
+0x044   ``VERTICES``       RO     vertices transferred since START
+0x048   ``BLOCKS``         RO     blocks closed
+0x04C   ``RESTARTS``       RO     restarts emitted by the strip builder
+0x050   ``ENTRIES``        RO     tile entries written, links aside
+0x054   ``BEATS``          RO     W beats sent
+======  =================  =====  ================================================
 
 Reset values are 0 unless given. The counters are cleared at START and by
 core reset, and wrap at 2^32.

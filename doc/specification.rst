@@ -101,15 +101,15 @@ of each block.
 
 Each triangle is coded as
 
-==========  ======  ========================================================
-field       bits    meaning
-==========  ======  ========================================================
-kind        1       0: strip step, 1: full triangle
-perm        3       bits 1:0, the position (0 to 2) of the triangle's newest
-                    vertex; bit 2, set when the two other vertices stand in
-                    the order (e1, e0)
-refs        1 to 18 one reference (strip step) or three (full)
-==========  ======  ========================================================
+==========  =======  ========================================================
+field       bits     meaning
+==========  =======  ========================================================
+kind        1        0: strip step, 1: full triangle
+perm        3        bits 1:0, the position (0 to 2) of the triangle's newest
+                     vertex; bit 2, set when the two other vertices stand in
+                     the order (e1, e0)
+refs        1 to 18  one reference (strip step) or three (full)
+==========  =======  ========================================================
 
 Fields are emitted least significant bit first, in the order of the table.
 A reference is its flag bit followed by the five position bits, least
@@ -260,30 +260,33 @@ Pipeline
 
 All of the pipeline runs on ``clk_core``. The units and their order:
 
-===================  ==========================================================
-unit                 job
-===================  ==========================================================
-``pbc_intake``       input registers and skid buffers for both streams, window
-                     write buffer, slot-reuse hold
-``pbc_vertex_window`` 256 records in two banks by slot parity (slot bit 0),
-                     each two ``fakeram7_128x64`` side by side; coder reads have
-                     priority and the write buffer drains into a free bank
-``pbc_strip_builder`` W entries, edge match, oldest-first select
-``pbc_ref_coder``    close decision, FIFO lookup and push, window reads, codes
-``pbc_block_assembler`` two block buffers: vertex records 3 to 127 (two
-                     ``fakeram7_128x64`` each), records 0 to 2 in
-                     flops, index words (one
-                     ``fakeram7_256x32`` each), 64 boxes in flops, header
-                     fields and width
-``pbc_block_writer``  header, vertex section at the block's width, index section
-``pbc_tile_writer``  footprint walk, masks, tail pointers (four
-                     ``fakeram7_256x34``), chunk allocation, START clear, dump
-``pbc_axi_master``   AW, W and B channels, output queue, bursts within 4 KB,
-                     outstanding count
-``pbc_frame_ctrl``   frame state (IDLE, CLEAR, RUN, FLUSH, STOP), configuration
-                     copy taken at START, status and counters
-``pbc_regs``         AXI4-Lite slave on ``clk_reg``, registers, interrupt
-===================  ==========================================================
+=========================  ========================================================
+unit                       job
+=========================  ========================================================
+``pbc_intake``             input registers and skid buffers for both streams,
+                           window write buffer, slot-reuse hold
+``pbc_vertex_window``      256 records in two banks by slot parity (slot bit 0),
+                           each two ``fakeram7_128x64`` side by side; coder reads
+                           have priority and the write buffer drains into a free
+                           bank
+``pbc_strip_builder``      W entries, edge match, oldest-first select
+``pbc_ref_coder``          close decision, FIFO lookup and push, window reads,
+                           codes
+``pbc_block_assembler``    two block buffers: vertex records 3 to 127 (two
+                           ``fakeram7_128x64`` each), records 0 to 2 in flops,
+                           index words (one ``fakeram7_256x32`` each), 64 boxes in
+                           flops, header fields and width
+``pbc_block_writer``       header, vertex section at the block's width, index
+                           section
+``pbc_tile_writer``        footprint walk, masks, tail pointers (four
+                           ``fakeram7_256x34``), chunk allocation, START clear,
+                           dump
+``pbc_axi_master``         AW, W and B channels, output queue, bursts within 4 KB,
+                           outstanding count
+``pbc_frame_ctrl``         frame state (IDLE, CLEAR, RUN, FLUSH, STOP),
+                           configuration copy taken at START, status and counters
+``pbc_regs``               AXI4-Lite slave on ``clk_reg``, registers, interrupt
+=========================  ========================================================
 
 Window banks
 ~~~~~~~~~~~~
