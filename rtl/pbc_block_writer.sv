@@ -427,6 +427,8 @@ module pbc_block_writer
   always_comb begin
     logic head_old;
     logic [2:0] next_rd;
+    logic [7:0] first_count;
+    first_count = blk_vtx_count[first_buf];
     head_old = (rq_count != 3'd0) & (rq_buf[rq_rd] != first_buf);
     next_rd = advance(rq_rd, 2'd1);
     tok_valid = 1'b0;
@@ -443,10 +445,10 @@ module pbc_block_writer
     if (first_pending & ~head_old) begin
       tok_valid = blk_closed[first_buf] & ~(v_reading & (v_next == 8'd3));
       tok_first = 1'b1;
-      tok_last = blk_vtx_count[first_buf] <= 8'd3;
+      tok_last = first_count <= 8'd3;
       tok_buf = first_buf;
       tok_width = blk_width[first_buf];
-      tok_fields = (blk_vtx_count[first_buf] >= 8'd3) ? 2'd3 : blk_vtx_count[first_buf][1:0];
+      tok_fields = (first_count >= 8'd3) ? 2'd3 : first_count[1:0];
       tok_lane[0] = first_lane[0];
       tok_lane[1] = first_lane[1];
       tok_lane[2] = first_lane[2];
