@@ -10,3 +10,4 @@ ci_flow_2,full RTL with reworked block writer,global_place,-26379.9,-49497422.9,
 placed_1,full RTL (block writer before its rework),place,-2.3,-65.1,-0.3,,,17809.0,repair_design then repair_timing at SS func; 41 violating endpoints all in u_block_writer (placed_timing.rst)
 legal_2,full RTL with reworked block writer,place (legalized; setup repair stopped),-750.8,-430191.2,-1.3,,,15914.0,worst u_block_writer.first_buf to acc_data[0][14] with 17 levels and 1946 ps arrival
 placed_2,full RTL commit e5e3cbb with the constraints of 4e89810,place,-6.4,-272.0,-11.2,,,,repair_design then repair_timing at SS func; 100 violating endpoints all in u_block_writer; SLVT 8.5% of 112925 instances; 4067 slew misses on the scan enable trees (placed_timing.rst)
+ci_clean_clone,commit ece2c18,global_place,,,,,,,make ci from a fresh clone with an empty HOME passes in about 16 minutes (ci_flow.rst)
