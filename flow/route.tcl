@@ -12,5 +12,5 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # clear the last segments, and a second series of 30 began with the wide rule dropped from clock nets
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_stage 5_1_global_route
-save_stage 5_1_global_route
+report_stage 5_1_0_global_route
+save_stage 5_1_0_global_route
