@@ -202,21 +202,33 @@ that rib at the point that brings its clock pin to the tree's insertion delay.
 balanced to one insertion delay, so that the paths between ``clk_core`` and
 ``clk_reg`` close without hold padding.
 
-The first layout does not build the fishbone yet. Its tree is the tree
-builder's, with leaf clusters of at most 16 sinks within 40 um. Its nets
-above the leaves are routed on M4 to M7 and without the rule of double width
-and double spacing. With the rule, on every net above the leaves, on the
-branching nets or only on those longer than 40 um, global routing ended each
-series of rounds with overflow left and dropped the rule from one clock net
-after another. Three steps of the project's own follow the builder. Each SRAM
-clock gets a buffer of its own beside its pin, fed from the net above the
-register leaf nearest to it. Register leaves that arrive early take buffers
-at their root until each reaches the 95th percentile of the leaves less
-25 ps. ``clk_reg`` then takes a chain of buffers at its root until its mean
+The layout does not build the fishbone yet. Its tree is the tree builder's,
+with leaf clusters of at most 16 sinks within 40 um. Its nets above the
+leaves are routed on M6 and M7 (the router's clock layer range applies to
+those nets only; the leaf nets take the signal layers) and without the rule
+of double width and double spacing. With the rule, on every net above the
+leaves, on the branching nets or only on those longer than 40 um, global
+routing ended each series of rounds with overflow left and dropped the rule
+from one clock net after another. Four steps of the project's own follow the
+builder. Each SRAM clock gets a ``BUFx12f`` of its own beside its pin, fed
+from the net above the register leaf nearest to it; a ``BUFx4`` there gave
+66 ps of transition at the pin. Each clock buffer whose loads see more than
+36 ps of transition at SS takes the next larger size, round by round. Register
+leaves that arrive early take delay buffers at their root, each of the size
+of the leaf's driver, until each reaches the 95th percentile of the leaves
+less 25 ps; delay buffers of the smallest size had left 7,966 clock pins over
+40 ps. ``clk_reg`` then takes a chain of buffers at its root until its mean
 insertion delay is within 15 ps of that of ``clk_core``. After the tree the
 scan chains are reordered so that flops on one leaf follow each other, which
 leaves shift-mode hold little to pad. The figures of this tree are in the run
-records (*first full pass*), and the fishbone remains open.
+records (*routed pass*), and the fishbone remains open.
+
+Repeaters every 40 um on the builder's long nets above the clock gates
+(``repair_clock_nets``) were tried and left out: they mended those nets'
+transition but made their branches up to 38 ps later, and after balancing the
+mean arrivals of the ``clk_core`` leaves spread over 91.2 ps (582.1 to
+673.3 ps), against 71.5 ps (531.5 to 603.0 ps) without them, at SS with
+placement parasitics.
 
 Wire budget
 ~~~~~~~~~~~

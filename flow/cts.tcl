@@ -25,6 +25,7 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 16 -sink_clus
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::clock_tree_built 1
 
+
 # each memory gets a buffer of its own beside its clock pin, fed from the net that feeds the register
 # leaf nearest the pin, so that it sits at the depth of the leaf buffers
 proc leaf_drivers {net} {
@@ -45,7 +46,8 @@ proc leaf_drivers {net} {
   return $leaves
 }
 
-set memory_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# a BUFx4 gave 66 ps of transition at a memory's clock pin 5 um away at the slow corner
+set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 dict for {name net} $memory_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -77,6 +79,45 @@ read_constraints func
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
+detailed_placement
+
+# a clock buffer whose loads see more than 36 ps of transition at the slow corner takes the next larger
+# size, round by round; the builder's BUFx4 leaves with 16 or 17 flops gave 40 to 50 ps
+proc size_clock_drivers {rounds} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    set worst 0.0
+    set over 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver ""
+      set slew 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          continue
+        }
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL"} continue
+        set value [sta::get_property $pin slew_max]
+        if {[string is double -strict $value] && $value > $slew} { set slew $value }
+      }
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > 40.0} { incr over }
+      if {$slew <= 36.0 || $driver eq ""} continue
+      if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt]} continue
+      set index [lsearch -exact $sizes $size]
+      if {$index < 0 || $index == [llength $sizes] - 1} continue
+      replace_cell [$driver getName] [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt
+      incr resized
+    }
+    puts "clock slew, round $round: worst [format %.1f $worst] ps, $over nets over 40 ps, $resized buffers a size larger"
+    if {$resized == 0} break
+  }
+}
+size_clock_drivers 4
 detailed_placement
 
 # the early register leaves take a buffer at their root, round by round, until every leaf is within a
@@ -119,8 +160,11 @@ foreach clock {clk_core clk_reg} {
       if {$driver eq ""} continue
       set buffers [expr {max(1, int(($target - $mean) / 20.0))}]
       set load_net $net
+      # the delay buffer drives the leaf in place of its driver, so it takes the driver's size
+      set cell [get_property [get_cells -of_objects $driver] ref_name]
+      if {![string match BUF* $cell]} { set cell BUFx8_ASAP7_75t_L }
       for {set k 0} {$k < $buffers} {incr k} {
-        insert_buffer -net $load_net -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clkbuf_balance_${clock}_${round}_${count} -net_name clknet_balance_${clock}_${round}_${count}
+        insert_buffer -net $load_net -buffer_cell $cell -buffer_name clkbuf_balance_${clock}_${round}_${count} -net_name clknet_balance_${clock}_${round}_${count}
         incr count
       }
     }
@@ -128,6 +172,7 @@ foreach clock {clk_core clk_reg} {
     if {$count == 0} break
   }
 }
+size_clock_drivers 2
 detailed_placement
 
 # both trees to one insertion delay: the smaller clk_reg tree gets delay at its root,

@@ -42,7 +42,7 @@ extracted ${output}_before
 report_stage ${output}_before
 set before [snapshot]
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 if {$step eq "setup"} {

@@ -8,7 +8,7 @@ load_stage $build/5_1_0_global_route.odb func 1
 # under three minutes. Hold at the slow corner had been repaired only in shift mode, where the registers
 # behind clock gates have no clock edge in the flow's timer; in functional mode with the test inputs
 # free, their scan paths missed by up to 31 ps with global-route parasitics.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 estimate_parasitics -global_routing
 global_route -start_incremental
