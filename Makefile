@@ -31,7 +31,7 @@ B := $(BUILD_DIR)
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -no_init -python -exit
 
-.PHONY: synth floorplan global_place place cts global_route route eco finish views picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
+.PHONY: synth floorplan global_place place cts global_route route eco finish views picture layout-picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -145,6 +145,11 @@ report:
 	REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) flow/timing_report.tcl > $(B)/logs/report_$(REPORT_STAGE).log 2>&1 || { tail -30 $(B)/logs/report_$(REPORT_STAGE).log; exit 1; }
 	cat $(B)/reports/$(REPORT_STAGE)_units.rpt
 
+# the picture of the final layout, metal layers M2 to M7
+layout-picture: $(B)/views.done
+	klayout -zz -rd gds=$(B)/6_final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=runs/$(DESIGN)_layout.png \
+	  -rd width=1600 -rd height=340 -r scripts/layout_picture.py
+
 # the placement picture, cells coloured by region
 picture: $(B)/3_place.odb
 	klayout -zz -rd outlines=$(B)/reports/3_place_outlines.txt -rd image=runs/$(DESIGN)_placement.png -rd width=1600 -rd height=340 \
@@ -182,7 +187,7 @@ ci-flow: $(B)/3_1_global_place.odb
 CHECKS_DIR ?= build/checks
 signoff: views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --record --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D flow=$(B) -j $(NUM_THREADS) --record --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
 	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/3_place.odb || status=1; \
 	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/6_final.odb --regions-released || status=1; \
 	$(ODB_PYTHON) scripts/slvt_share.py $(B)/6_final.odb || status=1; \

@@ -1,11 +1,17 @@
 include = "signoff/duxbury_pbc.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_reg"]]
+# a flat block of 110,000 instances: every tool's time-out three times the default
+patience = 3
+
+# the flow's build folder; make signoff passes its own with -D flow=...
+[vars]
+flow = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
