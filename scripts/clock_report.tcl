@@ -180,6 +180,8 @@ if {[info exists ::env(CLOCK_REPORT_WIRE)] && $::env(CLOCK_REPORT_WIRE)} {
   foreach entry $clock_nets {
     lassign $entry name leaf clock
     set net [$block findNet $name]
+    # the database keeps the brackets of a bus or generate name escaped, the timer's name does not
+    if {$net eq "NULL"} { set net [$block findNet [string map {"\[" "\\\[" "\]" "\\\]"} $name]] }
     if {$net eq "NULL"} {
       puts $out "wire {$name} $leaf $clock missing"
       continue

@@ -94,7 +94,8 @@ def main():
     args = parser.parse_args()
 
     name = args.name or (args.netlist.stem if args.netlist else "rtl")
-    folder = args.build / name
+    # absolute, since the simulator runs inside the folder
+    folder = (args.build / name).resolve()
     folder.mkdir(parents=True, exist_ok=True)
 
     if args.netlist:
@@ -119,7 +120,7 @@ def main():
         return 1
 
     # simulate
-    result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, cwd=folder)
+    result = subprocess.run(["vvp", "-n", str(image.resolve())], capture_output=True, text=True, cwd=folder)
     log = result.stdout + result.stderr
     (folder / "sim.log").write_text(log)
 

@@ -323,7 +323,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
-    folder = args.build / (args.name or args.netlist.stem)
+    # absolute, since the simulator runs inside the folder and the bench names its files by path
+    folder = (args.build / (args.name or args.netlist.stem)).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     if not args.netlist.exists():
         print(f"SCAN SHIFT FAIL: {args.netlist} does not exist")
@@ -425,7 +426,7 @@ def main():
         print(f"SCAN SHIFT FAIL: the netlist does not compile, see {folder / 'compile.log'}")
         return 1
     samples.unlink(missing_ok=True)
-    result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, cwd=folder)
+    result = subprocess.run(["vvp", "-n", str(image.resolve())], capture_output=True, text=True, cwd=folder)
     (folder / "sim.log").write_text(result.stdout + result.stderr)
     if not samples.exists():
         print(f"SCAN SHIFT FAIL: the simulation wrote no samples, see {folder / 'sim.log'}")
