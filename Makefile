@@ -67,7 +67,7 @@ $(eval $(call signature,route,$(B)/5_1_global_route.odb $(COMMON_TCL) $(ROUTE_TC
 $(eval $(call signature,eco_setup,$(B)/5_route.odb $(COMMON_TCL) $(ECO_TCL) $(SDC_FILES),,$(B)/5_route.odb))
 $(eval $(call signature,eco_hold_fast,$(B)/5_2_eco_setup.odb $(COMMON_TCL) $(ECO_TCL) $(SDC_FILES),,$(B)/5_2_eco_setup.odb))
 $(eval $(call signature,eco_hold_slow,$(B)/5_3_eco_hold_fast.odb $(COMMON_TCL) $(ECO_TCL) $(SDC_FILES),,$(B)/5_3_eco_hold_fast.odb))
-$(eval $(call signature,finish,$(B)/5_4_eco_hold_slow.odb $(COMMON_TCL) $(FINISH_TCL) $(SDC_FILES),,$(B)/5_4_eco_hold_slow.odb))
+$(eval $(call signature,finish,$(B)/5_route.odb $(COMMON_TCL) $(FINISH_TCL) $(SDC_FILES),,$(B)/5_route.odb))
 
 # run-time copies of the kit's compressed Liberty
 MACRO_CELLS := fakeram7_128x64 fakeram7_256x32 fakeram7_256x34
@@ -111,7 +111,8 @@ $(B)/5_1_global_route.odb: $(B)/stamps/global_route.sig
 $(B)/5_route.odb: $(B)/stamps/route.sig
 	$(OPENROAD) flow/detail_route.tcl > $(B)/logs/5_route.log 2>&1 || { tail -30 $(B)/logs/5_route.log; exit 1; }
 
-# the last setup and hold misses of the routed database, by a scripted ECO at each corner
+# the last setup and hold misses of the routed database, by a scripted ECO at each corner; not yet a
+# stage of make signoff, since its first run broke the routed database (runs/routed_pass.rst)
 $(B)/5_2_eco_setup.odb: $(B)/stamps/eco_setup.sig
 	ECO_STEP=setup $(OPENROAD) flow/eco.tcl > $(B)/logs/5_2_eco_setup.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_setup.log; exit 1; }
 
