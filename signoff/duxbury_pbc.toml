@@ -51,6 +51,18 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk_core to clk_reg"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid*", "m_axi_awsize*", "m_axi_awburst*", "m_axi_awcache*", "m_axi_awprot*", "m_axi_awqos*",
+         "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "s_axil_bresp*", "s_axil_rresp*"]
+reason = "fixed by the interface manual (Ports): one write ID 0, 32-byte INCR beats, cache 0b0011, protection and QoS 0, bursts of at most 16 beats, register responses always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid*", "m_axi_bresp[0]", "s_axil_awprot*", "s_axil_arprot*",
+         "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "interface manual (Ports, Register port): the write ID is not checked; SLVERR and DECERR both stop the frame, so only bit 1 of the response is read; protection is not used; only word accesses are defined, so the low two address bits are not decoded"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
