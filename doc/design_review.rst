@@ -109,7 +109,10 @@ Findings
        fed from the net above the nearest register leaf.
      - the clock report script (slew at every pin of the tree), the
        floorplan check script on the final database (each SRAM's buffer and
-       its distance)
+       its distance). Run *final_2* (routed parasitics, SS): 26.3 to 28.6 ps
+       at the 14 memory clock pins, each behind a ``BUFx12f``; the floorplan
+       check passes. The inputs of those buffers reach 43.6 ps, which the
+       clock report lists with the other tree pins over 40 ps.
 
 Second review
 -------------

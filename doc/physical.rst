@@ -339,6 +339,27 @@ registers' clock arrivals around the mean and the fabric's own variation are
 counted. The
 figures are planned until the first timing run.
 
+Routing
+-------
+
+Signals route on M2 to M7 and the clock nets above the leaves on M6 and M7;
+the router's clock layer range applies to those nets only, and the leaf nets
+take the signal layers. M8 and M9 belong to the top. Global routing uses a
+layer adjustment of 0.25 and 20 rounds, and leaves any overflow to the
+detailed router. Setup, then slow-corner hold in functional mode with the
+test inputs free, are repaired from the saved global routes in a session of
+their own, since in the session of the full global route the incremental
+repair rerouted every net through a congested tile at each move. In the
+routed pass (run records, *routed pass*) global routing left no overflow and
+detailed routing reached no violation.
+
+The kit's technology file has no antenna rules, so no antenna repair runs.
+Decap and filler cells fill the rows after detailed routing; with them in
+the rows the router's pin access took about twice as long. A scripted ECO on
+the routed database (``flow/eco.tcl``: setup at SS, hold at FF, hold at SS)
+is written but is not a stage of ``make signoff``: in its first run the
+detailed router rerouted the whole design.
+
 Scan
 ----
 

@@ -254,3 +254,30 @@ tree's dummy loads, which OpenSTA gives as ``NULL``; the walk now skips them.
 In shift mode it finds no rising clock at the sinks behind clock gates, since
 OpenSTA passes no rising edge through an ICG whose scan enable is held at 1,
 and it fails on that count, as a check that cannot measure must.
+
+Fixes found on the final netlist and database
+---------------------------------------------
+
+The first runs of the scripts on the routed pass's final files (run
+``final_2``) failed for reasons of their own, not of the design:
+
+- The scan shift and reset simulations ran ``vvp`` inside their working
+  folder with a path relative to the project, and the scan bench read its
+  stimulus the same way, so both stopped with "Unable to open input file"
+  when ``make signoff`` passed a relative ``--build`` folder. Each reported
+  FAIL (no samples; the simulation did not finish) rather than a pass. Their
+  folders are now made absolute; both then passed on the final netlist.
+- The clock report looked up the timer's net names in the database, which
+  keeps the brackets of generate names escaped, and counted 1,202 of 4,224
+  routed clock nets as missing, so the clock wire by layer failed as
+  unmeasured. It now tries the escaped name too, and measures 13,241 um of
+  non-leaf clock wire, 67.5% of it on M6 and M7 (a miss).
+
+Layout picture
+--------------
+
+``scripts/layout_picture.py`` (``make layout-picture``) draws M2 to M7 of the
+final GDS. It stops with an error when a layer that it draws is missing from
+the kit's layer properties; with a layer name that the file does not hold
+added to its list, it stopped with "6 of 7 metal layers found" and exit
+status 1.

@@ -17,3 +17,11 @@ route_trial_1,RTL e5e3cbb placed_2 database after tree and hold,global_route (3 
 grt_4_trial,frozen RTL 22f25da,global_route (20 rounds),-81.0,-5771.3,-52.8,179,,,before setup repair inside the global route; that repair was stopped after 19 minutes without finishing ten moves
 grt_3,frozen RTL 22f25da,global_route (20 rounds),-54.9,-2409.2,-8.3,183,,,after setup repair with placement parasitics (+1.5 ps); no wide clock rule; clock above the leaves on M4 to M7; worst the strip builder's clock gate enable then the block writer's token word (first_full_pass.rst)
 ci_clean_clone_2,commit 7cf448b,global_place,,,,,,,make ci from a fresh clone with an empty HOME passes in about 17 minutes
+cts_4,frozen RTL 22f25da with the flow of 0bd96ab,cts,5.7,0.0,4.5,,,22393,delay buffers take the leaf driver's size; slew sizing; SRAM BUFx12f; 7061 hold buffers at FF func and 38 in shift at SS; clock report estimate: 115 clock pins over 40 ps (worst 99.3) skew 75.7 / 89.9 ps insertion 616.6 ps; CTS at 4 threads (routed_pass.rst)
+cts_trial_repeaters,frozen RTL 22f25da,cts,,,,,,,repair_clock_nets -max_wire_length 40 added: leaf means spread 582.1 to 673.3 ps after balancing; hold legalization failed (DPL-0036); left out
+grt_5,frozen RTL 22f25da tree of cts_3,global_route (20 rounds),4.4,0.0,1.6,172,,,clock above leaves on M4 to M7; repair from the saved routes in a session of its own: -110.6 ps to +4.4 ps in 64 moves and 646 hold buffers at SS func
+route_1,frozen RTL 22f25da tree of cts_3,detail_route,,,,,5,,8 threads; 56153 violations after iteration 0 and 5 still at iteration 32; stopped for route_2
+grt_6,frozen RTL 22f25da with the flow of 0bd96ab,global_route (20 rounds),4.7,0.0,5.0,0,,22797,clock above the leaves on M6 and M7; 1213 mm; before repair -33.0 ps and hold -22.1 ps; 6 threads (routed_pass.rst)
+route_2,frozen RTL 22f25da with the flow of 0bd96ab,detail_route,-25.9,-381.0,-10.0,,0,22797,zero violations after 8 iterations in 1 h 42 min at 6 threads; 987 mm; timing from extracted parasitics at SS func
+eco_trial_1,route_2 database,eco setup,5.8,,,,,,repair met setup in 23 resizes but the detailed router of the ECO rerouted the whole design (4.5 million violations at 80% of its first iteration) and was stopped; ECO not a stage of make signoff
+final_2,frozen RTL 22f25da with the flow of 0bd96ab,final,-25.9,-381.0,-24.9,,0,22797,fill and extraction of route_2 without ECO; views and GDS; whole sign-off run; hold -24.9 ps at FF on 827 endpoints; 10637 data pins over 80 ps slew at SS; clock report 67.5% of non-leaf clock wire on M6 and M7 (routed_pass.rst)
