@@ -25,3 +25,4 @@ grt_6,frozen RTL 22f25da with the flow of 0bd96ab,global_route (20 rounds),4.7,0
 route_2,frozen RTL 22f25da with the flow of 0bd96ab,detail_route,-25.9,-381.0,-10.0,,0,22797,zero violations after 8 iterations in 1 h 42 min at 6 threads; 987 mm; timing from extracted parasitics at SS func
 eco_trial_1,route_2 database,eco setup,5.8,,,,,,repair met setup in 23 resizes but the detailed router of the ECO rerouted the whole design (4.5 million violations at 80% of its first iteration) and was stopped; ECO not a stage of make signoff
 final_2,frozen RTL 22f25da with the flow of 0bd96ab,final,-25.9,-381.0,-24.9,,0,22797,fill and extraction of route_2 without ECO; views and GDS; whole sign-off run; hold -24.9 ps at FF on 827 endpoints; 10637 data pins over 80 ps slew at SS; clock report 67.5% of non-leaf clock wire on M6 and M7 (routed_pass.rst)
+ci_clean_clone_3,commit 4c24fdc,global_place,,,,,,,.ci/run (make ci) from a fresh clone with an empty HOME passes in about 12 minutes
