@@ -235,6 +235,7 @@ class pbc_mesh_gen;
     bit [7:0] s [3];
     bit [7:0] t;
     int sp;
+    int back;
     made = 0;
     while (made < ntri) begin
       seg = urange(0, 99);
@@ -282,7 +283,10 @@ class pbc_mesh_gen;
       end else if (seg < 68) begin
         for (int k = 0; k < 3 && made < ntri; k++) begin
           a = new_vertex(rand_coord(bx, spread), rand_coord(by, spread), rand_coord(bz, spread));
-          b = recent_slots[recent_slots.size() - 1 - urange(0, 3)];
+          // a read past the front of the queue returns slot 0, which may never have been written
+          back = urange(0, 3);
+          if (back > recent_slots.size() - 1) back = recent_slots.size() - 1;
+          b = recent_slots[recent_slots.size() - 1 - back];
           case (urange(0, 3))
             0: gen_triangle(a, a, b, random_box(cx, cy, tiles_x));
             1: gen_triangle(a, b, a, random_box(cx, cy, tiles_x));
@@ -3441,7 +3445,11 @@ module duxbury_pbc_tb;
     end
 
     // power-on reset at the minimum lengths
+    // the reset discards every transfer counted before it, such as one seen at the first edge from undriven
+    // ports, so the culler's dependencies count from here as after a core reset
     repeat (16) @(negedge clk_core);
+    g.gen_vtx_n = vtx_done;
+    g.gen_tri_n = tri_done;
     rst_core_n = 1;
     rst_reg_n = 1;
     wait_core(24);
