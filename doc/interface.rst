@@ -32,7 +32,7 @@ port                   dir  width  clock      use
 ``m_axi_awvalid``      out  1      clk_core
 ``m_axi_awready``      in   1      clk_core
 ``m_axi_awid``         out  4      clk_core   always 0
-``m_axi_awaddr``       out  40     clk_core
+``m_axi_awaddr``       out  40     clk_core   16-byte aligned, bits 3 to 0 always 0
 ``m_axi_awlen``        out  8      clk_core   0 to 15
 ``m_axi_awsize``       out  3      clk_core   always 5 (32 bytes)
 ``m_axi_awburst``      out  2      clk_core   always 1 (INCR)
@@ -101,6 +101,10 @@ window while any triangle transferred before the vertex still has to read
 until the held write has entered the window, and so is coded with the new
 record. While a triangle waits so, the strip builder emits with fewer than W
 entries, so the wait always ends.
+
+The window is not cleared by reset. A slot that has not been written since the
+last core reset holds an undefined record, and a triangle that names it breaks
+the first rule of the culler.
 
 Requests that meet on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,7 +245,9 @@ alone or together, and released in any order.
 Both clocks must run while a reset is held, because every flop has a
 synchronous reset. A reset takes effect three cycles of its own clock after
 its pin falls (two synchronizer stages and the reset register). Transfers in
-those cycles are ordinary transfers, and the reset then discards them.
+those cycles are ordinary transfers, and the reset then discards them. Before
+the first reset after power-up the ready and valid outputs are undefined, and
+the first reset discards any transfer that they showed.
 
 While ``rst_core_n`` holds the core in reset, ``vtx_ready``, ``tri_ready``,
 ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are low. A core reset

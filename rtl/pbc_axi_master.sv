@@ -93,7 +93,7 @@ module pbc_axi_master
   logic                   wq_pop;
 
   // address queue
-  logic [ADDR_W-1:0]      aq_addr [AQ_DEPTH];
+  logic [ADDR_W-1:4]      aq_addr [AQ_DEPTH];
   logic [3:0]             aq_len [AQ_DEPTH];
   logic [1:0]             aq_wr;
   logic [1:0]             aq_rd;
@@ -111,7 +111,7 @@ module pbc_axi_master
 
   // channel registers
   logic                   aw_valid_q;
-  logic [ADDR_W-1:0]      aw_addr_q;
+  logic [ADDR_W-1:4]      aw_addr_q;
   logic [3:0]             aw_len_q;
   logic                   aw_load;
   logic                   w_valid_q;
@@ -258,7 +258,7 @@ module pbc_axi_master
 
   always_ff @(posedge clk) begin
     if (aq_push) begin
-      aq_addr[aq_wr] <= sel_addr;
+      aq_addr[aq_wr] <= sel_addr[ADDR_W-1:4];
       aq_len[aq_wr] <= sel_len;
     end
   end
@@ -383,7 +383,8 @@ module pbc_axi_master
 
   assign m_axi_awvalid = aw_valid_q;
   assign m_axi_awid = 4'd0;
-  assign m_axi_awaddr = aw_addr_q;
+  // every source address is 16-byte aligned, so the low bits are tied
+  assign m_axi_awaddr = {aw_addr_q, 4'd0};
   assign m_axi_awlen = {4'd0, aw_len_q};
   assign m_axi_awsize = 3'd5;
   assign m_axi_awburst = 2'd1;

@@ -54,8 +54,9 @@ reason = "lockup latches where a scan chain passes from clk_core to clk_reg"
 [[allow]]
 what = "constant_output"
 names = ["m_axi_awid*", "m_axi_awsize*", "m_axi_awburst*", "m_axi_awcache*", "m_axi_awprot*", "m_axi_awqos*",
-         "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "s_axil_bresp*", "s_axil_rresp*"]
-reason = "fixed by the interface manual (Ports): one write ID 0, 32-byte INCR beats, cache 0b0011, protection and QoS 0, bursts of at most 16 beats, register responses always OKAY"
+         "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "s_axil_bresp*", "s_axil_rresp*",
+         "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]"]
+reason = "fixed by the interface manual (Ports): one write ID 0, 32-byte INCR beats, cache 0b0011, protection and QoS 0, bursts of at most 16 beats, register responses always OKAY, and every burst starts on a 16-byte boundary"
 
 [[allow]]
 what = "unread_input"
@@ -74,12 +75,6 @@ scheme = "reset"
 from = ["rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous register port reset pin, two-stage synchronizer u_sync_reg on clk_reg"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "test mode bypasses both synchronizers to their pins, so the tester drives the reset registers directly"
 
 # feed points for the IR analysis, where the top's M8 straps, assumed at y = 13, 33, 53 and 73 um, cross the
 # block's M7 supply straps; written by scripts/power_sources.py from the floorplan database
