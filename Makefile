@@ -19,7 +19,7 @@ PLACE_TCL := flow/place.tcl
 CTS_TCL := flow/cts.tcl flow/cts_hold.tcl
 SHIFT_HOLD_TCL := flow/shift_hold.tcl
 SETUP_REPAIR_TCL := flow/setup_repair.tcl
-GLOBAL_ROUTE_TCL := flow/route.tcl flow/route_repair.tcl
+GLOBAL_ROUTE_TCL := flow/route.tcl flow/route_hold.tcl flow/route_repair.tcl
 ROUTE_TCL := flow/detail_route.tcl
 ECO_TCL := flow/eco.tcl
 FINISH_TCL := flow/finish.tcl flow/views.tcl
@@ -41,7 +41,7 @@ place: $(B)/3_place.odb
 cts: $(B)/4_cts.odb
 global_route: $(B)/5_1_global_route.odb
 route: $(B)/5_route.odb
-eco: $(B)/5_4_eco_hold_slow.odb
+eco: $(B)/5_2_eco.odb
 finish: $(B)/6_final.odb
 views: $(B)/views.done
 
@@ -64,10 +64,8 @@ $(eval $(call signature,shift_hold,$(B)/4_cts.odb $(COMMON_TCL) $(SHIFT_HOLD_TCL
 $(eval $(call signature,setup_repair,$(B)/4_2_shift_hold.odb $(COMMON_TCL) $(SETUP_REPAIR_TCL) $(SDC_FILES),,$(B)/4_2_shift_hold.odb))
 $(eval $(call signature,global_route,$(B)/4_3_setup.odb $(COMMON_TCL) $(GLOBAL_ROUTE_TCL) $(SDC_FILES),,$(B)/4_3_setup.odb))
 $(eval $(call signature,route,$(B)/5_1_global_route.odb $(COMMON_TCL) $(ROUTE_TCL),,$(B)/5_1_global_route.odb))
-$(eval $(call signature,eco_setup,$(B)/5_route.odb $(COMMON_TCL) $(ECO_TCL) $(SDC_FILES),,$(B)/5_route.odb))
-$(eval $(call signature,eco_hold_fast,$(B)/5_2_eco_setup.odb $(COMMON_TCL) $(ECO_TCL) $(SDC_FILES),,$(B)/5_2_eco_setup.odb))
-$(eval $(call signature,eco_hold_slow,$(B)/5_3_eco_hold_fast.odb $(COMMON_TCL) $(ECO_TCL) $(SDC_FILES),,$(B)/5_3_eco_hold_fast.odb))
-$(eval $(call signature,finish,$(B)/5_route.odb $(COMMON_TCL) $(FINISH_TCL) $(SDC_FILES),,$(B)/5_route.odb))
+$(eval $(call signature,eco,$(B)/5_route.odb $(COMMON_TCL) $(ECO_TCL) $(SDC_FILES),,$(B)/5_route.odb))
+$(eval $(call signature,finish,$(B)/5_2_eco.odb $(COMMON_TCL) $(FINISH_TCL) $(SDC_FILES),,$(B)/5_2_eco.odb))
 
 # run-time copies of the kit's compressed Liberty
 MACRO_CELLS := fakeram7_128x64 fakeram7_256x32 fakeram7_256x34
@@ -106,21 +104,15 @@ $(B)/4_3_setup.odb: $(B)/stamps/setup_repair.sig
 
 $(B)/5_1_global_route.odb: $(B)/stamps/global_route.sig
 	$(OPENROAD) flow/route.tcl > $(B)/logs/5_1_0_global_route.log 2>&1 || { tail -30 $(B)/logs/5_1_0_global_route.log; exit 1; }
+	$(OPENROAD) flow/route_hold.tcl > $(B)/logs/5_1_1_hold_fast.log 2>&1 || { tail -30 $(B)/logs/5_1_1_hold_fast.log; exit 1; }
 	$(OPENROAD) flow/route_repair.tcl > $(B)/logs/5_1_global_route.log 2>&1 || { tail -30 $(B)/logs/5_1_global_route.log; exit 1; }
 
 $(B)/5_route.odb: $(B)/stamps/route.sig
 	$(OPENROAD) flow/detail_route.tcl > $(B)/logs/5_route.log 2>&1 || { tail -30 $(B)/logs/5_route.log; exit 1; }
 
-# the last setup and hold misses of the routed database, by a scripted ECO at each corner; not yet a
-# stage of make signoff, since its first run broke the routed database (runs/routed_pass.rst)
-$(B)/5_2_eco_setup.odb: $(B)/stamps/eco_setup.sig
-	ECO_STEP=setup $(OPENROAD) flow/eco.tcl > $(B)/logs/5_2_eco_setup.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_setup.log; exit 1; }
-
-$(B)/5_3_eco_hold_fast.odb: $(B)/stamps/eco_hold_fast.sig
-	ECO_STEP=hold_fast $(OPENROAD) flow/eco.tcl > $(B)/logs/5_3_eco_hold_fast.log 2>&1 || { tail -30 $(B)/logs/5_3_eco_hold_fast.log; exit 1; }
-
-$(B)/5_4_eco_hold_slow.odb: $(B)/stamps/eco_hold_slow.sig
-	ECO_STEP=hold_slow $(OPENROAD) flow/eco.tcl > $(B)/logs/5_4_eco_hold_slow.log 2>&1 || { tail -30 $(B)/logs/5_4_eco_hold_slow.log; exit 1; }
+# the last setup misses of the routed database, by a threshold swap that keeps every wire
+$(B)/5_2_eco.odb: $(B)/stamps/eco.sig
+	$(OPENROAD) flow/eco.tcl > $(B)/logs/5_2_eco.log 2>&1 || { tail -30 $(B)/logs/5_2_eco.log; exit 1; }
 
 $(B)/6_final.odb: $(B)/stamps/finish.sig
 	$(OPENROAD) flow/finish.tcl > $(B)/logs/6_finish.log 2>&1 || { tail -30 $(B)/logs/6_finish.log; exit 1; }

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-load_stage $build/5_route.odb func 1
+load_stage $build/5_2_eco.odb func 1
 
 # decap and filler of each threshold flavour, since the legalizer fills beside a cell with its own implant;
 # placed after routing, as the pin access of the router took twice as long with them in the rows

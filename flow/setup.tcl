@@ -145,10 +145,12 @@ proc write_outlines {file} {
   close $out
 }
 
-# buffer tree of fanout 20 over the pins, each buffer at the centre of its loads when their locations are given
+# buffer tree of fanout 20 over the pins, each buffer at the centre of its loads when their locations are given.
+# BUFx4 leaves reached 91 ps at the slow corner with global-route parasitics, and repair_design left them,
+# since case analysis holds the scan enable constant in functional mode: the tree is built of BUFx6f.
 proc enable_tree {root pins {locations {}} {prefix scan_enable}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
   set fanout 20
   set level 0
   while {[llength $pins] > $fanout} {

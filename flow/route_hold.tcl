@@ -1,0 +1,24 @@
+source [file dirname [info script]]/setup.tcl
+load_stage $build/5_1_0_global_route.odb func 1 FF
+
+# hold at the fast corner with global-route parasitics and the test inputs free. The repair at the clock
+# tree reads placement estimates, and routed hold there missed by up to 25 ps in run final_2, mostly on
+# scan paths between leaves. The estimate is written out and read back, so that the repair times every
+# net from one fixed set of parasitics and no net is rerouted during it: with the incremental global
+# route open, hold repair stopped with GRT-0183 (heap underflow in its maze router) after 1,280 buffers.
+# The nets of the new and moved cells are routed once the cells are legal.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+estimate_parasitics -global_routing -spef_file $build/5_1_1_hold_fast.spef
+read_spef $build/5_1_1_hold_fast.spef
+free_test_inputs
+one_thread { repair_timing -hold -hold_margin 15 -verbose }
+hold_test_inputs
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+report_stage 5_1_1_hold_fast
+save_stage 5_1_1_hold_fast
