@@ -346,19 +346,29 @@ Signals route on M2 to M7 and the clock nets above the leaves on M6 and M7;
 the router's clock layer range applies to those nets only, and the leaf nets
 take the signal layers. M8 and M9 belong to the top. Global routing uses a
 layer adjustment of 0.25 and 20 rounds, and leaves any overflow to the
-detailed router. Setup, then slow-corner hold in functional mode with the
-test inputs free, are repaired from the saved global routes in a session of
-their own, since in the session of the full global route the incremental
-repair rerouted every net through a congested tile at each move. In the
-routed pass (run records, *routed pass*) global routing left no overflow and
-detailed routing reached no violation.
+detailed router. Three sessions then repair from the saved global routes.
+The first repairs hold at FF in functional mode with the test inputs free.
+It times every net from one fixed set of global-route parasitics and routes
+the nets of the new cells only at its end, because hold repair with the
+incremental global route open stopped on a maze-router error (GRT-0183). The
+second repairs slew, setup and hold at SS, with the incremental global route
+open. The repair at the clock tree works from placement estimates, and after
+routing it had left 25 ps of hold at FF and 10,637 pins over the slew limit
+(run records, *routed pass*). In the session of a full global route the
+incremental repair rerouted every net through a congested tile at each move,
+so no repair runs there.
 
 The kit's technology file has no antenna rules, so no antenna repair runs.
 Decap and filler cells fill the rows after detailed routing; with them in
-the rows the router's pin access took about twice as long. A scripted ECO on
-the routed database (``flow/eco.tcl``: setup at SS, hold at FF, hold at SS)
-is written but is not a stage of ``make signoff``: in its first run the
-detailed router rerouted the whole design.
+the rows the router's pin access took about twice as long.
+
+The last setup misses of the routed database are mended by a scripted ECO
+(``flow/eco.tcl``) that swaps cells on the failing paths from the low to the
+super-low threshold flavour. The two flavours share the footprint and the pin
+shapes, so no wire changes. An ECO that adds or resizes cells needs the
+incremental global and detailed route, and in its only trial the detailed
+router rerouted the whole design, so hold and slew are closed before detailed
+routing.
 
 Scan
 ----

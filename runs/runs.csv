@@ -6,7 +6,7 @@ global_place_1,full RTL,global_place,-26972.6,-104628954.4,-6.0,0.10,,17036.7,un
 repair_stall,full RTL,place,,,,,,,repair_design stalled in the thread pool; one corner and one thread a session (repair_threads.rst)
 dpl_regions,full RTL,place,,,,,,,legalization failed on 3472 added buffers outside their regions; added cells now join the region they stand in
 ci_flow_1,full RTL with reworked block writer,global_place,-26379.9,-49497422.9,-1.4,0.10,,14879.4,ci-flow failed on VSS rails in the macro pin channels; rows now stay out of the channels
-ci_flow_2,full RTL with reworked block writer,global_place,-26379.9,-49497422.9,-1.4,0.10,,14879.4,ci-flow passes: endpoints constrained, macros legal, grid connected, floorplan and scan checks
+ci_flow_2,full RTL with reworked block writer,global_place,-26379.9,-49497422.9,-1.4,0.10,,14879.4,"ci-flow passes: endpoints constrained, macros legal, grid connected, floorplan and scan checks"
 placed_1,full RTL (block writer before its rework),place,-2.3,-65.1,-0.3,,,17809.0,repair_design then repair_timing at SS func; 41 violating endpoints all in u_block_writer (placed_timing.rst)
 legal_2,full RTL with reworked block writer,place (legalized; setup repair stopped),-750.8,-430191.2,-1.3,,,15914.0,worst u_block_writer.first_buf to acc_data[0][14] with 17 levels and 1946 ps arrival
 placed_2,full RTL commit e5e3cbb with the constraints of 4e89810,place,-6.4,-272.0,-11.2,,,,repair_design then repair_timing at SS func; 100 violating endpoints all in u_block_writer; SLVT 8.5% of 112925 instances; 4067 slew misses on the scan enable trees (placed_timing.rst)
@@ -26,3 +26,12 @@ route_2,frozen RTL 22f25da with the flow of 0bd96ab,detail_route,-25.9,-381.0,-1
 eco_trial_1,route_2 database,eco setup,5.8,,,,,,repair met setup in 23 resizes but the detailed router of the ECO rerouted the whole design (4.5 million violations at 80% of its first iteration) and was stopped; ECO not a stage of make signoff
 final_2,frozen RTL 22f25da with the flow of 0bd96ab,final,-25.9,-381.0,-24.9,,0,22797,fill and extraction of route_2 without ECO; views and GDS; whole sign-off run; hold -24.9 ps at FF on 827 endpoints; 10637 data pins over 80 ps slew at SS; clock report 67.5% of non-leaf clock wire on M6 and M7 (routed_pass.rst)
 ci_clean_clone_3,commit 4c24fdc,global_place,,,,,,,.ci/run (make ci) from a fresh clone with an empty HOME passes in about 12 minutes
+gatesim_trace_1,route_2 netlists and RTL of 22f25da,gate simulation,,,,,,,the bench counted one transfer at the first edge before reset and its random mesh named slot 0 before writing it; with the bench fixed RTL synth and final netlists pass all ten runs from five start states (closure_pass.rst)
+grt_slew_1,5_1_0 database of final_2,global_route repair,4.3,0.0,5.0,,,22932,repair_design before setup and hold at SS: 1313 buffers on 844 nets; 9455 pins still over 80 ps of which 9072 on the 432 scan-enable leaf nets (BUFx4 driving 20); 7 min 53 s at 4 threads
+grt_hold_fast_1,grt_slew_1 database,global_route hold FF,,,,,,,hold repair at FF with the incremental global route open stopped with GRT-0183 (heap underflow in the maze router) after 1280 buffers
+grt_hold_fast_2,grt_slew_1 database,global_route hold FF,,,,,,,a full global route in the FF session had not ended after 20 minutes with the default rounds; stopped
+grt_hold_fast_3,grt_slew_1 database,global_route hold FF,,,14.9,,,23299,global-route estimate written and read back as SPEF; hold at FF -23.0 to +14.9 ps (margin 15) with 5036 buffers; incremental global route afterwards gave every new net its guides; 11 min 38 s
+grt_hold_fast_4,5_1_0 database of final_2,global_route hold FF,,,-60.5,,,23237,SPEF read without the estimate: repair ran on wire load models (EST-0027) and clk_core to clk_reg paths ended at -60.5 ps; approach rejected
+grt_hold_fast_5,5_1_0 database of final_2,global_route hold FF,,,14.9,,,23168,flow/route_hold.tcl of d3773c1: hold at FF -30.2 to +14.9 ps with 5151 buffers; 12 min at 4 threads
+eco_vt_1,route_2 database,eco,2.3,0.0,-10.0,,,22797,flow/eco.tcl of d3773c1: one round swapped 318 cells of the 51 failing paths from LVT to SLVT; setup at SS -25.9 to +2.3 ps with no wire changed; hold at SS unchanged
+crossings_1,final_2 views with the configuration of 9bcbc1a,signoff crossings,,,,,,,passes 5 of 5 items once the shift-mode reset entry (a mode sign-off does not search) is removed; the pending row then fails as unneeded and is removed
