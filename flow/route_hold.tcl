@@ -11,12 +11,31 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 estimate_parasitics -global_routing -spef_file $build/5_1_1_hold_fast.spef
 read_spef $build/5_1_1_hold_fast.spef
+set block [ord::get_db_block]
+set known [dict create]
+foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
 free_test_inputs
 one_thread { repair_timing -hold -hold_margin 15 -verbose }
 hold_test_inputs
+
+# the incremental route reroutes only the nets that change while it is open, so each new buffer's pins
+# are connected again there; with the buffers left out, the next session found its global routes
+# missing the buffers' pins (EST-0026) and stopped in repair_design (RSZ-0074)
+global_route -start_incremental
+set touched 0
+foreach inst [$block getInsts] {
+  if {[dict exists $known [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    $iterm disconnect
+    $iterm connect $net
+    incr touched
+  }
+}
+puts "hold buffer pins connected again: $touched"
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
