@@ -1,26 +1,48 @@
 source [file dirname [info script]]/setup.tcl
 load_stage $build/5_1_1_hold_fast.odb func 1
 
-# slew, setup, then hold, at the slow corner with global-route parasitics; the nets of new, moved and
-# resized cells are routed again by the incremental global route. Slew had been repaired only with
-# placement estimates, and 13,721 pins were over 80 ps at global route in run final_2. Run in a session of its own: in the session of the
-# full global route, whose congestion data marks every net through an overflowed tile for rerouting,
-# the repair made no move in seven minutes; from the saved routes it mended -110.6 ps in 64 moves and
-# under three minutes. Hold at the slow corner had been repaired only in shift mode, where the registers
-# behind clock gates have no clock edge in the flow's timer; in functional mode with the test inputs
-# free, their scan paths missed by up to 31 ps with global-route parasitics.
+# slew, setup, then hold, at the slow corner with global-route parasitics. Slew had been repaired only
+# with placement estimates, and 13,721 pins were over 80 ps at global route in run final_2. Hold at the
+# slow corner had been repaired only in shift mode, where the registers behind clock gates have no clock
+# edge in the flow's timer; in functional mode with the test inputs free, their scan paths missed by up
+# to 31 ps with global-route parasitics.
+#
+# As in the fast-corner session, the repair times every net from one fixed set of parasitics, and the
+# nets of new and resized cells are routed afterwards: with the incremental global route open, setup
+# repair stopped in the first clean run with GRT-0228 (an edge usage of 65534, a count below zero, after
+# the repair had undone its own moves). Moves that change the pins of a cell that keeps its master
+# (buffer removal, pin swaps, cloning) are left out, since the route could not find those nets.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-estimate_parasitics -global_routing
-global_route -start_incremental
+estimate_parasitics -global_routing -spef_file $build/5_1_global_route_repair.spef
+read_spef $build/5_1_global_route_repair.spef
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 one_thread { repair_design -verbose }
-one_thread { repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose }
+one_thread { repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose }
 free_test_inputs
 one_thread { repair_timing -hold -hold_margin 15 -verbose }
 hold_test_inputs
+
+# new and resized cells are connected again with the incremental route open, so that it reroutes their nets
+global_route -start_incremental
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    $iterm disconnect
+    $iterm connect $net
+    incr touched
+  }
+}
+puts "pins of new and resized cells connected again: $touched"
 detailed_placement
-global_route -end_incremental -allow_congestion
 check_placement -verbose
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
