@@ -442,3 +442,13 @@ a review or a failing test, and the reason goes into the commit. The outline
 follows from the frozen RTL at 52% starting utilization and 5:1: a core of
 416.664 x 83.700 um and a die of 418.824 x 85.860 um (Duxbury-PBC physical
 plan, section Outline).
+
+Changes since the freeze:
+
+===========  ===============================================  ================================
+commit       change                                           reason
+===========  ===============================================  ================================
+9bcbc1a      write master drives ``m_axi_awaddr[3:0]`` as 0   sign-off's random comparison of
+             and holds bits 39 to 4 only                      the final netlist with the RTL
+                                                              (four unmatched registers)
+===========  ===============================================  ================================

@@ -35,3 +35,5 @@ grt_hold_fast_4,5_1_0 database of final_2,global_route hold FF,,,-60.5,,,23237,S
 grt_hold_fast_5,5_1_0 database of final_2,global_route hold FF,,,14.9,,,23168,flow/route_hold.tcl of d3773c1: hold at FF -30.2 to +14.9 ps with 5151 buffers; 12 min at 4 threads
 eco_vt_1,route_2 database,eco,2.3,0.0,-10.0,,,22797,flow/eco.tcl of d3773c1: one round swapped 318 cells of the 51 failing paths from LVT to SLVT; setup at SS -25.9 to +2.3 ps with no wire changed; hold at SS unchanged
 crossings_1,final_2 views with the configuration of 9bcbc1a,signoff crossings,,,,,,,passes 5 of 5 items once the shift-mode reset entry (a mode sign-off does not search) is removed; the pending row then fails as unneeded and is removed
+ci_clean_clone_4,commit 55f41cf,global_place,,,,,,,".ci/run (make ci) from a fresh clone with no HOME passes in 11 min 17 s, with NUM_THREADS=4 beside other runs"
+cts_fishbone_1,placement of clean_1,cts (tree only),,,,,,,"trunk on the centre line with 8 BUFx12f taps ahead of the builder: clk_core latest 461.1 ps against 514.3 ps for the flow's tree, skew over both clocks 52.8 against 46.7 ps, 80 clock pins over 40 ps, 1990 delay buffers; one-dimensional H-tree no faster (closure_pass.rst)"
