@@ -21,7 +21,7 @@ SHIFT_HOLD_TCL := flow/shift_hold.tcl
 SETUP_REPAIR_TCL := flow/setup_repair.tcl
 GLOBAL_ROUTE_TCL := flow/route.tcl flow/route_hold.tcl flow/route_repair.tcl
 ROUTE_TCL := flow/detail_route.tcl
-ECO_TCL := flow/eco.tcl
+ECO_TCL := flow/eco_extract.tcl flow/eco.tcl
 FINISH_TCL := flow/finish.tcl flow/views.tcl
 
 export FLOW_HOME BUILD_DIR NUM_THREADS
@@ -112,6 +112,7 @@ $(B)/5_route.odb: $(B)/stamps/route.sig
 
 # the last setup misses of the routed database, by a threshold swap that keeps every wire
 $(B)/5_2_eco.odb: $(B)/stamps/eco.sig
+	$(OPENROAD) flow/eco_extract.tcl > $(B)/logs/5_2_eco_extract.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(B)/logs/5_2_eco.log 2>&1 || { tail -30 $(B)/logs/5_2_eco.log; exit 1; }
 
 $(B)/6_final.odb: $(B)/stamps/finish.sig

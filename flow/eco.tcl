@@ -6,9 +6,6 @@ load_stage $build/5_route.odb func 1 SS
 # routed. An incremental global and detailed route on this database rerouted the whole block, so the ECO
 # moves no cell and adds none. Paths are mended to 3 ps, which sign-off's extraction of the same wires
 # matched to 0.1 ps in run final_2.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_eco_before.spef
 read_spef $build/5_2_eco_before.spef
 report_stage 5_2_eco_before
 
