@@ -365,7 +365,10 @@ the rows the router's pin access took about twice as long.
 The last setup misses of the routed database are mended by a scripted ECO
 (``flow/eco.tcl``) that swaps cells on the failing paths from the low to the
 super-low threshold flavour. The two flavours share the footprint and the pin
-shapes, so no wire changes. An ECO that adds or resizes cells needs the
+shapes, so no wire changes. The parasitics are extracted in a session of
+their own, because the extractor rewrites the wires that it reads: saved
+after extraction, a routed database lost the router's patch shapes, and its
+GDS failed DRC. An ECO that adds or resizes cells needs the
 incremental global and detailed route, and in its only trial the detailed
 router rerouted the whole design, so hold and slew are closed before detailed
 routing.

@@ -221,3 +221,71 @@ branches, and the leaves without a gate arrive near 330 ps and need about
 1,900 delay buffers to be balanced. The trunk is not yet in ``flow/cts.tcl``:
 the gated branches and a balancing that delays only register leaves come
 first. Clock wire by layer was not measured, as no trial tree was routed.
+
+Detailed routing took 33 iterations and 1 h 37 min at 12 threads to reach
+no violation (73,985 after the first, 330 after the seventh, 2 from the
+twenty-first to the thirty-second). With parasitics extracted from the routed
+wires, setup at SS had lost 34.6 ps against the global route, and the ECO
+mended it without changing a wire::
+
+    stage 5_2_eco_before: wns -45.9 ps, tns -2582.8 ps, whs 22.1 ps
+    eco round 1: 148 failing endpoints, 588 cells to super-low threshold, worst 16.6 ps
+    stage 6_final: wns 16.6 ps, tns 0.0 ps, whs 22.1 ps
+
+These are the flow's own figures at SS in functional mode; sign-off's run on
+the final database follows.
+
+Sign-off of the clean run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off ran from ``make signoff`` on the final database, views and GDS of
+``clean_1``. Timing passed in both modes at SS, TT and FF with the routed
+parasitics; the slack check failed only because its pending row, written for
+``final_2``, no longer had a miss under it, and the row is removed. Worst
+slack from sign-off's reports:
+
+=====  ==================  ==================  ==================
+mode   SS setup / hold     TT setup / hold     FF setup / hold
+=====  ==================  ==================  ==================
+func   +4.0 / +22.1 ps     +201.3 / +14.4 ps   +267.5 / +3.3 ps
+shift  +4478 / +22.1 ps    +4674 / +14.4 ps    +4739 / +3.3 ps
+=====  ==================  ==================  ==================
+
+The gate-level simulation (20 of 20), the random comparison with the RTL
+(7 of 7), structure (7 of 7) and crossings (4 of 4) now pass. Data slew fell
+from 10,637 pins over 80 ps at SS to 2,813 (worst 140.3 ps), and at TT and FF
+the worst pins are the scan enable at the block assembler's clock gates.
+
+DRC and LVS failed, both of which ``final_2`` had passed::
+
+    FAIL  lvs  gds/wires: 27 wires, vias or pins of the database are missing from the GDS
+    FAIL  drc  rule/V1.M2.EN.2: 25951, rule/M3.S.6: 3024, rule/M2.S.6: 608, rule/V1.S.3: 18,
+               rule/M2.S.2: 1; stock blocks have none
+
+The errors lie all over the die, at ordinary low-Vt cells rather than the
+cells that the ECO swapped. The DEF written from the final database was half
+the size of ``final_2``'s and held none of the router's patch shapes (0
+against 215,366), while a DEF written from the routed database of
+``clean_1`` held 213,421. The ECO had saved its database after extracting
+parasitics from it, and the extractor rewrites the wires that it reads; the
+finish stage saves before it extracts. The GDS stream also joined 30
+short-edged M2 paths, which it had not done for ``final_2``. The ECO now
+extracts in a session of its own and reads the parasitics back in the
+session that swaps and saves. Rerun on the routed database of ``clean_1``, it
+made the same 588 swaps and the same +16.6 ps, and the DEF of its final
+database again held the 213,421 patch shapes; whether the GDS is then clean is
+for the next sign-off run.
+
+The clock check passed 14 of 16 items: 14 of 18,381 register clock pins were
+over 40 ps at TT in both modes (worst 109.4 ps at
+``u_block_assembler.blk_tri_count[11]``). Those figures come from the
+database whose wires the extractor had rewritten.
+
+The check lines of the run as printed, without the texts of the pending rows,
+are in ``runs/signoff_clean_1.txt``. They were taken while sign-off's routing
+check was still running; that check, sign-off's record of the run and the
+project's checks that follow it in ``make signoff`` (floorplan, SLVT share,
+clock report, scan shift, four-state reset) had not ended when this record
+was committed, so ``runs/signoff.csv`` has no row for ``clean_1`` and the
+clock report of this layout is not in ``runs/``. The layout picture
+``runs/duxbury_pbc_layout.png`` is of the GDS of ``clean_1``.
