@@ -256,7 +256,10 @@ The gate-level simulation (20 of 20), the random comparison with the RTL
 from 10,637 pins over 80 ps at SS to 2,813 (worst 140.3 ps), and at TT and FF
 the worst pins are the scan enable at the block assembler's clock gates.
 
-DRC and LVS failed, both of which ``final_2`` had passed::
+Routing, DRC and LVS failed, all of which ``final_2`` had passed. The
+routing check counted corner spacing errors on M2 to M7 (12,925 on M3) and
+end-of-line errors on M2 to M4, and noted that no wire had a patch, since
+extraction drops them::
 
     FAIL  lvs  gds/wires: 27 wires, vias or pins of the database are missing from the GDS
     FAIL  drc  rule/V1.M2.EN.2: 25951, rule/M3.S.6: 3024, rule/M2.S.6: 608, rule/V1.S.3: 18,
@@ -281,11 +284,11 @@ over 40 ps at TT in both modes (worst 109.4 ps at
 ``u_block_assembler.blk_tri_count[11]``). Those figures come from the
 database whose wires the extractor had rewritten.
 
-The check lines of the run as printed, without the texts of the pending rows,
-are in ``runs/signoff_clean_1.txt``. They were taken while sign-off's routing
-check was still running; that check, sign-off's record of the run and the
-project's checks that follow it in ``make signoff`` (floorplan, SLVT share,
-clock report, scan shift, four-state reset) had not ended when this record
-was committed, so ``runs/signoff.csv`` has no row for ``clean_1`` and the
-clock report of this layout is not in ``runs/``. The layout picture
+The verdict was SIGNOFF FAIL with 22 checks passed; failed: routing, drc,
+lvs and slack; open: clocks and electrical. The check lines of the run as
+printed, without the texts of the pending rows, are in
+``runs/signoff_clean_1.txt``, and its figures in ``runs/signoff.csv``. The
+project's checks that follow in ``make signoff`` had not all ended when this
+record was committed (the SLVT share had passed at 5.1%), so the clock
+report of this layout is not in ``runs/``. The layout picture
 ``runs/duxbury_pbc_layout.png`` is of the GDS of ``clean_1``.

@@ -40,4 +40,4 @@ cts_fishbone_1,placement of clean_1,cts (tree only),,,,,,,"trunk on the centre l
 clean_1_grt,RTL and flow of a9d2389 from a clean checkout,global_route,-11.3,-41.9,28.1,,,22495,"after two stops (RSZ-0074 on missing routes to hold buffers, GRT-0228 in setup repair) fixed in 9a774e7 and a9d2389; FF hold session 2400 buffers to +14.5 ps; SS session 981 slew buffers on 597 nets; 1218 pins over 80 ps left (closure_pass.rst)"
 clean_1_route,clean_1_grt database,detail_route,-45.9,-2582.8,22.1,,0,22495,"33 iterations in 1 h 37 min at 12 threads; 73985 violations after the first, 2 from the 21st to the 32nd; timing from extracted parasitics at SS func"
 clean_1_eco,clean_1_route database,eco,16.6,0.0,22.1,,,,"588 cells LVT to SLVT on 148 failing endpoints; the database was saved after extraction, which dropped 213421 patch shapes from its wires (fixed in 82b9e44; rerun keeps them)"
-clean_1,clean_1_eco database,final,4.0,0.0,3.3,,,,"sign-off: timing met in both modes at SS TT FF (setup SS +4.0 ps, hold FF +3.3 ps); gatesim rtl structure crossings pass; DRC and LVS fail on the ECO's rewritten wires; 2813 data pins over 80 ps at SS; 14 register clock pins over 40 ps at TT; routing check and project checks not ended at the commit (closure_pass.rst, signoff_clean_1.txt)"
+clean_1,clean_1_eco database,final,4.0,0.0,3.3,,,,"sign-off: timing met in both modes at SS TT FF (setup SS +4.0 ps, hold FF +3.3 ps); gatesim rtl structure crossings pass; routing DRC and LVS fail on the ECO's rewritten wires (SIGNOFF FAIL, 22 passed); 2813 data pins over 80 ps at SS; 14 register clock pins over 40 ps at TT; project checks after the SLVT share (5.1%) not ended at the commit (closure_pass.rst, signoff_clean_1.txt)"
