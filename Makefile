@@ -19,9 +19,9 @@ PLACE_TCL := flow/place.tcl
 CTS_TCL := flow/cts.tcl flow/cts_hold.tcl
 SHIFT_HOLD_TCL := flow/shift_hold.tcl
 SETUP_REPAIR_TCL := flow/setup_repair.tcl
-GLOBAL_ROUTE_TCL := flow/route.tcl flow/route_hold.tcl flow/route_repair.tcl
+GLOBAL_ROUTE_TCL := flow/route.tcl flow/route_repair.tcl flow/route_hold.tcl
 ROUTE_TCL := flow/detail_route.tcl
-ECO_TCL := flow/eco_extract.tcl flow/eco.tcl
+ECO_TCL := flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl
 FINISH_TCL := flow/finish.tcl flow/views.tcl
 
 export FLOW_HOME BUILD_DIR NUM_THREADS
@@ -104,16 +104,21 @@ $(B)/4_3_setup.odb: $(B)/stamps/setup_repair.sig
 
 $(B)/5_1_global_route.odb: $(B)/stamps/global_route.sig
 	$(OPENROAD) flow/route.tcl > $(B)/logs/5_1_0_global_route.log 2>&1 || { tail -30 $(B)/logs/5_1_0_global_route.log; exit 1; }
-	$(OPENROAD) flow/route_hold.tcl > $(B)/logs/5_1_1_hold_fast.log 2>&1 || { tail -30 $(B)/logs/5_1_1_hold_fast.log; exit 1; }
-	$(OPENROAD) flow/route_repair.tcl > $(B)/logs/5_1_global_route.log 2>&1 || { tail -30 $(B)/logs/5_1_global_route.log; exit 1; }
+	HOLD_IN=5_1_0_global_route HOLD_OUT=5_1_1_hold_fast HOLD_MARGIN=15 \
+	  $(OPENROAD) flow/route_hold.tcl > $(B)/logs/5_1_1_hold_fast.log 2>&1 || { tail -30 $(B)/logs/5_1_1_hold_fast.log; exit 1; }
+	$(OPENROAD) flow/route_repair.tcl > $(B)/logs/5_1_2_repair_slow.log 2>&1 || { tail -30 $(B)/logs/5_1_2_repair_slow.log; exit 1; }
+	HOLD_IN=5_1_2_repair_slow HOLD_OUT=5_1_global_route HOLD_MARGIN=10 \
+	  $(OPENROAD) flow/route_hold.tcl > $(B)/logs/5_1_global_route.log 2>&1 || { tail -30 $(B)/logs/5_1_global_route.log; exit 1; }
 
 $(B)/5_route.odb: $(B)/stamps/route.sig
 	$(OPENROAD) flow/detail_route.tcl > $(B)/logs/5_route.log 2>&1 || { tail -30 $(B)/logs/5_route.log; exit 1; }
 
-# the last setup misses of the routed database, by a threshold swap that keeps every wire
+# the last setup and slew misses of the routed database, by a threshold swap that keeps every wire,
+# with hold checked at the fast corner
 $(B)/5_2_eco.odb: $(B)/stamps/eco.sig
 	$(OPENROAD) flow/eco_extract.tcl > $(B)/logs/5_2_eco_extract.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(B)/logs/5_2_eco.log 2>&1 || { tail -30 $(B)/logs/5_2_eco.log; exit 1; }
+	$(OPENROAD) flow/eco_hold.tcl > $(B)/logs/5_2_eco_hold.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_hold.log; exit 1; }
 
 $(B)/6_final.odb: $(B)/stamps/finish.sig
 	$(OPENROAD) flow/finish.tcl > $(B)/logs/6_finish.log 2>&1 || { tail -30 $(B)/logs/6_finish.log; exit 1; }

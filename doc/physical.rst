@@ -218,7 +218,13 @@ leaves that arrive early take delay buffers at their root, each of the size
 of the leaf's driver, until each reaches the 95th percentile of the leaves
 less 25 ps; delay buffers of the smallest size had left 7,966 clock pins over
 40 ps. ``clk_reg`` then takes a chain of buffers at its root until its mean
-insertion delay is within 15 ps of that of ``clk_core``. After the tree the
+insertion delay is within 15 ps of that of ``clk_core``. Ahead of those steps,
+a register more than 30 um from its leaf buffer moves to the nearest other
+leaf buffer within 20 um that has fewer than 20 loads, and a clock net of more
+than 24 loads is split in two along its longer side, the second half on a
+buffer of the driver's size fed from the driver's input: in run ``clean_1``
+one leaf held 16 registers over 75 um, whose clock pins reached 109 ps at TT,
+and one net of the builder drove 26 leaf buffers. After the tree the
 scan chains are reordered so that flops on one leaf follow each other, which
 leaves shift-mode hold little to pad. The figures of this tree are in the run
 records (*routed pass*), and the fishbone remains open.
@@ -347,25 +353,36 @@ the router's clock layer range applies to those nets only, and the leaf nets
 take the signal layers. M8 and M9 belong to the top. Global routing uses a
 layer adjustment of 0.25 and 20 rounds, and leaves any overflow to the
 detailed router. Three sessions then repair from the saved global routes.
-The first repairs hold at FF in functional mode with the test inputs free.
-It times every net from one fixed set of global-route parasitics and routes
-the nets of the new cells only at its end, because hold repair with the
-incremental global route open stopped on a maze-router error (GRT-0183). The
-second repairs slew, setup and hold at SS, with the incremental global route
-open. The repair at the clock tree works from placement estimates, and after
-routing it had left 25 ps of hold at FF and 10,637 pins over the slew limit
-(run records, *routed pass*). In the session of a full global route the
-incremental repair rerouted every net through a congested tile at each move,
-so no repair runs there.
+Each times every net from one fixed set of global-route parasitics, written
+out and read back, and routes the nets of its new and resized cells with the
+incremental global route only at its end: with the incremental route open
+during repair, OpenROAD stopped on maze-router errors (GRT-0183 in hold
+repair, GRT-0228 in setup repair). The first session repairs hold at FF with
+the test inputs free and a margin of 15 ps. The second repairs slew, setup and
+hold at SS in functional mode, the slew with the test inputs free (sign-off
+judges the transition of the scan and test enable trees, which case analysis
+holds constant) and 15% under the limit, since the repair's new nets have no
+parasitics in the fixed set and routed wires come out longer than the global
+routes; a second slew round follows from the new global routes. The third
+repeats the fast-corner hold repair with a margin of 10 ps, because the slew
+repair's resized cells took the fast-corner hold slack at global route from
++14.5 to +2.8 ps, while a fast-corner repair only after the slow-corner
+session took setup at SS from -12.2 to -40.4 ps with its 2,362 buffers
+(trials on the database of run ``clean_1``). The repair at the clock tree
+works from placement estimates, and after routing it had left 25 ps of hold
+at FF and 10,637 pins over the slew limit (run records, *routed pass*).
 
 The kit's technology file has no antenna rules, so no antenna repair runs.
 Decap and filler cells fill the rows after detailed routing; with them in
 the rows the router's pin access took about twice as long.
 
-The last setup misses of the routed database are mended by a scripted ECO
-(``flow/eco.tcl``) that swaps cells on the failing paths from the low to the
-super-low threshold flavour. The two flavours share the footprint and the pin
-shapes, so no wire changes. The parasitics are extracted in a session of
+The last setup and slew misses of the routed database are mended by a
+scripted ECO (``flow/eco.tcl``) that swaps cells on the failing paths, and the
+drivers of nets with a pin over the slew limit, from the low to the super-low
+threshold flavour. The two flavours share the footprint and the pin shapes,
+so no wire changes. A session at FF (``flow/eco_hold.tcl``) then returns to
+the low flavour every swapped cell with a pin under 2 ps of hold slack, with
+the test inputs free. The parasitics are extracted in a session of
 their own, because the extractor rewrites the wires that it reads: saved
 after extraction, a routed database lost the router's patch shapes, and its
 GDS failed DRC. An ECO that adds or resizes cells needs the

@@ -74,6 +74,136 @@ dict for {name net} $memory_clocks {
   puts "memory clock: $name from [$feed getName]"
 }
 
+# A register whose leaf buffer stands more than 30 um away moves to the nearest other leaf buffer within
+# 20 um that has fewer than 20 loads. In run clean_1 one leaf held 16 registers over 75 um, whose clock
+# pins reached 109 ps of transition at TT (limit 40); a split of such a leaf only moved the long wire
+# into the net above it.
+proc rehome_far_registers {far near room} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $registers] == 0} continue
+    lappend leaves [list $net $driver $registers]
+  }
+  set loads [dict create]
+  set places [dict create]
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    dict set loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
+    dict set places [$net getName] [list $net {*}[[$driver findITerm Y] getAvgXY]]
+  }
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf net driver registers
+    lassign [[$driver findITerm Y] getAvgXY] found dx dy
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) <= $far * $dbu} continue
+      set best ""
+      set best_distance [expr {$near * $dbu}]
+      dict for {name place} $places {
+        lassign $place other found ox oy
+        if {$name eq [$net getName] || [dict get $loads $name] >= $room} continue
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect $best
+      dict incr loads [$best getName]
+      dict incr loads [$net getName] -1
+      incr moved
+    }
+  }
+  puts "clock leaves: $moved registers moved to a nearer leaf buffer"
+}
+rehome_far_registers 30.0 20.0 20
+
+# a clock net of more than 24 loads is split in two along its longer side, the second half on a buffer of
+# the driver's size fed from the driver's input; in run clean_1 one upper net of the builder drove 26 leaf
+# buffers, against the fanout limit of 24
+proc split_clock_nets {max_loads} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend nets $net }
+  }
+  set count 0
+  foreach net $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getBTerms]] > 0} continue
+    if {[llength $loads] <= $max_loads} continue
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed {}
+    foreach iterm $loads x $xs y $ys { lappend keyed [list [expr {$axis ? $y : $x}] $iterm $x $y] }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set first [lrange $keyed 0 [expr {$half - 1}]]
+    set second [lrange $keyed $half end]
+    set input [[$driver findITerm A] getNet]
+    set name "clkbuf_split_$::clock_splits"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set split_net [odb::dbNet_create $block "clknet_split_$::clock_splits"]
+    incr ::clock_splits
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $split_net
+    foreach group [list $first $second] inst [list $driver $buffer] {
+      set sx 0
+      set sy 0
+      foreach entry $group {
+        incr sx [lindex $entry 2]
+        incr sy [lindex $entry 3]
+      }
+      $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $inst setPlacementStatus PLACED
+    }
+    foreach entry $second {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    puts "clock net split: [$net getName], [llength $loads] loads, [llength $first] stay on [$driver getName], [llength $second] on $name"
+    incr count
+  }
+  return $count
+}
+set clock_splits 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {[split_clock_nets 24] == 0} break
+}
+
 # port budgets follow the tree
 read_constraints func
 estimate_parasitics -placement

@@ -1,5 +1,12 @@
 source [file dirname [info script]]/setup.tcl
-load_stage $build/5_1_0_global_route.odb func 1 FF
+# The session runs twice: ahead of the slow-corner repair with a margin of 15 ps, and after it with a
+# margin of 10 ps. In a trial on run clean_1's database the slow-corner slew repair's resized cells took
+# the fast-corner hold slack at global route from +14.5 to +2.8 ps; with the fast-corner session only
+# after the slow-corner repair, its 2,362 buffers took setup at SS from -12.2 to -40.4 ps.
+set hold_in $::env(HOLD_IN)
+set hold_out $::env(HOLD_OUT)
+set hold_margin $::env(HOLD_MARGIN)
+load_stage $build/$hold_in.odb func 1 FF
 
 # hold at the fast corner with global-route parasitics and the test inputs free. The repair at the clock
 # tree reads placement estimates, and routed hold there missed by up to 25 ps in run final_2, mostly on
@@ -9,13 +16,13 @@ load_stage $build/5_1_0_global_route.odb func 1 FF
 # The nets of the new and moved cells are routed once the cells are legal.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-estimate_parasitics -global_routing -spef_file $build/5_1_1_hold_fast.spef
-read_spef $build/5_1_1_hold_fast.spef
+estimate_parasitics -global_routing -spef_file $build/$hold_out.spef
+read_spef $build/$hold_out.spef
 set block [ord::get_db_block]
 set known [dict create]
 foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
 free_test_inputs
-one_thread { repair_timing -hold -hold_margin 15 -verbose }
+one_thread { repair_timing -hold -hold_margin $hold_margin -verbose }
 hold_test_inputs
 
 # the incremental route reroutes only the nets that change while it is open, so each new buffer's pins
@@ -39,5 +46,5 @@ check_placement -verbose
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
-report_stage 5_1_1_hold_fast
-save_stage 5_1_1_hold_fast
+report_stage $hold_out
+save_stage $hold_out

@@ -7,9 +7,9 @@ load_stage $build/5_1_1_hold_fast.odb func 1
 # edge in the flow's timer; in functional mode with the test inputs free, their scan paths missed by up
 # to 31 ps with global-route parasitics.
 #
-# As in the fast-corner session, the repair times every net from one fixed set of parasitics, and the
-# nets of new and resized cells are routed afterwards: with the incremental global route open, setup
-# repair stopped in the first clean run with GRT-0228 (an edge usage of 65534, a count below zero, after
+# As in the fast-corner sessions before and after it, the repair times every net from one fixed set of
+# parasitics, and the nets of new and resized cells are routed afterwards: with the incremental global
+# route open, setup repair stopped in the first clean run with GRT-0228 (an edge usage of 65534, a count below zero, after
 # the repair had undone its own moves). Moves that change the pins of a cell that keeps its master
 # (buffer removal, pin swaps, cloning) are left out, since the route could not find those nets.
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -19,31 +19,54 @@ read_spef $build/5_1_global_route_repair.spef
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-one_thread { repair_design -verbose }
+
+# Slew is repaired with the test inputs free: under the case analysis of functional mode the scan and
+# test enable trees are constant and repair leaves them, while sign-off judges their transition (in run
+# clean_1, 447 of the 2,813 routed pins over 80 ps at SS were on those trees). The target is 15% under
+# the limit, since the repair's new nets have no parasitics in the fixed set and the routed wires come
+# out longer than the global routes (1,218 pins over at global route, 2,813 routed, in run clean_1).
+set slew_margin 15
+free_test_inputs
+one_thread { repair_design -slew_margin $slew_margin -verbose }
+hold_test_inputs
 one_thread { repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose }
 free_test_inputs
 one_thread { repair_timing -hold -hold_margin 15 -verbose }
 hold_test_inputs
 
 # new and resized cells are connected again with the incremental route open, so that it reroutes their nets
-global_route -start_incremental
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    $iterm disconnect
-    $iterm connect $net
-    incr touched
+proc reroute_changed {masters} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      $iterm disconnect
+      $iterm connect $net
+      incr touched
+    }
   }
+  puts "pins of new and resized cells connected again: $touched"
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
 }
-puts "pins of new and resized cells connected again: $touched"
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion
+reroute_changed $masters
+
+# a second slew round from the global routes of the first round's buffers and of the hold buffers
+estimate_parasitics -global_routing -spef_file $build/5_1_global_route_slew.spef
+read_spef $build/5_1_global_route_slew.spef
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+free_test_inputs
+one_thread { repair_design -slew_margin $slew_margin -verbose }
+hold_test_inputs
+reroute_changed $masters
 
 estimate_parasitics -global_routing
-report_stage 5_1_global_route
-save_stage 5_1_global_route
+report_stage 5_1_2_repair_slow
+save_stage 5_1_2_repair_slow

@@ -1,0 +1,44 @@
+source [file dirname [info script]]/setup.tcl
+load_stage $build/5_2_eco_slow.odb func 1 FF
+
+# hold at the fast corner after the threshold swaps of the slow-corner session, on the same extracted
+# wires (the kit has one set of extraction rules). Every cell that the ECO swapped and that has a pin
+# whose hold slack is under 2 ps, with the test inputs free, goes back to the low flavour.
+read_spef $build/5_2_eco_before.spef
+free_test_inputs
+set margin 2.0
+# the swapped cells by name, matched against every cell, since a name with brackets is no pattern
+set listed [dict create]
+set f [open $build/5_2_eco_swaps.txt]
+while {[gets $f name] >= 0} { dict set listed $name 1 }
+close $f
+set swapped {}
+foreach inst [get_cells -hierarchical *] {
+  if {[dict exists $listed [get_full_name $inst]]} { lappend swapped $inst }
+}
+if {[llength $swapped] != [dict size $listed]} { error "eco hold: [dict size $listed] cells listed, [llength $swapped] found" }
+set reverted 0
+for {set round 1} {$round <= 5} {incr round} {
+  set back {}
+  foreach inst $swapped {
+    if {![string match *_ASAP7_75t_SL [get_name [get_lib_cells -of_objects $inst]]]} continue
+    foreach pin [get_pins -of_objects $inst] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $margin} {
+        lappend back $inst
+        break
+      }
+    }
+  }
+  puts "eco hold round $round: [llength $back] swapped cells with hold slack under $margin ps, worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+  if {[llength $back] == 0} break
+  foreach inst $back {
+    replace_cell $inst [get_lib_cells */[regsub {_SL$} [get_name [get_lib_cells -of_objects $inst]] _L]]
+    incr reverted
+  }
+}
+puts "eco hold: $reverted cells back to the low threshold"
+hold_test_inputs
+
+save_stage 5_2_eco
+report_stage 5_2_eco_fast
