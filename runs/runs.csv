@@ -41,3 +41,12 @@ clean_1_grt,RTL and flow of a9d2389 from a clean checkout,global_route,-11.3,-41
 clean_1_route,clean_1_grt database,detail_route,-45.9,-2582.8,22.1,,0,22495,"33 iterations in 1 h 37 min at 12 threads; 73985 violations after the first, 2 from the 21st to the 32nd; timing from extracted parasitics at SS func"
 clean_1_eco,clean_1_route database,eco,16.6,0.0,22.1,,,,"588 cells LVT to SLVT on 148 failing endpoints; the database was saved after extraction, which dropped 213421 patch shapes from its wires (fixed in 82b9e44; rerun keeps them)"
 clean_1,clean_1_eco database,final,4.0,0.0,3.3,,,,"sign-off: timing met in both modes at SS TT FF (setup SS +4.0 ps, hold FF +3.3 ps); gatesim rtl structure crossings pass; routing DRC and LVS fail on the ECO's rewritten wires (SIGNOFF FAIL, 22 passed); 2813 data pins over 80 ps at SS; 14 register clock pins over 40 ps at TT; project checks after the SLVT share (5.1%) not ended at the commit (closure_pass.rst, signoff_clean_1.txt)"
+slew_trace_1,clean_1 final database,final,,,,,,,"slew violators at SS with extracted parasitics traced to drivers: 2813 pins on 757 nets; 447 pins on 54 scan-enable and fanout-tree leaves (BUFx6f with 19 or 20 loads) left by repair under case analysis; 87 nets touch a hold buffer; 14 register clock pins over 40 ps on one leaf of 16 registers over 75 um (clean_pass.rst)"
+grt_slew_2,5_1_1_hold_fast database of clean_1,global_route repair SS,-12.2,-22.2,30.7,,,22689,"slew repaired with the test inputs free and a 15% margin in two rounds: 3046 then 128 violations, 2641 buffers; 36 slew and fanout violators at SS (1218 in clean_1); FF hold +2.8 ps (+5.3 in clean_1)"
+grt_slew_3,5_1_0_global_route database of clean_1,global_route repair SS then hold FF,-40.4,-162.9,35.0,,,22686,"order reversed: FF hold last took FF hold to +14.5 ps with 2362 buffers but setup to -40.4 ps; 93 violators; not adopted"
+grt_slew_4,grt_slew_2 database,global_route hold FF again,-12.2,-24.2,30.7,,,22690,"second FF hold session at a 10 ps margin: 13 buffers for 14 endpoints, FF hold +10.6 ps, setup kept; 36 violators; adopted (flow of ab729bd)"
+cts_leaf_1,placement of clean_1,cts (tree stage),5.1,0.0,,,,21859,"registers over 30 um from their leaf buffer moved to one within 20 um with fewer than 20 loads (22 moved) and the 26-load net split; clk_core 470.9-514.3 ps, skew both clocks 46.7 ps, tree pins over 40 ps 101 at SS and 20 at FF (128 and 45 before), placement parasitics; a split of wide leaves tried first moved the long wire up a level (latest 526.1 ps) and was dropped"
+eco_slew_1,5_route database of clean_1,eco,17.3,0.0,3.3,,,22495,"same 588 setup swaps, then 753 slew-violator drivers to SLVT with the test inputs free: 2813 to 383 pins over 80 ps at SS; FF session found no swapped cell under 2 ps of hold (worst +3.3 ps); at a 10 ps margin it returned 25; a list naming a missing cell stopped it with an error"
+clean_2_grt,RTL and flow of c720dfa from a clean checkout,global_route,-3.0,-7.4,29.0,0,,22524,"make signoff NUM_THREADS=12 in a fresh clone with an empty build folder; synthesis to global route without a stop in 1 h 7 min; FF hold +8.8 ps; 1275 slew and fanout violators at SS with the test inputs free (clean_pass.rst)"
+clean_2_route,clean_2_grt database,detail_route,,,,,307,,"stopped after 15 iterations and 2 h 27 min at 12 threads with 307 violations (shorts, end-of-line and spacing on M2 to M4); 405 after iteration 10, then 9.5 to 11.5 min an iteration; no sign-off run"
+grt_new_1,placement of clean_2,global_route,-7.1,-22.9,32.8,0,,22706,"flow of ab729bd (make global_route at 3 threads from clean_2's placement under matching stamps): 7 registers moved, 26-load net split; FF hold +10.5 ps; 14 slew violators at SS with the test inputs free (clean_pass.rst)"
