@@ -291,4 +291,6 @@ printed, without the texts of the pending rows, are in
 project's checks that follow in ``make signoff`` had not all ended when this
 record was committed (the SLVT share had passed at 5.1%), so the clock
 report of this layout is not in ``runs/``. The layout picture
-``runs/duxbury_pbc_layout.png`` is of the GDS of ``clean_1``.
+``runs/duxbury_pbc_layout.png`` was of the GDS of ``clean_1``; it is now of
+the GDS of run ``eco_fix_1`` (the same routed wires with the fixed ECO,
+*clean pass*).
