@@ -83,6 +83,18 @@ of 4 on 76 of the 378 windows (2,791 s; 46,147 markers in the 16 rules that
 stock blocks also break, which sign-off does not judge). The three rows are
 removed from ``signoff/pending``.
 
+The project's clock report of ``eco_fix_1`` (``runs/clock_report_eco_fix_1.rpt``)
+was run on its final database with its extracted parasitics at 3 threads;
+that of ``clean_1`` itself had not ended before its session did. Insertion
+delay at SS: ``clk_core`` 484.6 to 555.2 ps (latest at the wide leaf above),
+``clk_reg`` 483.0 to 502.8 ps, skew 72.2 ps over both clocks (target 80, met)
+and 70.6 ps on ``clk_core``; 179 clock pins over 40 ps at SS (worst 112.3 ps)
+and 86 at FF; 72.2% of the 12,613 um of non-leaf clock wire on M6 and M7
+(target 90%). Worst derated slack: setup +16.6 ps at SS, hold +3.3 ps at FF
+and +22.1 ps at SS in functional mode. The report fails on insertion, slew,
+the wire share and the shift-mode sinks behind clock gates, which OpenSTA
+gives no rising edge.
+
 Data slew of run ``clean_1`` (run ``slew_trace_1``)
 ---------------------------------------------------
 
