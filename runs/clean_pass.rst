@@ -93,7 +93,11 @@ and 86 at FF; 72.2% of the 12,613 um of non-leaf clock wire on M6 and M7
 (target 90%). Worst derated slack: setup +16.6 ps at SS, hold +3.3 ps at FF
 and +22.1 ps at SS in functional mode. The report fails on insertion, slew,
 the wire share and the shift-mode sinks behind clock gates, which OpenSTA
-gives no rising edge.
+gives no rising edge. On the final netlist of ``eco_fix_1`` the project's
+scan shift simulation passed (8 chains of 2,294 to 2,297 elements, 18,365
+flops, each pattern out after its length with the expected inversions) and
+so did the four-state reset simulation (every control output known from the
+end of the minimum resets on).
 
 Data slew of run ``clean_1`` (run ``slew_trace_1``)
 ---------------------------------------------------
