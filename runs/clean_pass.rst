@@ -64,8 +64,15 @@ slew and fanout, SS     1,275        14
 The 14 are the write master's four ``m_axi_awlen`` outputs (122 to 147 ps,
 inverters driving the south-edge pins), one ``AO21x1`` net of the block
 writer with 12.5 fF of wire (170 ps), which the repair left in every trial,
-and hold-buffer inputs of the register file (84 to 93 ps). Detailed routing
-of this database was not run in this pass.
+and hold-buffer inputs of the register file (84 to 93 ps).
+
+Detailed routing of this database (run ``route_new_1``, 12 threads, started
+when ``clean_2`` was stopped, with sign-off checks and simulations of other
+runs beside it) converged faster than that of ``clean_2`` on the same
+placement. Violations after iterations 0 to 20: 79,524, 18,598, 15,467,
+1,899, 838, 513, 312, 234, 201, 161, 99, 89, 81, 51, 16, 5, 5, 11, 4, 4 and 4,
+after 2 h 5 min. The run was still routing when the session ended, so its
+ECO, finish, views and sign-off were not reached in this pass.
 
 The ECO fix through sign-off (run ``eco_fix_1``)
 ------------------------------------------------

@@ -52,3 +52,4 @@ clean_2_route,clean_2_grt database,detail_route,,,,,307,,"stopped after 15 itera
 grt_new_1,placement of clean_2,global_route,-7.1,-22.9,32.8,0,,22706,"flow of ab729bd (make global_route at 3 threads from clean_2's placement under matching stamps): 7 registers moved, 26-load net split; FF hold +10.5 ps; 14 slew violators at SS with the test inputs free (clean_pass.rst)"
 eco_fix_1,clean_1 route database with the ECO of 82b9e44,final,16.6,0.0,,,0,,"finish and views after the fixed ECO; DEF streamed to GDS by the flow's commands; signoff --only routing drc lvs at 3 threads: each passed every item but its stale pending row (routing 6 of 7, LVS 7 of 8, DRC 3 of 4 on 76 windows); rows removed (clean_pass.rst, signoff_eco_fix_1.txt)"
 eco_fix_1_checks,eco_fix_1 final database and netlist,final,16.6,0.0,3.3,,,,"project checks at 3 threads: clock report (skew 72.2 ps over both clocks, insertion 555.2 ps at SS, 179 tree pins over 40 ps, 72.2% of non-leaf clock wire on M6 and M7; FAIL); scan shift PASS (8 chains of 2294 to 2297); four-state reset PASS (clean_pass.rst, clock_report_eco_fix_1.rpt)"
+route_new_1,grt_new_1 database,detail_route,,,,,4,,"12 threads beside sign-off checks and simulations: 79524 after the first iteration, 99 after the 11th, 4 after the 21st (clean_2 on the same placement: 405 after the 11th); still routing at the end of the session, no ECO or sign-off (clean_pass.rst)"
