@@ -43,7 +43,21 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform/openRoad/make_tracks.tcl
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+# regions at the lowest density, in steps of 0.01 from region_density, whose plan still fits the core: the
+# spare width otherwise stood as empty gaps between the units under the macro row while every unit was
+# filled to region_density, and repair, the clock tree and hold buffers then added a fifth to the cell area
+# (55% to 66% of the core in run clean_3), with 10 um squares up to 98.6% full in the reference coder and
+# the block writer, where detailed routing converged slowly
 set plan [plan_layout $core_margin $core_margin $core_width $core_height]
+set plan_density $region_density
+while {$region_density > 0.505} {
+  set region_density [expr {round(($region_density - 0.01) * 100) / 100.0}]
+  if {[catch {plan_layout $core_margin $core_margin $core_width $core_height} lower]} break
+  set plan $lower
+  set plan_density $region_density
+}
+set region_density $plan_density
+puts [format "plan: regions at density %.2f" $region_density]
 
 # macros
 foreach macro [dict get $plan macros] {

@@ -2,7 +2,13 @@ source [file dirname [info script]]/setup.tcl
 load_stage $build/2_floorplan.odb func
 
 # not timing driven: its repair_design inside placement stalls for over ten minutes on the unbuffered clock nets
-global_placement -density 0.65
+# target density a little above the regions' own (the floorplan's plan), so that the cells spread over their region
+set file [open $build/reports/floorplan.json]
+regexp {"region_density": ([0-9.]+)} [read $file] - plan_density
+close $file
+set density [expr {$plan_density + 0.03}]
+puts [format "global placement at target density %.2f (regions at %.2f)" $density $plan_density]
+global_placement -density $density
 
 # chains by location, once the flops have their places
 source $flow_dir/scan_stitch.tcl

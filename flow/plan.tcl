@@ -104,8 +104,10 @@ proc inst_region {name} {
 }
 
 # synthesized area by region, in um2
+# computed once: the plan is tried at several densities
 proc region_areas {} {
-  global region_members
+  global region_members region_area_cache
+  if {[info exists region_area_cache]} { return $region_area_cache }
   assign_regions
   set block [ord::get_db_block]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -118,6 +120,7 @@ proc region_areas {} {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     dict set areas [inst_region [$inst getName]] [expr {[dict get $areas [inst_region [$inst getName]]] + $area}]
   }
+  set region_area_cache $areas
   return $areas
 }
 
