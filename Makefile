@@ -84,7 +84,7 @@ $(B)/lib/.done:
 
 $(B)/1_synth.v: $(B)/stamps/synth.sig | $(B)/lib/.done
 	@mkdir -p $(B)/logs $(B)/reports
-	YOSYS_MAX_THREADS=1 yosys -c flow/synth.tcl > $(B)/logs/1_synth.log 2>&1 || { tail -30 $(B)/logs/1_synth.log; exit 1; }
+	yosys -c flow/synth.tcl > $(B)/logs/1_synth.log 2>&1 || { tail -30 $(B)/logs/1_synth.log; exit 1; }
 
 $(B)/2_floorplan.odb: $(B)/stamps/floorplan.sig
 	$(OPENROAD) flow/floorplan.tcl > $(B)/logs/2_floorplan.log 2>&1 || { tail -30 $(B)/logs/2_floorplan.log; exit 1; }

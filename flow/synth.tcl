@@ -32,10 +32,7 @@ foreach lib $libs {
 foreach lib [concat $libs $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
-# one thread for parsing and, from the make recipe, for the ABC runs (YOSYS_MAX_THREADS=1): with several,
-# three clean runs gave three netlists that differed in their cell names, so that placement and everything
-# after it differed; two runs so gave the same netlist byte for byte (run synth_det_1)
-read_slang -j 1 -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy --top $design {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy --top $design {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 

@@ -1,0 +1,104 @@
+Clean pass, third run
+=====================
+
+This pass changed the placement density and the synthesis settings, then
+started ``make signoff`` once more from a fresh clone with an empty build
+folder (run ``clean_4``, commit e1cf519), from the top of the session with
+only the trials below beside it.
+
+Placement density
+-----------------
+
+Cause. The floorplan sized every placement region from its synthesized cell
+area at a density of 0.65 and left the spare width of the core as empty gaps
+between the units under the memory row (36.7 um in ``clean_3``). Repair, the
+clock tree and hold buffers then added a fifth to the cell area (55% of the
+core at the floorplan, 66% at the end of the global-route stage in
+``clean_3``), so the regions ended near 0.79 on average, and the 10 um
+squares of the block writer and reference coder reached 98.6% (run
+``density_1``, second clean pass). Detailed routing of ``clean_3`` converged
+slowly there.
+
+Changes (commit e1cf519):
+
+- The floorplan tries the plan at densities from 0.65 down in steps of 0.01
+  and keeps the lowest that still fits the core; on ``clean_3``'s netlist
+  that is 0.60, and the units under the memory row stand 1.89 um apart (were
+  about 9.7 um).
+- Global placement takes a target density 0.03 above the regions' (0.63).
+- The repair of slew and capacitance after global placement runs with the
+  test inputs free and 15% under the limit, as the global-route repair does:
+  in ``clean_3`` the global-route repair still found 3,111 pins over that
+  target and added 2,521 buffers into full rows.
+
+Same netlist, placement stage (run ``dens_1``: ``clean_3``'s synthesized
+netlist through floorplan and placement with the new flow; counts of cell
+area in 10 um squares, as in ``density_1``):
+
+==============================  ============  ============
+figure at the end of placement  clean_3       dens_1
+==============================  ============  ============
+regions' density                0.65          0.60
+slew violations found           6,092         8,022
+buffers inserted                13,533        16,409
+cell area (um2)                 21,056        21,379
+setup at SS (ps)                +2.3          +11.1
+squares over 75%                42            23
+squares over 85%                5             2
+densest square                  91.4%         85.8%
+==============================  ============  ============
+
+The same netlist through the global-route stage at 3 threads (``dens_1``,
+beside ``clean_4``), counted on the final global-route database:
+
+==============================  ============  ============
+figure at the end of global     clean_3       dens_1
+route
+==============================  ============  ============
+cell area (um2)                 23,105        22,953
+squares over 75%                137           92
+squares over 85%                60            18
+densest square                  98.6%         93.7%
+slew pins found by the repair   3,111         1,191
+buffers added by the repair     2,521         1,412
+setup at SS after the repair    -10.7 ps      -34.4 ps
+hold at FF at the end           +10.6 ps      +10.6 ps
+==============================  ============  ============
+
+The crowding fell by two thirds at the 85% mark, at a cost in setup with
+global-route parasitics of about 24 ps on this netlist (not traced on
+``dens_1``; on ``clean_4`` below, the worst paths carry chains of the small
+buffers that the placement repair put on long nets). The densest squares
+moved from the reference coder and block writer to the write master and box
+store column (x 290-310 um) and the strip builder (x 30-40 um).
+
+Synthesis that does not repeat
+------------------------------
+
+``clean_1`` to ``clean_3`` each had a netlist of its own from the same RTL:
+the same cell counts, different cell names (40,569 lines of difference
+between ``clean_2`` and ``clean_3``), so every placement after it differed.
+Run ``synth_det_1`` tried two settings, each run a separate synthesis of the
+same commit on this machine:
+
+==========================================  =====  ==========================
+setting                                     runs   netlists
+==========================================  =====  ==========================
+``YOSYS_MAX_THREADS=1`` (ABC on one thread)  2      2 (40,994 lines apart)
+the same and ``read_slang -j 1``             2      1, same build folder path
+                                                   family, started together
+the same under ``setarch -R`` (no ASLR)      2      1, but not the one above
+the same, ``make synth`` in a new clone      1      1 more
+the same, two more fresh clones, no ASLR     2      2 more
+the same, a second and third run in one      2      1, equal to each other
+clone
+==========================================  =====  ==========================
+
+Commit 2effd1c set the first two settings on the strength of the second row
+and is undone, since the later rows show that they do not make synthesis
+repeat. The logs of the clones differ, apart from times, only in the merged
+Liberty cache that ABC reads from ``/tmp`` (a name hashed from the library
+paths, created by the first run of a path and read by later ones): a clone's
+first run made one netlist and its later runs another. How that changes the
+mapping was not traced. Synthesis of one commit therefore still differs from
+clone to clone, a weakness listed in the README.
