@@ -78,21 +78,19 @@ Synthesis that does not repeat
 ``clean_1`` to ``clean_3`` each had a netlist of its own from the same RTL:
 the same cell counts, different cell names (40,569 lines of difference
 between ``clean_2`` and ``clean_3``), so every placement after it differed.
-Run ``synth_det_1`` tried two settings, each run a separate synthesis of the
-same commit on this machine:
+Run ``synth_det_1`` ran eleven syntheses of the same RTL on this machine:
 
-==========================================  =====  ==========================
-setting                                     runs   netlists
-==========================================  =====  ==========================
-``YOSYS_MAX_THREADS=1`` (ABC on one thread)  2      2 (40,994 lines apart)
-the same and ``read_slang -j 1``             2      1, same build folder path
-                                                   family, started together
-the same under ``setarch -R`` (no ASLR)      2      1, but not the one above
-the same, ``make synth`` in a new clone      1      1 more
-the same, two more fresh clones, no ASLR     2      2 more
-the same, a second and third run in one      2      1, equal to each other
-clone
-==========================================  =====  ==========================
+=============================================================  =====  ========================
+setting and place                                              runs   netlists
+=============================================================  =====  ========================
+``YOSYS_MAX_THREADS=1``, two build folders of one checkout     2      2 (40,994 lines apart)
+the same and ``read_slang -j 1``, started together             2      1 (A)
+the same under ``setarch -R`` (no ASLR), started together      2      1 (B, not A)
+the same settings, ``make synth`` in two new clones            2      2 more
+a second and a third run (under ``setarch -R``) in one of      2      1, not that clone's
+those clones                                                          first
+a copy of that clone under ``setarch -R``                      1      1 more
+=============================================================  =====  ========================
 
 Commit 2effd1c set the first two settings on the strength of the second row
 and is undone, since the later rows show that they do not make synthesis

@@ -65,4 +65,4 @@ fish_t7,placement of trial3,cts (tree stage),,,,,,,"CLOCK_TREE=fishbone with the
 mem_bal_1,5_1_1_hold_fast of fish_t6 with its parasitics,global_route (clock steps only),-25.0,-222.2,,,,,"clock sizing (609 drivers a size larger, clock nets over 40 ps 48 to 35) and the memory step (memories -8.1 to +16.1 ps from the register mean of 370.1 ps, no buffer); worst setup -29.1 to -25.0 ps before repair (fishbone_trial.rst)"
 clean_3_route,clean_3_grt database,detail_route,,,,,11300,,"12 threads: 106403 / 38185 / 34565 / 16929 / 14284 / 12840 / 11723 / 11300 after iterations 0 to 7, about 20 to 32 min each; still routing when the session ended; no ECO or sign-off (clean_pass_2.rst)"
 fish_t8,placement of trial3,global_route (slow-corner repair),-2.6,-15.9,18.8,0,,,"CLOCK_TREE=fishbone with the express line fed from the middle of the trunk: mean register arrival 392.9 ps (fish_t6 370.1 ps); setup at global route before repair -53.3 ps; FF hold +10.2 ps after the last session (fishbone_trial.rst)"
-synth_det_1,RTL of e1cf519,synth (nine runs on one machine),,,,,,,"YOSYS_MAX_THREADS=1: 2 runs, 2 netlists (same cell counts, names differ); with read_slang -j 1: 2 runs, 1 netlist; under setarch -R: 2 runs, 1 other netlist; fresh clones: 3 runs, 3 more netlists; 2nd and 3rd run in one clone: equal; logs differ only in the merged Liberty cache in /tmp; settings undone, not traced (clean_pass_3.rst)"
+synth_det_1,RTL of e1cf519,synth (eleven runs on one machine),,,,,,,"YOSYS_MAX_THREADS=1: 2 runs, 2 netlists (same cell counts, names differ); with read_slang -j 1: 2 runs, 1 netlist; under setarch -R: 2 runs, 1 other netlist; new clones: 3 runs, 3 more netlists; 2nd and 3rd run in one clone: equal to each other, not to its 1st; logs differ only in the merged Liberty cache in /tmp; settings undone, not traced (clean_pass_3.rst)"
