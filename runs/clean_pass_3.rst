@@ -72,6 +72,57 @@ buffers that the placement repair put on long nets). The densest squares
 moved from the reference coder and block writer to the write master and box
 store column (x 290-310 um) and the strip builder (x 30-40 um).
 
+Run ``clean_4``
+---------------
+
+``make signoff NUM_THREADS=12`` ran in a fresh clone of commit e1cf519
+beside the project checkout, its build folder a link to an empty folder,
+from 16:34. ``dens_1`` (3 threads), eleven syntheses and one CI run (3
+threads) ran beside it. Synthesis to the end of the global-route stage took
+1 h 30 min without a stop. The flow's own figures at the end of each stage,
+functional mode:
+
+==========================  ==========  ==========  ==========
+stage                       corner      setup (ps)  hold (ps)
+==========================  ==========  ==========  ==========
+placement, legalized        SS          -55.1       -6.3
+placement                   SS          -4.0        -6.3
+tree                        SS          +0.8        -107.4
+tree, FF hold session       FF          --          +4.8
+setup repair                SS          +0.1        +13.1
+global route                SS          -42.2       -14.5
+FF hold at global route     FF          --          +14.2
+slow-corner repair          SS          -55.1       +18.5
+FF hold again               FF          --          +10.6
+routed, before the ECO      SS          -67.0       +24.9
+after the ECO               SS          +0.3        +17.7
+after the ECO, FF session   FF          --          +3.1
+final database              SS          -1.2        +17.7
+==========================  ==========  ==========  ==========
+
+No overflow was left at global route (M2 56.3%, M4 50.4%, M6 35.2% of their
+resources; M5 14.7%, M7 3.3%). The slow-corner repair found 1,214 pins over
+its slew target in its first round (1,395 buffers) and 86 in its second (92),
+against 3,111 and 292 in ``clean_3``; its setup repair reached +8.4 ps on its
+fixed parasitics, but with the global routes of its new cells the stage ended
+at -55.1 ps (TNS -2,468.5 ps), led by paths from
+``u_frame_ctrl.frame_abort`` through the strip builder to the intake's box
+registers, launched at 541.1 ps of clock latency and captured at 448.6 ps,
+with runs of up to five BUFx2 slew and wire buffers in series.
+
+Detailed routing converged to no violation in 22 iterations and 2 h 7 min
+at 12 threads: 77,722 / 18,009 / 14,973 / 2,535 / 1,154 / 817 / 648 / 608 /
+439 / 321 / 201 / 143 / 57 / 39 / 38 / 16 / 6 / 5 / 3 / 3 / 3 / 0 (``clean_3``:
+106,403 / 38,185 / 34,565 / 16,929 after iterations 0 to 3, 11,300 after 7).
+993,366 um of wire and 1,503,423 vias.
+
+The ECO, with parasitics extracted from the routed wires, took setup at SS
+from -67.0 ps to +0.3 ps with 1,446 swaps to the super-low threshold, and
+swapped 58 slew drivers (137 pins over their limit to 39, whose drivers were
+already super-low); the fast-corner session found no swapped cell under
+2 ps of hold (worst +3.1 ps). The final database has 22,968 um2 of cells,
+66% of the core.
+
 Synthesis that does not repeat
 ------------------------------
 
