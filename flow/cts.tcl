@@ -95,10 +95,33 @@ if {$::clock_tree eq "fishbone"} {
   balance_memories [dict keys $memory_clocks] clk_core 20.0
 }
 
-# A register whose leaf buffer stands more than 30 um away moves to the nearest other leaf buffer within
-# 20 um that has fewer than 20 loads. In run clean_1 one leaf held 16 registers over 75 um, whose clock
-# pins reached 109 ps of transition at TT (limit 40); a split of such a leaf only moved the long wire
-# into the net above it.
+# the gate or port that a clock net's buffers and inverters lead back to, with the count of inversions:
+# a register may move only between leaves of one root, since a leaf of another clock gate or clock would
+# give it another enable or clock
+proc clock_root {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "port [$net getName] $inversions" }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return "cell [$driver getName] $inversions" }
+    if {[string match INV* $master] || [string match CKINV* $master]} { incr inversions }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "cell [$driver getName] $inversions" }
+    set net [$input getNet]
+  }
+  error "clock_root: no root within 64 levels"
+}
+
+# A register whose leaf buffer stands more than 30 um away moves to the nearest other leaf buffer of the
+# same root within 20 um that has fewer than 20 loads. In run clean_1 one leaf held 16 registers over
+# 75 um, whose clock pins reached 109 ps of transition at TT (limit 40); a split of such a leaf only moved
+# the long wire into the net above it. In run clean_4 the move did not yet look at the root: 7 of its 12
+# moved registers went to the leaf of another clock gate, and sign-off's equivalence and gate-level
+# simulation of the final netlist failed.
 proc rehome_far_registers {far near room} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -119,8 +142,10 @@ proc rehome_far_registers {far near room} {
   }
   set loads [dict create]
   set places [dict create]
+  set roots [dict create]
   foreach leaf $leaves {
     lassign $leaf net driver
+    dict set roots [$net getName] [clock_root $net]
     dict set loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
     dict set places [$net getName] [list $net {*}[[$driver findITerm Y] getAvgXY]]
   }
@@ -136,6 +161,7 @@ proc rehome_far_registers {far near room} {
       dict for {name place} $places {
         lassign $place other found ox oy
         if {$name eq [$net getName] || [dict get $loads $name] >= $room} continue
+        if {[dict get $roots $name] ne [dict get $roots [$net getName]]} continue
         set distance [expr {abs($x - $ox) + abs($y - $oy)}]
         if {$distance < $best_distance} {
           set best $other
