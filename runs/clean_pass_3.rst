@@ -123,6 +123,87 @@ already super-low); the fast-corner session found no swapped cell under
 2 ps of hold (worst +3.1 ps). The final database has 22,968 um2 of cells,
 66% of the core.
 
+Sign-off of ``clean_4``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run`` started from ``make signoff`` at 20:39 on the final database,
+views and GDS and ended at 21:12: SIGNOFF FAIL, 21 checks passed; failed:
+gatesim, equiv, rtl, power, ir, clocks; open: electrical. The check lines as
+printed, with the first failing item of each failed or open check, are in
+``runs/signoff_clean_4.txt``, and its figures in ``runs/signoff.csv``.
+
+Passed: lock, placement, size, design, structure, coverage, bench, grid,
+crossings, mutants, macros, LVS, parasitics, slack (36 of 36), corners, DRC,
+routing, exceptions, constrained, sdc and goals. Worst slack from sign-off's
+reports:
+
+=====  ==================  ==================  ==================
+mode   SS setup / hold     TT setup / hold     FF setup / hold
+=====  ==================  ==================  ==================
+func   +4.1 / +17.7 ps     +215.9 / +10.7 ps   +274.5 / +3.1 ps
+shift  +4386 / +17.7 ps    +4612 / +10.7 ps    +4689 / +3.1 ps
+=====  ==================  ==================  ==================
+
+Electrical stays open under its row: 39 pins over 80 ps at SS in each mode,
+18 at TT and FF (``clean_1``: 2,813, 57 and 42); the worst is the output
+``m_axi_awlen[2]`` at 139.6 ps at SS, driven by an INVx5 inside the write
+master over the wire to its pin, then the builder's upper clock nets at the
+leaf buffers (``clkbuf_leaf_12_clk_core/A``, 109.3 ps). The fanout item that
+``clean_1`` failed passes.
+
+Clocks failed only on its pending row, under which nothing failed (the
+register clock pins over 40 ps at TT of ``clean_1`` are gone), and the row is
+removed. Those pins passed with the tree step's register moves, 7 of which
+broke the function (below); with the fixed step the result may differ.
+
+Equivalence failed: 7 of 18,369 registers' next states differ from the
+synthesized netlist (``u_strip_builder.ent_slot1[25]``, ``[30]``, ``[34]``,
+``[38]``, ``[42]``, ``u_block_assembler.box_q[805]``, ``[3068]``). The
+comparison with the RTL failed on the same 7 and on 70 registers it could
+not match (662 undecided); it had passed on ``clean_1``. The gate-level bench
+passed all 10 tests on the synthesized netlist and failed all 10 on the final
+netlist from every start state (blocks that decode to records not transferred,
+strip steps that repeat an edge vertex), and power and IR drop stopped
+because their workload fails on the final netlist.
+
+Cause. A script here computed, for every register, the root of its clock
+pin (the clock gate or port that its buffers lead back to) in the placed
+and the final databases of ``clean_4``: exactly those 7 registers differ. The
+tree step moves a register whose leaf buffer stands more than 30 um away to
+the nearest leaf buffer within 20 um with room (commit ab729bd, for the 14
+clock pins over 40 ps of ``clean_1``), and did not look at which gate drove
+that leaf: 5 ``ent_slot1`` registers went from their entry's clock gate to
+the ungated tree, and 2 box-store registers to the gate of another row. Of
+its 12 moves, 5 stayed under their own gate. Commit 1de2a8a restricts the
+move to leaves of the same root. Run ``ctsfix_1`` ran the fixed tree step on
+``clean_4``'s placed database: 12 registers moved, no register's root
+changed, and ``signoff run --only equiv`` on that tree database against
+``clean_4``'s synthesized netlist passed 6 of 6 items (91 s). The gate-level
+bench and power were not rerun, since that needs a routed final netlist.
+
+Project checks of ``clean_4``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same scripts and inputs as ``make signoff``'s, run beside its sign-off
+run as soon as the views existed (``make signoff`` ran them again after
+sign-off):
+
+- floorplan checks on the placed and final databases: 0 failed; chains
+  2,294 to 2,297 flops; signal wiring on M1 to M7 only;
+- SLVT share 6.6% of 127,364 instances (limit 25%);
+- scan shift of the final netlist: PASS, 8 chains, 18,365 flops on chains;
+- four-state reset of the final netlist: PASS;
+- clock report (``runs/clock_report_clean_4.rpt``): FAIL. Skew over both
+  clocks 64.7 ps at SS and 61.1 ps at FF (target 80); insertion 562.5 ps at SS
+  against 420 (clk_core 502.2 to 562.5 ps, clk_reg 497.8 to 514.2 ps); 120
+  clock tree pins over 40 ps at SS (worst 109.3 ps) and 37 at FF (111.0 ps),
+  all at the builder's leaf buffers' inputs; 72.7% of 12,341.8 um non-leaf
+  clock wire on M6 and M7 against 90%; worst derated slack as in sign-off
+  (-1.2 ps at SS in the flow's own extraction, which sign-off's extraction
+  reads as +4.1 ps).
+
+The layout picture ``runs/duxbury_pbc_layout.png`` is of ``clean_4``'s GDS.
+
 Synthesis that does not repeat
 ------------------------------
 
