@@ -103,28 +103,39 @@ over them.
 Regions
 -------
 
-The standard cells are placed in regions from west to east. The width of each
-region comes from its units' synthesized area so that no region exceeds 65%
-local density over its free area. Free area is the region's area less the
-macros and a 2 um halo below them. The box registers of the block assembler,
-64 boxes of 32 bits for each of its two buffers, are placed as a region of
-their own beside the tile list writer, which reads them for every tile mask.
+The standard cells are placed in regions from west to east. Each region's
+width comes from its units' synthesized area at one density for all regions:
+the floorplan tries 65% first and then lower densities in steps of one point,
+and keeps the lowest at which the plan still fits the core, so that the area
+that repair, the clock tree and hold buffers add later (a fifth of the cell
+area) lands in free rows. The units under the macro row take the height that
+the macros above them leave. The box registers of the block assembler, 64
+boxes of 32 bits for each of its two buffers, are placed as a region of their
+own beside the tile list writer, which reads them for every tile mask, and
+share a column with the write master.
 
-==========================================  =======  ===========  ==========  =======
-region (west to east)                       x (um)   cells (um2)  free (um2)  density
-==========================================  =======  ===========  ==========  =======
-registers, frame control, synchronizers     0-18     533          1,188       45%
-intake, vertex window, strip builder        18-100   1,057        3,550       30%
-reference coder                             100-120  703          1,320       53%
-block assembler, block writer               120-184  1,355        2,784       49%
-assembler box registers                     184-240  1,236        2,274       54%
-tile list writer                            240-292  718          1,332       54%
-write master                                292-330  697          2,508       28%
-==========================================  =======  ===========  ==========  =======
+The regions as the floorplan of run ``clean_4`` built them (the frozen RTL's
+netlist; lowest fitting density 60%):
 
-All figures in this table are planned. The floorplan check script recomputes
-the densities from the synthesized areas, and the placement run's density map
-shows the result in place.
+==========================================  ===============  ===========  =======
+region (west to east)                       x, y (um)        cells (um2)  density
+==========================================  ===============  ===========  =======
+registers, frame control, synchronizers     1.1-11.0, full   498          60%
+intake                                      11.6-24.4, full  641          60%
+strip builder                               24.9-43.1, full  916          60%
+reference coder                             43.7-66.4, full  1,137        60%
+vertex window                               68.5-81.9, <61   483          60%
+block assembler                             83.8-128.0, <61  1,596        60%
+block writer                                129.9-260.0, <41 3,098        60%
+write master                                261.9-327.3, <29 1,102        61%
+assembler box registers                     261.9-327.3, >29 2,185        60%
+tile list writer                            329.2-417.6, <41 2,103        60%
+==========================================  ===============  ===========  =======
+
+The figures are the floorplan log's of that run (cells: synthesized area
+after the scan swap; density over the region's box). The floorplan check
+script recomputes the densities from the synthesized areas, and the placement
+run's density map shows the result in place.
 
 Pins
 ----

@@ -67,7 +67,7 @@ clean_3_route,clean_3_grt database,detail_route,,,,,11300,,"12 threads: 106403 /
 fish_t8,placement of trial3,global_route (slow-corner repair),-2.6,-15.9,18.8,0,,,"CLOCK_TREE=fishbone with the express line fed from the middle of the trunk: mean register arrival 392.9 ps (fish_t6 370.1 ps); setup at global route before repair -53.3 ps; FF hold +10.2 ps after the last session (fishbone_trial.rst)"
 synth_det_1,RTL of e1cf519,synth (eleven runs on one machine),,,,,,,"YOSYS_MAX_THREADS=1: 2 runs, 2 netlists (same cell counts, names differ); with read_slang -j 1: 2 runs, 1 netlist; under setarch -R: 2 runs, 1 other netlist; new clones: 3 runs, 3 more netlists; 2nd and 3rd run in one clone: equal to each other, not to its 1st; logs differ only in the merged Liberty cache in /tmp; settings undone, not traced (clean_pass_3.rst)"
 dens_1,synthesized netlist of clean_3,global_route (slow-corner repair),-34.4,-203.2,10.6,0,,22953,"flow of e1cf519 at 3 threads (regions at 0.60, placement slew repair with margin): 10 um squares over 85% 60 to 18, over 75% 137 to 92, densest 98.6% to 93.7%; at placement 5 to 2 and 42 to 23 (clean_pass_3.rst)"
-clean_4_grt,make signoff of e1cf519 from a fresh clone,global_route (slow-corner repair),-55.1,-2468.5,10.6,0,,22953,"12 threads, synthesis to here 1 h 30 min; slew repair 1,214 and 86 pins (clean_3: 3,111 and 292); worst paths frame_abort to the intake's box registers (clean_pass_3.rst)"
+clean_4_grt,make signoff of e1cf519 from a fresh clone,global_route (slow-corner repair),-55.1,-2468.5,10.6,0,,22968,"12 threads, synthesis to here 1 h 30 min; slew repair 1,214 and 86 pins (clean_3: 3,111 and 292); worst paths frame_abort to the intake's box registers (clean_pass_3.rst)"
 clean_4_route,clean_4,detail_route,,,,,0,,"22 iterations, 2 h 7 min at 12 threads: 77722 / 18009 / 14973 / 2535 / 1154 / ... / 3 / 0 (clean_pass_3.rst)"
 clean_4_eco,clean_4,eco,0.3,0.0,3.1,,,,"1,446 swaps to SLVT for setup (-67.0 ps before), 58 for slew (137 pins to 39); hold at FF +3.1 ps (clean_pass_3.rst)"
 clean_4,clean_4 final database,signoff (whole run),4.1,0.0,3.1,,0,22968,"SIGNOFF FAIL, 21 passed; failed gatesim, equiv, rtl, power, ir, clocks (stale row); open electrical (39 pins over 80 ps at SS); 7 registers moved to another clock gate's leaf by the tree step (clean_pass_3.rst, signoff_clean_4.txt)"
