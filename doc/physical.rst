@@ -132,8 +132,10 @@ assembler box registers                     261.9-327.3, >29 2,185        60%
 tile list writer                            329.2-417.6, <41 2,103        60%
 ==========================================  ===============  ===========  =======
 
-The figures are the floorplan log's of that run (cells: synthesized area
-after the scan swap; density over the region's box). The floorplan check
+The figures are the floorplan log's of that run (y: *full* is the core's
+height, *<61* from the south edge of the core to 61 um, *>29* from 29 um to
+the north edge; cells: synthesized area after the scan swap; density over the
+region's box). The floorplan check
 script recomputes the densities from the synthesized areas, and the placement
 run's density map shows the result in place.
 
