@@ -178,7 +178,43 @@ proc rehome_far_registers {far near room} {
   }
   puts "clock leaves: $moved registers moved to a nearer leaf buffer"
 }
+# the clock root of every register and latch, by instance name
+proc register_roots {} {
+  set block [ord::get_db_block]
+  set net_roots [dict create]
+  set roots [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      dict set roots [$inst getName] none
+      continue
+    }
+    set net [$pin getNet]
+    if {![dict exists $net_roots [$net getName]]} { dict set net_roots [$net getName] [clock_root $net] }
+    dict set roots [$inst getName] [dict get $net_roots [$net getName]]
+  }
+  return $roots
+}
+
+# the steps from here to the end of the tree stage change no register's clock gate or clock: the stage
+# stops if one does (in run clean_4 the register move changed 7, which only sign-off's equivalence found)
+proc check_register_roots {before step} {
+  set after [register_roots]
+  set changed {}
+  dict for {name root} $before {
+    set now [expr {[dict exists $after $name] ? [dict get $after $name] : "removed"}]
+    if {$now ne $root} { lappend changed "$name: $root -> $now" }
+  }
+  if {[llength $changed] > 0} {
+    error "clock roots: [llength $changed] registers changed clock gate or clock after $step, e.g. [join [lrange $changed 0 4] {; }]"
+  }
+  puts "clock roots: [dict size $before] registers keep their clock gate or clock after $step"
+}
+set roots_built [register_roots]
+
 rehome_far_registers 30.0 20.0 20
+check_register_roots $roots_built "the register move"
 
 # a clock net of more than 24 loads is split in two along its longer side, the second half on a buffer of
 # the driver's size fed from the driver's input; in run clean_1 one upper net of the builder drove 26 leaf
@@ -473,6 +509,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+check_register_roots $roots_built "the tree stage"
 report_stage 4_1_cts
 report_clock_skew
 save_stage 4_1_cts

@@ -181,6 +181,21 @@ changed, and ``signoff run --only equiv`` on that tree database against
 ``clean_4``'s synthesized netlist passed 6 of 6 items (91 s). The gate-level
 bench and power were not rerun, since that needs a routed final netlist.
 
+Clock root guard (run ``guard_1``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage now records the clock root of every register once the tree is
+built, and stops with an error if any register has another root after the
+register move or at the end of the stage (``check_register_roots`` in
+``flow/cts.tcl``). Both runs on ``clean_4``'s placed database, 3 threads:
+
+- the flow as committed: "18381 registers keep their clock gate or clock"
+  after the register move and after the tree stage; the stage ended normally;
+- a scratch copy with the root test taken out of the move (the bad input):
+  the stage stopped after the move with "7 registers changed clock gate or
+  clock", naming ``box_q[3068]``, ``box_q[805]`` and ``ent_slot1[25]``,
+  ``[30]``, ``[34]``, the registers that sign-off's equivalence named.
+
 Project checks of ``clean_4``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

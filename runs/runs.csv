@@ -72,3 +72,4 @@ clean_4_route,clean_4,detail_route,,,,,0,,"22 iterations, 2 h 7 min at 12 thread
 clean_4_eco,clean_4,eco,0.3,0.0,3.1,,,,"1,446 swaps to SLVT for setup (-67.0 ps before), 58 for slew (137 pins to 39); hold at FF +3.1 ps (clean_pass_3.rst)"
 clean_4,clean_4 final database,signoff (whole run),4.1,0.0,3.1,,0,22968,"SIGNOFF FAIL, 21 passed; failed gatesim, equiv, rtl, power, ir, clocks (stale row); open electrical (39 pins over 80 ps at SS); 7 registers moved to another clock gate's leaf by the tree step (clean_pass_3.rst, signoff_clean_4.txt)"
 ctsfix_1,placed database of clean_4,cts (tree stage) and signoff --only equiv,,,,,,,"tree step of 1de2a8a: 12 registers moved, no clock root changed; sign-off equiv on the tree database PASS 6 of 6 (clean_pass_3.rst)"
+guard_1,placed database of clean_4,cts (tree stage) twice,,,,,,,"clock root guard: flow as committed keeps all 18381 roots (stage ends); copy without the root test in the move stops with 7 registers changed, the 7 of clean_4's equivalence failure (clean_pass_3.rst)"
