@@ -89,9 +89,13 @@ Findings
      - One region stands at 86% local density while the west of the block is
        at 20%.
      - medium
-     - Region widths come from the synthesized area at no more than 65% local
-       density. The bounding-box store sits beside the tile list writer.
-     - the floorplan check script, the placement run's density map
+     - Region widths come from the synthesized area at one density for all
+       regions, the lowest at which the plan fits the core and no more than
+       65% (60% in run ``clean_4``). The bounding-box store sits beside the
+       tile list writer.
+     - the floorplan check script, the placement run's density map, the count
+       of cell area in 10 um squares at global route (runs ``density_1``,
+       ``dens_1``)
    * - R9
      - A registered ``m_axi_wready`` either sends a beat twice or halves the
        write rate.
