@@ -199,9 +199,10 @@ register move or at the end of the stage (``check_register_roots`` in
 Project checks of ``clean_4``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The same scripts and inputs as ``make signoff``'s, run beside its sign-off
-run as soon as the views existed (``make signoff`` ran them again after
-sign-off):
+``make signoff`` ran them after sign-off, and the same scripts on the same
+inputs ran beside its sign-off run as soon as the views existed; both gave
+the results below. ``make signoff`` ended at 21:36 with exit status 2 (sign-off
+and the clock report failed), 5 h 2 min after it started:
 
 - floorplan checks on the placed and final databases: 0 failed; chains
   2,294 to 2,297 flops; signal wiring on M1 to M7 only;
