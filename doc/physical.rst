@@ -117,20 +117,20 @@ share a column with the write master.
 The regions as the floorplan of run ``clean_4`` built them (the frozen RTL's
 netlist; lowest fitting density 60%):
 
-==========================================  ===============  ===========  =======
-region (west to east)                       x, y (um)        cells (um2)  density
-==========================================  ===============  ===========  =======
-registers, frame control, synchronizers     1.1-11.0, full   498          60%
-intake                                      11.6-24.4, full  641          60%
-strip builder                               24.9-43.1, full  916          60%
-reference coder                             43.7-66.4, full  1,137        60%
-vertex window                               68.5-81.9, <61   483          60%
-block assembler                             83.8-128.0, <61  1,596        60%
-block writer                                129.9-260.0, <41 3,098        60%
-write master                                261.9-327.3, <29 1,102        61%
-assembler box registers                     261.9-327.3, >29 2,185        60%
-tile list writer                            329.2-417.6, <41 2,103        60%
-==========================================  ===============  ===========  =======
+=======================================  ================  ===========  =======
+region (west to east)                    x, y (um)         cells (um2)  density
+=======================================  ================  ===========  =======
+registers, frame control, synchronizers  1.1-11.0, full    498          60%
+intake                                   11.6-24.4, full   641          60%
+strip builder                            24.9-43.1, full   916          60%
+reference coder                          43.7-66.4, full   1,137        60%
+vertex window                            68.5-81.9, <61    483          60%
+block assembler                          83.8-128.0, <61   1,596        60%
+block writer                             129.9-260.0, <41  3,098        60%
+write master                             261.9-327.3, <29  1,102        61%
+assembler box registers                  261.9-327.3, >29  2,185        60%
+tile list writer                         329.2-417.6, <41  2,103        60%
+=======================================  ================  ===========  =======
 
 The figures are the floorplan log's of that run (y: *full* is the core's
 height, *<61* from the south edge of the core to 61 um, *>29* from 29 um to
