@@ -3,8 +3,8 @@ Clean pass, third run
 
 This pass changed the placement density and the synthesis settings, then
 started ``make signoff`` once more from a fresh clone with an empty build
-folder (run ``clean_4``, commit e1cf519), from the top of the session with
-only the trials below beside it.
+folder (run ``clean_4``, commit e1cf519), with only the trials below beside
+it.
 
 Placement density
 -----------------
