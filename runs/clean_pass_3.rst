@@ -1,7 +1,7 @@
 Clean pass, third run
 =====================
 
-This pass changed the placement density and the synthesis settings, then
+This pass changed the placement density, tried two synthesis settings (undone), then
 started ``make signoff`` once more from a fresh clone with an empty build
 folder (run ``clean_4``, commit e1cf519), with only the trials below beside
 it.
