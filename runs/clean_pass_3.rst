@@ -196,6 +196,18 @@ register move or at the end of the stage (``check_register_roots`` in
   clock", naming ``box_q[3068]``, ``box_q[805]`` and ``ent_slot1[25]``,
   ``[30]``, ``[34]``, the registers that sign-off's equivalence named.
 
+Fixed tree step to global route (run ``fixgrt_1``, not ended)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make global_route NUM_THREADS=8`` of commit 3aceba0 in a fresh clone, its
+build folder holding ``clean_4``'s synthesis, floorplan and placement under
+matching stamps, so that it began at the tree stage. The tree stage kept all
+18,381 clock roots and ended at setup +0.8 ps, hold -106.7 ps at SS (``clean_4``:
++0.8 and -107.4); setup repair ended at +0.5 ps. At global route before repair:
+setup -78.5 ps, TNS -2,078.1 ps (``clean_4``: -42.2 and -1,021.4); after the
+fast-corner hold session, hold +7.8 ps at FF. The slow-corner repair was still
+running when the runs were stopped, so no further figure came from it.
+
 Project checks of ``clean_4``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
