@@ -12,7 +12,14 @@ proc port_names {patterns} {
   return [lsort -dictionary $names]
 }
 
-proc place_block_pins {plan} {
+# At the floorplan the pins have no placed cells to follow, so each group takes a slot of its region's edge,
+# and global placement draws the cells towards them. After global placement (placed = 1) the pins are placed
+# again against the cells they connect to, and the write channel's address, data and response pins may then
+# stand anywhere under the write master: in run clean_4 the address pins' 12 um slot west of the master left
+# m_axi_awlen[2] 78 um from its driver and 139.6 ps of transition at the slow corner (limit 80). On clean_4's
+# global placement the second placement took the write-channel ports over 40 um from their farthest pin from
+# 18 to 3 (worst 88.8 to 48.3 um). The data pins' group, kept in the database, stays in one piece.
+proc place_block_pins {plan {placed 0}} {
   set regions [dict get $plan regions]
   set front_x0 [lindex [dict get $regions intake] 0]
   set front_x1 [lindex [dict get $regions coder] 2]
@@ -33,9 +40,14 @@ proc place_block_pins {plan} {
     set master_x1 [expr {$middle + $need / 2}]
   }
   set margin 12.0
-  set_io_pin_constraint -pin_names $w -region bottom:$master_x0-$master_x1 -group
-  set_io_pin_constraint -pin_names $aw -region bottom:[expr {$master_x0 - $margin}]-$master_x0
-  set_io_pin_constraint -pin_names $b -region bottom:$master_x1-[expr {$master_x1 + $margin}]
+  if {$placed} {
+    set_io_pin_constraint -pin_names [concat $aw $w $b] \
+      -region bottom:[expr {$master_x0 - $margin}]-[expr {$master_x1 + $margin}]
+  } else {
+    set_io_pin_constraint -pin_names $w -region bottom:$master_x0-$master_x1 -group
+    set_io_pin_constraint -pin_names $aw -region bottom:[expr {$master_x0 - $margin}]-$master_x0
+    set_io_pin_constraint -pin_names $b -region bottom:$master_x1-[expr {$master_x1 + $margin}]
+  }
 
   # west edge, clocks, resets, scan and the register port
   set west [port_names {clk_reg rst_* scan_en test_mode s_axil_* irq}]
@@ -61,7 +73,10 @@ proc place_block_pins {plan} {
   }
 
   set placed [llength [concat [port_names {vtx_* tri_*}] $aw $w $b $west clk_core $scan]]
-  set total [llength [[ord::get_db_block] getBTerms]]
+  set total 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} { incr total }
+  }
   if {$placed != $total} { error "pins: $placed of $total ports have an edge" }
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 }
