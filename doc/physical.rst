@@ -150,17 +150,28 @@ M5 supply straps.
 edge   group                         pins   layer    pitch (um)    x or y (um)
 =====  ============================  =====  =======  ============  ===========
 north  ``vtx_*``, ``tri_*``          196    M5       0.384         x 22 to 97
-south  ``m_axi_w*``                  291    M5       0.096         x 298 to 329
-south  ``m_axi_aw*``, ``m_axi_b*``   78     M5       0.192         x 282 to 298
+south  ``m_axi_*`` (write channel)    369    M5       placer        under the write master
 west   ``clk_core``, ``clk_reg``     2      M6       shielded      y 33, 31
 west   resets, scan, register port   133    M4       0.384         y 7 to 59
 west   scan pins of chain i          16     M4       placer        band i
 east   none                          0
 =====  ============================  =====  =======  ============  ===========
 
-The north pins lie over the window macros and reach the intake registers over
-them on M5 to M7. The W pins lie together under the write master, so that
-``m_axi_wready`` reaches all its output registers in a small area. The clock
+The pins are placed twice. At the floorplan no cell is placed yet, so each
+group takes its slot: the north pins over the intake to the reference coder,
+the W pins in one group under the write master, the address pins in a 12 um
+slot west of it and the response pins in one east of it; global placement
+draws the cells towards them. After global placement the pins are placed
+again against the cells they connect to, within the same edges and bands,
+with the whole write channel free under the write master (its x range and
+12 um either side) and the W pins still in one group. In run ``clean_4``,
+whose pins were placed only once, the address pins' slot left
+``m_axi_awlen[2]`` 78 um from its driver inside the master, with 139.6 ps of
+transition at SS against the limit of 80. On the same floorplan the second
+placement (run ``pins_1``) took the write-channel ports more than 40 um from
+their farthest pin from 18 to 3 (worst 88.8 to 48.3 um) and all ports from
+171 to 59. The north pins lie over the window macros and reach the intake
+registers over them on M5 to M7. The clock
 pins sit on the horizontal centre line, where the clock trunk starts, with an
 empty track on either side.
 
@@ -245,8 +256,11 @@ records (*routed pass*), and the fishbone remains open.
 The fishbone itself is written (``flow/clock_tree.tcl``) and chosen with
 ``make CLOCK_TREE=fishbone``; the flow's default stays the builder's tree
 until the fishbone has been routed, extracted and signed off. From the west
-pin an express line of ``BUFx24`` repeaters, at most 105 um apart, runs along
-the trunk row at y = 39.96 um and carries only the trunk segment drivers,
+pin an express line of ``BUFx24`` repeaters, at most 105 um apart, runs
+unloaded along the trunk row at y = 39.96 um to the middle of the trunk
+segments and branches there both ways (the centre feed of run ``fish_t8``,
+so that a path from one end of the trunk to the other shares the line up to
+the middle); past the middle it carries only the trunk segment drivers,
 each of which drives up to 34 fF of rib drivers along the row. Ribs stand
 every 14.9 um; each rib's loads north and south of the trunk are cut into
 runs of up to 22 fF, each with a ``BUFx12f`` under the trunk. Leaf clusters

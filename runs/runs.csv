@@ -74,3 +74,4 @@ clean_4,clean_4 final database,signoff (whole run),4.1,0.0,3.1,,0,22968,"SIGNOFF
 ctsfix_1,placed database of clean_4,cts (tree stage) and signoff --only equiv,,,,,,,"tree step of 1de2a8a: 12 registers moved, no clock root changed; sign-off equiv on the tree database PASS 6 of 6 (clean_pass_3.rst)"
 guard_1,placed database of clean_4,cts (tree stage) twice,,,,,,,"clock root guard: flow as committed keeps all 18381 roots (stage ends); copy without the root test in the move stops with 7 registers changed, the 7 of clean_4's equivalence failure (clean_pass_3.rst)"
 fixgrt_1,placement of clean_4 with the flow of 3aceba0,global_route (before the slow-corner repair),-78.5,-2078.1,7.8,,,,"tree stage keeps all 18381 clock roots; setup before repair at global route -78.5 ps (clean_4 -42.2 ps); stopped in the slow-corner repair (clean_pass_3.rst)"
+pins_1,floorplan of clean_4 with the flow of aa7e250,global_place,,,,,,,"pins placed again after global placement (2 threads): write-channel ports over 40 um from their farthest pin 18 -> 3 (worst m_axi_awvalid 88.8 um -> m_axi_wdata[24] 48.3 um), all 700 signal ports 171 -> 59, mean 29.7 -> 17.3 um; placement slack as clean_4 (-27739.5 ps before the tree and repair)"
