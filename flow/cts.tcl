@@ -222,6 +222,62 @@ check_register_roots $roots_built "the register move"
 # a clock net of more than 24 loads is split in two along its longer side, the second half on a buffer of
 # the driver's size fed from the driver's input; in run clean_1 one upper net of the builder drove 26 leaf
 # buffers, against the fanout limit of 24
+# A clock net is cut in two along the longer side of its loads' box: the nearer half stays on the driver and
+# the farther half moves to a copy of the driver on the same input, each placed at the centre of its loads.
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads x $xs y $ys { lappend keyed [list [expr {$axis ? $y : $x}] $iterm $x $y] }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set first [lrange $keyed 0 [expr {$half - 1}]]
+  set second [lrange $keyed $half end]
+  set input [[$driver findITerm A] getNet]
+  set name "clkbuf_split_$::clock_splits"
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set split_net [odb::dbNet_create $block "clknet_split_$::clock_splits"]
+  incr ::clock_splits
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $split_net
+  foreach group [list $first $second] inst [list $driver $buffer] {
+    set sx 0
+    set sy 0
+    foreach entry $group {
+      incr sx [lindex $entry 2]
+      incr sy [lindex $entry 3]
+    }
+    $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $inst setPlacementStatus PLACED
+  }
+  foreach entry $second {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  puts "clock net split: [$net getName], [llength $loads] loads, [llength $first] stay on [$driver getName], [llength $second] on $name"
+}
+
+# a buffer-driven clock net with more than max_loads loads is split
 proc split_clock_nets {max_loads} {
   set block [ord::get_db_block]
   set nets {}
@@ -231,60 +287,54 @@ proc split_clock_nets {max_loads} {
   set count 0
   foreach net $nets {
     set driver ""
-    set loads {}
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       } else {
-        lappend loads $iterm
+        incr loads
       }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getBTerms]] > 0} continue
-    if {[llength $loads] <= $max_loads} continue
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set keyed {}
-    foreach iterm $loads x $xs y $ys { lappend keyed [list [expr {$axis ? $y : $x}] $iterm $x $y] }
-    set keyed [lsort -integer -index 0 $keyed]
-    set half [expr {[llength $keyed] / 2}]
-    set first [lrange $keyed 0 [expr {$half - 1}]]
-    set second [lrange $keyed $half end]
-    set input [[$driver findITerm A] getNet]
-    set name "clkbuf_split_$::clock_splits"
-    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-    set split_net [odb::dbNet_create $block "clknet_split_$::clock_splits"]
-    incr ::clock_splits
-    $split_net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $split_net
-    foreach group [list $first $second] inst [list $driver $buffer] {
-      set sx 0
-      set sy 0
-      foreach entry $group {
-        incr sx [lindex $entry 2]
-        incr sy [lindex $entry 3]
-      }
-      $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-      $inst setPlacementStatus PLACED
-    }
-    foreach entry $second {
-      set iterm [lindex $entry 1]
-      $iterm disconnect
-      $iterm connect $split_net
-    }
-    puts "clock net split: [$net getName], [llength $loads] loads, [llength $first] stay on [$driver getName], [llength $second] on $name"
+    if {$loads <= $max_loads} continue
+    split_clock_net $net
     incr count
   }
   return $count
 }
+
+# A net of the tree builder's upper levels whose driver is already the largest buffer and whose loads still
+# see more than limit ps of transition at the slow corner is split. In run clean_4 one BUFx24 drove 13 leaf
+# buffers over 71 x 37 um, with its driver at a corner of their box: 85.8 ps at the leaf buffers' inputs
+# with placement estimates and 109.3 ps routed, the worst clock pins of the run and 13 of its 39 pins over
+# the 80 ps limit of sign-off's electrical check.
+proc split_slow_clock_nets {limit} {
+  estimate_parasitics -placement
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set slew 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      incr loads
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "NULL"} continue
+      set value [sta::get_property $pin slew_max]
+      if {[string is double -strict $value] && $value > $slew} { set slew $value }
+    }
+    if {$driver eq "" || $loads < 2 || $slew <= $limit} continue
+    if {![string match BUFx24_* [[$driver getMaster] getName]]} continue
+    lappend nets $net
+  }
+  foreach net $nets { split_clock_net $net }
+  return [llength $nets]
+}
+
 set clock_splits 0
 for {set pass 0} {$pass < 3} {incr pass} {
   if {[split_clock_nets 24] == 0} break
@@ -298,6 +348,15 @@ report_clock_skew
 detailed_placement
 
 size_clock_drivers 4
+if {$::clock_tree eq "builder"} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set split [split_slow_clock_nets 36.0]
+    puts "clock nets split for slew: $split"
+    if {$split == 0} break
+    detailed_placement
+    size_clock_drivers 2
+  }
+}
 detailed_placement
 
 # the early register leaves take a buffer at their root, round by round, until every leaf is within a
