@@ -329,6 +329,10 @@ proc split_slow_clock_nets {limit} {
     }
     if {$driver eq "" || $loads < 2 || $slew <= $limit} continue
     if {![string match BUFx24_* [[$driver getMaster] getName]]} continue
+    # a driver whose own input is slow passes the transition on: the net above it is the one to split
+    set input [sta::find_pin [[$driver findITerm A] getName]]
+    set input_slew [sta::get_property $input slew_max]
+    if {[string is double -strict $input_slew] && $input_slew > $limit} continue
     lappend nets $net
   }
   foreach net $nets { split_clock_net $net }
@@ -349,7 +353,9 @@ detailed_placement
 
 size_clock_drivers 4
 if {$::clock_tree eq "builder"} {
-  for {set pass 0} {$pass < 4} {incr pass} {
+  # two passes: on clean_5's placement three or four passes split the copies again, and the worst clock net at
+  # the end of the stage came out at 82.9 and 83.0 ps against 58.9 ps with two (runs split_3, split_2, split_1)
+  for {set pass 0} {$pass < 2} {incr pass} {
     set split [split_slow_clock_nets 36.0]
     puts "clock nets split for slew: $split"
     if {$split == 0} break

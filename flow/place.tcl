@@ -1,6 +1,103 @@
 source [file dirname [info script]]/setup.tcl
 load_stage $build/3_1_global_place.odb func
 
+# Every output port gets a buffer of its own at its pin, ahead of the slew repair. The repairs had left the
+# ports' own nets as they were: in run clean_4 m_axi_awlen[2], driven from 78 um away, kept 141.0 ps at SS
+# after both slew rounds at global route and 139.6 ps routed (limit 80). With a buffer at the pin the wire
+# from the driver is an inner net, which repair buffers like any other, and each output's drive is one
+# known cell. The scan outputs keep the buffer that the chain stitching gave them.
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [$driver getName] eq "scan_out_buffer_$chain"} continue
+  set feed [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  $bterm disconnect
+  $bterm connect $feed
+  odb::dbNet_destroy $net
+}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+  }
+  if {![string match scan_out_buffer_* $driver]} { error "place: [$bterm getName] is driven by $driver" }
+}
+
+# A register that broadcasts to loads across the block moves to the middle of its loads. In global placement
+# the driver of a net of many pins lies inside their box and feels no pull from them, so it sits beside its
+# own input: in run clean_5 rst_back stood at x 10.6 um beside the reset synchronizer, and its inverter drove
+# 208 loads from x 6 to 337 um; the path from it through the buffer tree to the tile writer was the worst at
+# global route (-120.1 ps at SS after repair, 600 ps of it in the tree). In the middle of its loads the
+# distance is shared between the path into the register and the paths out of it. A net qualifies with 20
+# loads or more over more than 150 um, driven by a register or by an inverter or buffer whose input net
+# a register drives with at most 4 loads; the register and that inverter or buffer move together.
+proc centre_broadcast_registers {min_loads min_span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] <= $min_loads} continue
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$driver eq "" || [llength $xs] < $min_loads} continue
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    if {($x1 - $x0) < $min_span * $dbu} continue
+    set cells [list $driver]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(INV|BUF)} $master]} {
+      set input [[$driver findITerm A] getNet]
+      if {$input eq "NULL" || [llength [$input getITerms]] > 5} continue
+      set source ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+      }
+      if {$source eq "" || ![regexp {^(SDF|DFF)} [[$source getMaster] getName]]} continue
+      lappend cells $source
+    } elseif {![regexp {^(SDF|DFF)} $master]} {
+      continue
+    }
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set cx [expr {($x0 + $x1) / 2}]
+    set cy [expr {($y0 + $y1) / 2}]
+    lassign [$driver getLocation] dx dy
+    # the cells leave their unit's region, and join_regions gives them the region they now stand in
+    foreach cell $cells {
+      set group [$cell getGroup]
+      if {$group ne "NULL"} { $group removeInst $cell }
+      $cell setLocation $cx $cy
+      $cell setPlacementStatus PLACED
+    }
+    puts [format "broadcast register: %s (%d loads, x %.1f to %.1f um) from %.1f %.1f to %.1f %.1f um" \
+      [[lindex $cells end] getName] [llength $xs] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+      [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+    incr moved
+  }
+  return $moved
+}
+puts "broadcast registers moved: [centre_broadcast_registers 20 150.0]"
+
 # trees by location on the nets of high fanout, then repair of slew and capacitance, then legal rows.
 # Slew is repaired here with the test inputs free and 15% under the limit, as at global route: in run
 # clean_3 the repair at global route still found 3,111 pins over that target and added 2,521 buffers,
