@@ -139,6 +139,21 @@ region's box). The floorplan check
 script recomputes the densities from the synthesized areas, and the placement
 run's density map shows the result in place.
 
+A register that broadcasts across regions leaves its region after global
+placement and stands at the centre of its loads' box. Global placement
+leaves the driver of a net of many pins beside its own input, since inside
+the box of its loads it feels no pull from them: in run ``clean_5``
+``rst_back`` stood at x 10.6 um beside the reset synchronizer while its
+inverter drove 208 loads from x 6 to 337 um, and the path from it through
+the buffer tree to the tile list writer was the worst at global route
+(-120.1 ps at SS after repair, 600 ps of it in the tree). At the centre the
+distance is shared between the path into the register and the paths out of
+it. A net qualifies with at least 20 loads over more than 150 um, driven by a
+register or by an inverter or buffer that a register drives with at most
+four loads on its input. On ``clean_5``'s placement this moves 34 registers:
+``rst_back``, ``frame_abort`` and the 32 ``in_box`` bits of the block
+assembler, whose loads are the box registers in the east (run ``place_1``).
+
 Pins
 ----
 
@@ -183,6 +198,14 @@ the flops of its band. The first flop of a chain is on ``clk_core`` while
 wire has only the part of a ``clk_core`` cycle beyond the 1,100 ps budget.
 With all scan inputs at the north end of the edge, the first placed layout
 missed that path by 69 ps.
+
+Every output port has a ``BUFx4`` of its own at its pin, inserted after
+global placement and ahead of the placement repair; the scan outputs keep the
+buffer that the chain stitching gave them. Repair had left the ports' own
+nets as they were: in run ``clean_4`` ``m_axi_awlen[2]``, driven from 78 um
+away, kept 141.0 ps at SS after both slew rounds at global route. With the
+buffer at the pin, the wire from the driver is an inner net that repair
+buffers like any other, and each output's drive is one known cell.
 
 Power grid
 ----------
@@ -237,7 +260,13 @@ from one clock net after another. Four steps of the project's own follow the
 builder. Each SRAM clock gets a ``BUFx12f`` of its own beside its pin, fed
 from the net above the register leaf nearest to it; a ``BUFx4`` there gave
 66 ps of transition at the pin. Each clock buffer whose loads see more than
-36 ps of transition at SS takes the next larger size, round by round. Register
+36 ps of transition at SS takes the next larger size, round by round, and a
+net whose driver is already a ``BUFx24`` and whose loads still see more than
+36 ps is split in two along its longer side, each half on a buffer at the
+centre of its loads (in run ``clean_4`` one ``BUFx24`` drove 13 leaf buffers
+over 71 x 37 um from a corner of their box, 109.3 ps routed; on ``clean_5``'s
+placement the split took the worst clock net from 98.7 to 58.9 ps with
+placement estimates, run ``split_1``). Register
 leaves that arrive early take delay buffers at their root, each of the size
 of the leaf's driver, until each reaches the 95th percentile of the leaves
 less 25 ps; delay buffers of the smallest size had left 7,966 clock pins over

@@ -75,3 +75,9 @@ ctsfix_1,placed database of clean_4,cts (tree stage) and signoff --only equiv,,,
 guard_1,placed database of clean_4,cts (tree stage) twice,,,,,,,"clock root guard: flow as committed keeps all 18381 roots (stage ends); copy without the root test in the move stops with 7 registers changed, the 7 of clean_4's equivalence failure (clean_pass_3.rst)"
 fixgrt_1,placement of clean_4 with the flow of 3aceba0,global_route (before the slow-corner repair),-78.5,-2078.1,7.8,,,,"tree stage keeps all 18381 clock roots; setup before repair at global route -78.5 ps (clean_4 -42.2 ps); stopped in the slow-corner repair (clean_pass_3.rst)"
 pins_1,floorplan of clean_4 with the flow of aa7e250,global_place,,,,,,,"pins placed again after global placement (2 threads): write-channel ports over 40 um from their farthest pin 18 -> 3 (worst m_axi_awvalid 88.8 um -> m_axi_wdata[24] 48.3 um), all 700 signal ports 171 -> 59, mean 29.7 -> 17.3 um; placement slack as clean_4 (-27739.5 ps before the tree and repair)"
+eco_route_1,routed database of clean_4 (5_2_eco) with its final SPEF,eco (repair and incremental route; stopped),,,,,,,"trial: repair_design on routed parasitics (126 slew violations at 5% margin, 124 buffers, 12 resizes), only new and resized cells legalized, their nets rerouted by the incremental global route; the detailed router took 48 min of pin access at 3 threads and its first iteration went over the whole block (19.4 GB at 30%), with DRT-1231 on an untouched scan-enable pin and 797 violations at 30%; stopped to keep memory for clean_5"
+split_1,placement of clean_5 with the flow of 9a5eaa4 (two passes),cts (tree stage alone),0.9,0.0,-98.9,,,,"clock nets that the largest buffer cannot bring under 36 ps split in two passes: worst clock net at the end of the stage 98.7 -> 58.9 ps, nets over 40 ps 9 -> 3 (placement estimates; clean_5 tree stage +1.2 / -101.3 ps); clk_core latency 440.5-544.7 ps as clean_5 (440.3-544.5); all 18381 clock roots kept"
+split_2,placement of clean_5 (four passes),cts (tree stage alone; stopped after the last sizing),,,,,,,"four split passes: the third and fourth split copies again (one leaf net down to single loads); worst clock net at the last sizing 83.0 ps, 4 nets over 40 ps"
+split_3,placement of clean_5 (three passes; no split behind a slow input),cts (tree stage alone; stopped after the last sizing),,,,,,,"three passes with drivers whose input is over 36 ps left out: the first two passes split the same nets as split_1; worst clock net at the last sizing 82.9 ps, 4 nets over 40 ps"
+fish_c5,placement of clean_5 with CLOCK_TREE=fishbone (centre feed; flow of 9a5eaa4),global_route,-7.4,-83.4,10.0,0,,,"tree stage +3.8 / -86.8 ps; global route before repair -37.6 ps (builder clean_5 -89.4); after the slow-corner repair -7.4 ps (builder -120.1), hold SS +26.2 ps, FF +10.0 ps; clock report on the global-route database and parasitics: clk_core 364.2-418.7 ps at SS (builder 478.7-551.6), skew both clocks 54.5 ps (builder 86.5), clock slew worst 59.8 ps with 292 pins over 40 (builder 117.1 ps, 117)"
+place_1,global placement of pins_1 (pins placed twice) with the flow of 1bb7034,place,6.6,0.0,-7.3,,,,"output port buffers (380 BUFx4) and 34 broadcast registers moved to the centre of their loads (rst_back from x 11.2 to 171.0 um, frame_abort, 32 in_box bits): legal placement -55.1 ps, after setup repair +6.6 ps (clean_5 -8.0 and -7.0 ps); 15,859 repair buffers (clean_5 16,303)"
