@@ -6,9 +6,9 @@ VIEW_CORNERS := SS FF
 BUILD_DIR ?= build/flow
 SIGNOFF_DIR ?= build/signoff
 PYTHON ?= python3
-# the clock tree: the tree builder's (the flow's, through sign-off) or the fishbone of the physical plan,
-# built by flow/clock_tree.tcl (trial: taken to global route only, see the run records)
-CLOCK_TREE ?= builder
+# the clock tree: the fishbone of the physical plan, built by flow/clock_tree.tcl (through global route in
+# run fish_c5, not yet routed in detail), or the tree builder's (builder; every routed layout so far)
+CLOCK_TREE ?= fishbone
 
 RTL_FILES ?= rtl/pbc_pkg.sv $(filter-out rtl/pbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_UNITS := u_intake u_vertex_window u_strip_builder u_ref_coder u_block_assembler \

@@ -249,7 +249,9 @@ that rib at the point that brings its clock pin to the tree's insertion delay.
 balanced to one insertion delay, so that the paths between ``clk_core`` and
 ``clk_reg`` close without hold padding.
 
-The layout does not build the fishbone yet. Its tree is the tree builder's,
+No layout routed so far has the fishbone: their tree, described first, is
+the tree builder's, which the flow now builds only with ``make
+CLOCK_TREE=builder``. Its tree is the tree builder's,
 with leaf clusters of at most 16 sinks within 40 um. Its nets above the
 leaves are routed on M6 and M7 (the router's clock layer range applies to
 those nets only; the leaf nets take the signal layers) and without the rule
@@ -282,9 +284,15 @@ scan chains are reordered so that flops on one leaf follow each other, which
 leaves shift-mode hold little to pad. The figures of this tree are in the run
 records (*routed pass*), and the fishbone remains open.
 
-The fishbone itself is written (``flow/clock_tree.tcl``) and chosen with
-``make CLOCK_TREE=fishbone``; the flow's default stays the builder's tree
-until the fishbone has been routed, extracted and signed off. From the west
+The fishbone (``flow/clock_tree.tcl``) is the flow's default tree. On
+``clean_5``'s placement, through the global-route stage and its repairs, it
+ended at -7.4 ps of setup at SS against -120.1 ps for the builder's tree of
+``clean_5`` itself, with hold +26.2 ps at SS and +10.0 ps at FF; on the
+global-route parasitics its latest register arrived at 418.7 ps (builder
+551.6 ps, target 420), skew over both clocks was 54.5 ps (builder 86.5 ps)
+and its worst clock pin 59.8 ps, with 292 pins over 40 ps (builder 117.1 ps
+and 117) (run ``fish_c5``). It has not yet been routed in detail, extracted
+or signed off. From the west
 pin an express line of ``BUFx24`` repeaters, at most 105 um apart, runs
 unloaded along the trunk row at y = 39.96 um to the middle of the trunk
 segments and branches there both ways (the centre feed of run ``fish_t8``,

@@ -4,8 +4,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set libdir $build/lib
 set flow_dir [file dirname [info script]]
 set threads $::env(NUM_THREADS)
-# the clock tree (Makefile: CLOCK_TREE), builder or fishbone
-set clock_tree [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "builder"}]
+# the clock tree (Makefile: CLOCK_TREE), fishbone or builder
+set clock_tree [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "fishbone"}]
 
 set_thread_count $threads
 
