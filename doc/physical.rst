@@ -150,9 +150,10 @@ the buffer tree to the tile list writer was the worst at global route
 distance is shared between the path into the register and the paths out of
 it. A net qualifies with at least 20 loads over more than 150 um, driven by a
 register or by an inverter or buffer that a register drives with at most
-four loads on its input. On ``clean_5``'s placement this moves 34 registers:
-``rst_back``, ``frame_abort`` and the 32 ``in_box`` bits of the block
-assembler, whose loads are the box registers in the east (run ``place_1``).
+four loads on its input. On ``clean_4``'s netlist with the pins placed twice
+this moves 34 registers: ``rst_back``, ``frame_abort`` and the 32 ``in_box``
+bits of the block assembler, whose loads are the box registers in the east
+(run ``place_1``).
 
 Pins
 ----
@@ -291,8 +292,14 @@ ended at -7.4 ps of setup at SS against -120.1 ps for the builder's tree of
 global-route parasitics its latest register arrived at 418.7 ps (builder
 551.6 ps, target 420), skew over both clocks was 54.5 ps (builder 86.5 ps)
 and its worst clock pin 59.8 ps, with 292 pins over 40 ps (builder 117.1 ps
-and 117) (run ``fish_c5``). It has not yet been routed in detail, extracted
-or signed off. From the west
+and 117) (run ``fish_c5``). On ``clean_4``'s netlist the same stages ended
+at -108.2 ps against -55.1 ps for that run's builder tree (run ``fish_c4``),
+and at -55.3 ps with the port buffers and moved broadcast registers (run
+``place_1``); in both netlists the worst paths have 78 to 79 ps between the
+late launch and early capture clocks, between neighbouring ribs. So the
+fishbone is the default for its insertion delay and the plan's structure,
+not for setup on every netlist. It has not yet been routed in detail,
+extracted or signed off. From the west
 pin an express line of ``BUFx24`` repeaters, at most 105 um apart, runs
 unloaded along the trunk row at y = 39.96 um to the middle of the trunk
 segments and branches there both ways (the centre feed of run ``fish_t8``,

@@ -80,4 +80,6 @@ split_1,placement of clean_5 with the flow of 9a5eaa4 (two passes),cts (tree sta
 split_2,placement of clean_5 (four passes),cts (tree stage alone; stopped after the last sizing),,,,,,,"four split passes: the third and fourth split copies again (one leaf net down to single loads); worst clock net at the last sizing 83.0 ps, 4 nets over 40 ps"
 split_3,placement of clean_5 (three passes; no split behind a slow input),cts (tree stage alone; stopped after the last sizing),,,,,,,"three passes with drivers whose input is over 36 ps left out: the first two passes split the same nets as split_1; worst clock net at the last sizing 82.9 ps, 4 nets over 40 ps"
 fish_c5,placement of clean_5 with CLOCK_TREE=fishbone (centre feed; flow of 9a5eaa4),global_route,-7.4,-83.4,10.0,0,,,"tree stage +3.8 / -86.8 ps; global route before repair -37.6 ps (builder clean_5 -89.4); after the slow-corner repair -7.4 ps (builder -120.1), hold SS +26.2 ps, FF +10.0 ps; clock report on the global-route database and parasitics: clk_core 364.2-418.7 ps at SS (builder 478.7-551.6), skew both clocks 54.5 ps (builder 86.5), clock slew worst 59.8 ps with 292 pins over 40 (builder 117.1 ps, 117)"
-place_1,global placement of pins_1 (pins placed twice) with the flow of 1bb7034,place,6.6,0.0,-7.3,,,,"output port buffers (380 BUFx4) and 34 broadcast registers moved to the centre of their loads (rst_back from x 11.2 to 171.0 um, frame_abort, 32 in_box bits): legal placement -55.1 ps, after setup repair +6.6 ps (clean_5 -8.0 and -7.0 ps); 15,859 repair buffers (clean_5 16,303)"
+place_1,global placement of pins_1 (clean_4's netlist; pins placed twice) with the flow of 1bb7034,place,6.6,0.0,-7.3,,,,"output port buffers (380 BUFx4) and 34 broadcast registers moved to the centre of their loads (rst_back from x 11.2 to 171.0 um, frame_abort, 32 in_box bits): legal placement -55.1 ps, after setup repair +6.6 ps (clean_4 -55.1 and -4.0 ps on the same netlist); 15,859 repair buffers; the commit message of 1bb7034 wrongly names clean_5's netlist and its -7.0 ps"
+fish_c4,placement of clean_4 with the fishbone (flow of 111a9ae),global_route,-108.2,-11212.9,10.2,0,,,"control for place_1: clean_4's placed database (pins placed once, no port buffers, no moved registers) through the fishbone stages at 3 threads; tree stage +0.1 / -86.8 ps; global route before repair -52.4 ps; after the slow-corner repair -108.2 ps (clean_4 builder -55.1), hold SS +26.4 ps, FF +10.2 ps; worst frame_abort to the intake tq_box registers, launch clock 389.3 ps late against capture 310.5 ps early; 4 pins over the slew limit at global route"
+place_1,global placement of pins_1 with the flow of 1bb7034 and the fishbone,global_route,-55.3,-830.9,10.2,0,,,"tree stage +1.6 / -89.4 ps; global route before repair -50.4 ps; after the slow-corner repair -55.3 ps (fish_c4 -108.2), hold SS +19.4 ps, FF +10.2 ps; worst i_sel to index_beat_data in the block writer; 16 pins over the slew limit at global route, the write data port buffers legalized up to 25 um from their pins (m_axi_wdata[191] 221.6 ps)"
