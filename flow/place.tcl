@@ -6,8 +6,23 @@ load_stage $build/3_1_global_place.odb func
 # after both slew rounds at global route and 139.6 ps routed (limit 80). With a buffer at the pin the wire
 # from the driver is an inner net, which repair buffers like any other, and each output's drive is one
 # known cell. The scan outputs keep the buffer that the chain stitching gave them.
-buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 set block [ord::get_db_block]
+set existing [dict create]
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
+# the buffers start on their pins, outside the rows; each moves into the core beside its pin, so that
+# join_regions gives it the region there. Left on the pin, in run place_1 the write data buffers joined
+# no region and were legalized into the 1.9 um gap between the write master's region and the tile list
+# writer's, up to 25 um from their pins (m_axi_wdata[191] at 221.6 ps at global route)
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
   set net [$bterm getNet]
