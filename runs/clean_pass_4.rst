@@ -14,7 +14,77 @@ tree. None of those changes is in ``clean_5``.
 Run clean_5
 -----------
 
-CLEAN5_BODY
+``make signoff NUM_THREADS=12`` in a fresh clone of 9ed93de beside
+``/work`` with an empty build folder, started at 22:33 and run without a
+stop: synthesis to the end of placement 45 min, the tree stage with its hold
+and setup sessions 16 min, the
+global-route stage 33 min, detailed routing 3 h 6 min, the ECO, finish, views
+and GDS 22 min, ``signoff run`` 45 min, then the project's checks.
+
+Stage by stage (slow corner, functional mode; the global-route figures are the
+repair sessions' own, on global-route parasitics):
+
+========================================  ==================  ==================
+figure                                    clean_5             clean_4
+========================================  ==================  ==================
+placement regions' density                0.60                0.60
+end of placement, setup SS                -7.0 ps             -4.0 ps
+tree stage, setup / hold at SS            +1.2 / -101.3 ps    +0.8 / -107.4 ps
+registers kept on their clock root        18,381 of 18,381    (7 moved)
+global route before repair, setup SS      -89.4 ps            -42.2 ps
+after the slow-corner repair, setup SS    -120.1 ps           -55.1 ps
+last session, hold FF                     +10.6 ps            +10.6 ps
+detailed routing, iterations to 0         29                  22
+detailed routing, elapsed                 2 h 52 min          2 h 7 min
+routed and extracted, before the ECO      -148.6 ps           -67.0 ps
+ECO threshold swaps (setup, slew)         700, 116            1,446 in all
+after the ECO, setup SS / hold FF         +7.9 / +3.4 ps      +0.3 / +3.1 ps
+========================================  ==================  ==================
+
+The worst path at global route ran from ``rst_back`` at x 10.6 um through
+14 buffers of its tree to the tile list writer's ``ry`` registers, 600 ps of
+the path, with its launch clock at 521.4 ps and the capture clock at 430.5 ps
+(see *Output port buffers and broadcast registers* below). Detailed routing
+went from 77,285 violations after the first iteration to 2,217 after the
+fourth and 55 after the fourteenth, then between 3 and 12 for twelve more
+before 0 after the twenty-ninth (peak 20.4 GB).
+
+Sign-off (``runs/signoff_clean_5.txt``, figures in ``runs/signoff.csv``):
+SIGNOFF FAIL, 21 passed. The function of the final netlist is restored:
+equivalence with the synthesized netlist, the comparison with the RTL, the
+gate-level bench (20 of 20 runs), power (95.8 mW) and IR drop all passed
+every item but their pending rows, which now had nothing under them
+(``nothing fails under the pending row ...: remove the row``); the rows are
+removed. Slack passed 36 of 36 (setup +7.9 ps at SS, hold +3.4 ps at FF),
+and DRC, LVS, routing, grid, parasitics, corners, sdc, crossings, structure,
+bench, coverage and mutants passed. Missed:
+
+- ``clocks``: 3 of 18,381 register clock pins over 40 ps at TT, the worst
+  40.758 ps at ``u_block_assembler.footprint[1][22]``, a leaf of the
+  builder's tree (``clean_4`` passed); a new pending row.
+- ``electrical`` (open): 70 pins over 80 ps at SS (``clean_4``: 39), 23 at TT
+  and 19 at FF. At SS: the outputs ``m_axi_awlen[0]`` 148.4 ps and
+  ``m_axi_awlen[3]`` 133.9 ps (and ``m_axi_awlen[1]``, ``tri_ready``), 15
+  inputs of the builder's leaf buffers on its upper clock nets (worst
+  ``clkbuf_leaf_9_clk_core/A`` 119.6 ps), a block-writer ``AO21x1`` net at
+  123.0 ps, and register-port flops and hold buffers in the narrow west
+  region. The pin, port-buffer and tree changes below were made for the first
+  two groups; none of them is in this run.
+
+The project's checks in the same ``make signoff``: floorplan checks on the
+placed and final databases 0 failed; chains of 2,294 to 2,297 flops, each
+changing clock only behind a lockup latch; SLVT 6.1% of 126,049 instances
+(limit 25%); clock report FAIL (``runs/clock_report_clean_5.rpt``): insertion
+557.9 ps at SS against 420 (``clk_reg`` 490.3 ps), skew over both clocks
+85.6 ps at SS against 80 (``clean_4`` 64.7 ps) and 76.4 ps at FF, 131 clock
+tree pins over 40 ps at SS (worst 119.6 ps, the builder's upper nets at the
+leaf buffers) and 43 at FF, 70.7% of 12,196.9 um of non-leaf clock wire on M6
+and M7 against 90%. The scan shift and four-state reset simulations of the
+final netlist were still running when these records landed, so ``make
+signoff``'s exit status and those two results are not recorded here.
+
+The layout picture ``runs/duxbury_pbc_layout.png`` is drawn from this run's
+GDS by the command of ``make layout-picture``.
 
 Fishbone on clean_5's placement (run ``fish_c5``)
 -------------------------------------------------
@@ -134,8 +204,14 @@ into the 1.9 um gap between the write master's region and the tile list
 writer's, up to 25 um from their pins, so that 16 pins were over the slew
 limit at global route, the worst ``m_axi_wdata[191]`` at 221.6 ps (``clean_4``:
 18, ``fish_c4``: 4). The buffers now move into the core beside their
-pins before the regions are joined (commit after this record's trials; run
-``place_2``, placement stage only: PLACE2_BODY).
+pins before the regions are joined (commit 3db0c6a; run ``place_2``, the same
+global placement to legal placement at 3 threads: 10 of 412 output drivers
+over 10 um from their pins against 361 in ``place_1``, worst 34.2 um at
+``m_axi_awprot[2]``; not yet taken to global route).
+
+The clock report on ``place_1``'s global-route database and parasitics:
+``clk_core`` 360.3 to 419.9 ps at SS (target 420), skew over both clocks
+59.6 ps, 432 clock pins over 40 ps, worst 59.1 ps.
 
 So the fishbone is not better than the builder's tree on every netlist. On
 ``clean_5``'s netlist it ended the global-route stage at -7.4 ps against
