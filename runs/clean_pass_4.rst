@@ -80,8 +80,22 @@ changing clock only behind a lockup latch; SLVT 6.1% of 126,049 instances
 tree pins over 40 ps at SS (worst 119.6 ps, the builder's upper nets at the
 leaf buffers) and 43 at FF, 70.7% of 12,196.9 um of non-leaf clock wire on M6
 and M7 against 90%. The scan shift and four-state reset simulations of the
-final netlist were still running when these records landed, so ``make
-signoff``'s exit status and those two results are not recorded here.
+final netlist were still running when the first records of this run landed.
+They were run again by hand on the kept views of ``clean_5`` with the same
+commands as ``make signoff``, in the following session:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: every chain shifts its pattern out after its length with the expected inversions
+     lengths 2294 to 2297, 18365 flops on chains        (27 min 29 s, Icarus)
+   RESET XSIM PASS: every control output is known from the end of the minimum resets on
+     s_axil_*ready/valid known from clk_core edge 7, irq from edge 5   (2 min 13 s)
+
+Each of the eight chains shifted its 96-bit pattern out after its length
+(2,294 to 2,297) with 2 lockup latches and the expected inversions. Since
+both were run outside the make, ``make signoff``'s own exit status for
+``clean_5`` is not recorded; it would have been 1 from sign-off's FAIL and
+the clock report.
 
 The layout picture ``runs/duxbury_pbc_layout.png`` is drawn from this run's
 GDS by the command of ``make layout-picture``.

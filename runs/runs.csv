@@ -84,4 +84,4 @@ place_1,global placement of pins_1 (clean_4's netlist; pins placed twice) with t
 fish_c4,placement of clean_4 with the fishbone (flow of 111a9ae),global_route,-108.2,-11212.9,10.2,0,,,"control for place_1: clean_4's placed database (pins placed once, no port buffers, no moved registers) through the fishbone stages at 3 threads; tree stage +0.1 / -86.8 ps; global route before repair -52.4 ps; after the slow-corner repair -108.2 ps (clean_4 builder -55.1), hold SS +26.4 ps, FF +10.2 ps; worst frame_abort to the intake tq_box registers, launch clock 389.3 ps late against capture 310.5 ps early; 4 pins over the slew limit at global route"
 place_1,global placement of pins_1 with the flow of 1bb7034 and the fishbone,global_route,-55.3,-830.9,10.2,0,,,"tree stage +1.6 / -89.4 ps; global route before repair -50.4 ps; after the slow-corner repair -55.3 ps (fish_c4 -108.2), hold SS +19.4 ps, FF +10.2 ps; worst i_sel to index_beat_data in the block writer; 16 pins over the slew limit at global route, the write data port buffers legalized up to 25 um from their pins (m_axi_wdata[191] 221.6 ps)"
 place_2,global placement of pins_1 with the flow of 3db0c6a,place (to legal placement; stopped),-55.1,-1084.2,-7.3,,,,"port buffers moved into the core beside their pins before the regions are joined: 10 of 412 output drivers over 10 um from their pins (place_1: 361), worst m_axi_awprot[2] 34.2 um"
-clean_5,make signoff NUM_THREADS=12 in a fresh clone of 9ed93de (empty build folder),signoff,7.9,0.0,3.4,0,0,17664,"one run without a stop, 22:33 to after 04:35: global route after the slow-corner repair -120.1 ps (worst rst_back through its buffer tree); detailed routing 0 violations after 29 iterations; ECO -148.6 -> +7.9 ps (700 setup and 116 slew swaps); SIGNOFF FAIL, 21 passed: equiv, rtl, gatesim 20/20, power 95.8 mW and ir pass but for their stale pending rows (removed); clocks 3 register clock pins at TT up to 40.758 ps; electrical 70 pins over 80 ps at SS; clock report: insertion 557.9 ps, skew 85.6 ps, 131 tree pins over 40 ps, 70.7% non-leaf wire on M6/M7; SLVT 6.1%; scan shift and reset still running at landing (clean_pass_4.rst)"
+clean_5,make signoff NUM_THREADS=12 in a fresh clone of 9ed93de (empty build folder),signoff,7.9,0.0,3.4,0,0,17664,"one run without a stop, 22:33 to after 04:35: global route after the slow-corner repair -120.1 ps (worst rst_back through its buffer tree); detailed routing 0 violations after 29 iterations; ECO -148.6 -> +7.9 ps (700 setup and 116 slew swaps); SIGNOFF FAIL, 21 passed: equiv, rtl, gatesim 20/20, power 95.8 mW and ir pass but for their stale pending rows (removed); clocks 3 register clock pins at TT up to 40.758 ps; electrical 70 pins over 80 ps at SS; clock report: insertion 557.9 ps, skew 85.6 ps, 131 tree pins over 40 ps, 70.7% non-leaf wire on M6/M7; SLVT 6.1%; scan shift and reset still running at landing, run by hand on the kept views in the next session: scan shift 8 of 8 chains pass, four-state reset pass (clean_pass_4.rst)"
