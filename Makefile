@@ -185,18 +185,21 @@ ci-flow: $(B)/3_1_global_place.odb
 	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/3_1_global_place.odb --global-placement
 
 # the whole sign-off, then the project's own checks on the final layout and netlist; every one runs,
-# and the target fails if any failed
+# and the target fails if any failed. The two netlist simulations run beside sign-off, because the
+# scan shift alone takes about half an hour in Icarus.
 CHECKS_DIR ?= build/checks
 signoff: views
-	@status=0; \
+	@status=0; mkdir -p $(CHECKS_DIR); \
+	$(PYTHON) scripts/scan_shift_sim.py $(B)/views/$(DESIGN).v --build $(CHECKS_DIR)/scan_shift --name final > $(CHECKS_DIR)/scan_shift.log 2>&1 & scan=$$!; \
+	$(PYTHON) scripts/reset_xsim.py --netlist $(B)/views/$(DESIGN).v --build $(CHECKS_DIR)/reset_xsim --name final > $(CHECKS_DIR)/reset_xsim.log 2>&1 & reset=$$!; \
 	signoff run signoff/$(DESIGN).toml -D flow=$(B) -j $(NUM_THREADS) --record --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
 	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/3_place.odb || status=1; \
 	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/6_final.odb --regions-released || status=1; \
 	$(ODB_PYTHON) scripts/slvt_share.py $(B)/6_final.odb || status=1; \
 	$(PYTHON) scripts/clock_report.py $(B)/6_final.odb --flow-build $(B) --build $(CHECKS_DIR)/clock_report \
 	  --spef SS=$(B)/views/$(DESIGN)_SS.spef --spef FF=$(B)/views/$(DESIGN)_FF.spef --threads $(NUM_THREADS) || status=1; \
-	$(PYTHON) scripts/scan_shift_sim.py $(B)/views/$(DESIGN).v --build $(CHECKS_DIR)/scan_shift --name final || status=1; \
-	$(PYTHON) scripts/reset_xsim.py --netlist $(B)/views/$(DESIGN).v --build $(CHECKS_DIR)/reset_xsim --name final || status=1; \
+	wait $$scan || status=1; cat $(CHECKS_DIR)/scan_shift.log; \
+	wait $$reset || status=1; cat $(CHECKS_DIR)/reset_xsim.log; \
 	exit $$status
 
 clean:
