@@ -184,22 +184,26 @@ ci-flow: $(B)/3_1_global_place.odb
 	$(PYTHON) scripts/check_logs.py $(B)/logs/2_floorplan.log $(B)/logs/3_1_global_place.log $(B)/logs/ci_checks.log
 	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/3_1_global_place.odb --global-placement
 
-# the whole sign-off, then the project's own checks on the final layout and netlist; every one runs,
-# and the target fails if any failed. The two netlist simulations run beside sign-off, because the
-# scan shift alone takes about half an hour in Icarus.
+# the whole sign-off and, beside it, the project's own checks on the final layout and netlist, each with
+# its own log; every one runs, and the target fails if any failed. They run side by side because the scan
+# shift alone takes about half an hour in Icarus and sign-off about 45 minutes.
 CHECKS_DIR ?= build/checks
+PROJECT_CHECKS := placed final slvt clock_report scan_shift reset_xsim
 signoff: views
 	@status=0; mkdir -p $(CHECKS_DIR); \
-	$(PYTHON) scripts/scan_shift_sim.py $(B)/views/$(DESIGN).v --build $(CHECKS_DIR)/scan_shift --name final > $(CHECKS_DIR)/scan_shift.log 2>&1 & scan=$$!; \
-	$(PYTHON) scripts/reset_xsim.py --netlist $(B)/views/$(DESIGN).v --build $(CHECKS_DIR)/reset_xsim --name final > $(CHECKS_DIR)/reset_xsim.log 2>&1 & reset=$$!; \
-	signoff run signoff/$(DESIGN).toml -D flow=$(B) -j $(NUM_THREADS) --record --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
-	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/3_place.odb || status=1; \
-	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/6_final.odb --regions-released || status=1; \
-	$(ODB_PYTHON) scripts/slvt_share.py $(B)/6_final.odb || status=1; \
+	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/3_place.odb > $(CHECKS_DIR)/placed.log 2>&1 & placed=$$!; \
+	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/6_final.odb --regions-released > $(CHECKS_DIR)/final.log 2>&1 & final=$$!; \
+	$(ODB_PYTHON) scripts/slvt_share.py $(B)/6_final.odb > $(CHECKS_DIR)/slvt.log 2>&1 & slvt=$$!; \
 	$(PYTHON) scripts/clock_report.py $(B)/6_final.odb --flow-build $(B) --build $(CHECKS_DIR)/clock_report \
-	  --spef SS=$(B)/views/$(DESIGN)_SS.spef --spef FF=$(B)/views/$(DESIGN)_FF.spef --threads $(NUM_THREADS) || status=1; \
-	wait $$scan || status=1; cat $(CHECKS_DIR)/scan_shift.log; \
-	wait $$reset || status=1; cat $(CHECKS_DIR)/reset_xsim.log; \
+	  --spef SS=$(B)/views/$(DESIGN)_SS.spef --spef FF=$(B)/views/$(DESIGN)_FF.spef --threads 1 > $(CHECKS_DIR)/clock_report.log 2>&1 & clock_report=$$!; \
+	$(PYTHON) scripts/scan_shift_sim.py $(B)/views/$(DESIGN).v --build $(CHECKS_DIR)/scan_shift --name final > $(CHECKS_DIR)/scan_shift.log 2>&1 & scan_shift=$$!; \
+	$(PYTHON) scripts/reset_xsim.py --netlist $(B)/views/$(DESIGN).v --build $(CHECKS_DIR)/reset_xsim --name final > $(CHECKS_DIR)/reset_xsim.log 2>&1 & reset_xsim=$$!; \
+	signoff run signoff/$(DESIGN).toml -D flow=$(B) -j $(NUM_THREADS) --record --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  eval pid=\$$$$check; \
+	  if wait $$pid; then result=pass; else result=FAIL; status=1; fi; \
+	  echo "== $$check: $$result"; cat $(CHECKS_DIR)/$$check.log; \
+	done; \
 	exit $$status
 
 clean:
