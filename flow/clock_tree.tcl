@@ -10,8 +10,8 @@
 # register. A clock gate whose registers do not fit one cluster is cloned, one gate a cluster, each with
 # the enable and test enable of the original.
 #
-# With feed centre the express line runs unloaded to the middle of the trunk and branches there, so that
-# paths between the two ends share more of their clock paths (trial, run fish_t8).
+# With feed centre the express line runs unloaded to the middle of the trunk and branches there into two
+# branch drivers, so that paths between the two ends share more of their clock paths (trial, run fish_t8).
 #
 # balance_segments: delay buffers ahead of the early trunk segments.
 # balance_memories: delay buffers ahead of early memory clock buffers.
@@ -273,25 +273,34 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
     set middle [expr {($first + $last) / 2.0}]
     set pieces [expr {max(1, int(ceil(($middle - $start) / $segment - 1e-6)))}]
     set step [expr {($middle - $start) / double($pieces)}]
-    for {set k 1} {$k <= $pieces} {incr k} {
+    # two branch drivers at the middle stand in the place of the last repeater
+    for {set k 1} {$k < $pieces} {incr k} {
       incr repeaters
       set repeater [fb_inst $trunk_master "clkbuf_fb_${clock}_express_$repeaters" [expr {$start + $k * $step}] [expr {$trunk_y + 0.54}]]
       [$repeater findITerm A] connect $express
       set express [fb_net "clknet_fb_${clock}_express_$repeaters"]
       [$repeater findITerm Y] connect $express
     }
-    lappend branches [list $middle $last 1] [list $middle $first -1]
+    # Each branch has a driver of its own at the middle. With one repeater there driving both branches, its
+    # net ran a step each way with every segment near the middle on it, and those loads saw 54 to 58 ps at
+    # global route (run clean_6); with the branch drivers the latest register came 32 ps earlier as well
+    # (run slew_2, one buffer fewer on the way to the ends).
+    foreach {end direction side} [list $last 1 east $first -1 west] {
+      set branch [fb_inst $trunk_master "clkbuf_fb_${clock}_branch_$side" [expr {$middle + 0.6 * $direction}] [expr {$trunk_y + 0.54}]]
+      [$branch findITerm A] connect $express
+      set net [fb_net "clknet_fb_${clock}_express_branch_$side"]
+      [$branch findITerm Y] connect $net
+      lappend branches [list $middle $end $direction $net]
+    }
   } elseif {$feed eq "west"} {
-    lappend branches [list $start $last 1]
+    lappend branches [list $start $last 1 $express]
   } else {
     error "fishbone: feed $feed, west or centre"
   }
-  set hub $express
   set segments {}
   set index 0
   foreach branch $branches {
-    lassign $branch origin end direction
-    set express $hub
+    lassign $branch origin end direction express
     set pieces [expr {max(1, int(ceil(abs($end - $origin) / $segment - 1e-6)))}]
     set step [expr {abs($end - $origin) / double($pieces) + 1e-3}]
     set node_x $origin

@@ -23,14 +23,17 @@ source $flow_dir/clock_tree.tcl
 if {$::clock_tree eq "fishbone"} {
   # The fishbone of the physical plan (flow/clock_tree.tcl). The trunk runs along the row at y = 39.96 um,
   # below the memories' halo; ribs every 14.9 um; leaf clusters of at most 16 registers and 16 um; a clock
-  # gate drives at most 14 registers, cloned where it has more. The express line's repeaters stand at most
-  # 105 um apart, and the global route gives its nets the wide rule. clk_reg has ribs of its own, 1 um
-  # east of those of clk_core and two rows lower. The express line runs from the pin to the middle of the
-  # trunk and branches there both ways (feed centre), so that paths from one end of the trunk to the other
-  # share the line up to the middle: on trial3's placement that left setup at -2.6 ps at SS after the
-  # global-route repair against -39.0 ps for the west feed (runs fish_t8, fish_t6).
-  set core_segments [build_fishbone clk_core 39.96 15.0 0.0 16 16.0 22.0 34.0 105.0 14 16.0 centre]
-  build_fishbone clk_reg 38.88 15.0 1.0 16 16.0 22.0 34.0 105.0 14 16.0 centre
+  # gate drives at most 11 registers within 12 um, cloned where it has more, and a rib run carries at most
+  # 18 fF. With 14 registers an ICGx5 gave 225 register clock pins of 40 to 44.2 ps at SS on the global
+  # routes, and rib runs of 22 fF gave leaf and clone inputs up to 52 ps (run clean_6); with 11 and 18 fF
+  # no register pin was over 40 ps and the worst leaf input was 42.4 ps (run slew_2). The express line's
+  # repeaters stand at most 105 um apart, and the global route gives its nets the wide rule. clk_reg has
+  # ribs of its own, 1 um east of those of clk_core and two rows lower. The express line runs from the pin
+  # to the middle of the trunk and branches there both ways (feed centre), so that paths from one end of
+  # the trunk to the other share the line up to the middle: on trial3's placement that left setup at
+  # -2.6 ps at SS after the global-route repair against -39.0 ps for the west feed (runs fish_t8, fish_t6).
+  set core_segments [build_fishbone clk_core 39.96 15.0 0.0 16 16.0 18.0 34.0 105.0 11 12.0 centre]
+  build_fishbone clk_reg 38.88 15.0 1.0 16 16.0 18.0 34.0 105.0 11 12.0 centre
   set ::clock_tree_built 1
   read_constraints func
   balance_segments clk_core $core_segments 10.0
