@@ -113,6 +113,72 @@ proc centre_broadcast_registers {min_loads min_span} {
 }
 puts "broadcast registers moved: [centre_broadcast_registers 20 150.0]"
 
+# A register whose every load stands far from it moves halfway towards them. Such registers carry status
+# and commands between units at the two ends of the block, and the unit's region holds them at their own
+# end: in run clean_6 frame_clear stood at x 8.9 um in the frame control's region and its only load, in the
+# tile list writer, at x 344 um; the path from it through the tile writer to a tail memory was the worst at
+# global route (-70.7 ps at SS after repair) and routed (-82.6 ps). Halfway, the wire is shared between the
+# path into the register and the path out of it. The register and an inverter or buffer that it alone
+# drives move together. On clean_6's global placement 22 registers moved, and the global-route repair
+# ended at -11.6 ps (run far_1).
+proc move_remote_registers {min_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    set cells [list $driver]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(INV|BUF)} $master]} {
+      set input [[$driver findITerm A] getNet]
+      if {$input eq "NULL" || [llength [$input getITerms]] > 5} continue
+      set source ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+      }
+      if {$source eq "" || ![regexp {^(SDF|DFF)} [[$source getMaster] getName]]} continue
+      lappend cells $source
+    } elseif {![regexp {^(SDF|DFF)} $master]} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set nearest inf
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign [$load getLocation] x y
+      set nearest [expr {min($nearest, abs($x - $dx) + abs($y - $dy))}]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    if {$nearest < $min_distance * $dbu} continue
+    set cx [expr {int(($dx + $sx / [llength $loads]) / 2)}]
+    set cy [expr {int(($dy + $sy / [llength $loads]) / 2)}]
+    foreach cell $cells {
+      set group [$cell getGroup]
+      if {$group ne "NULL"} { $group removeInst $cell }
+      $cell setLocation $cx $cy
+      $cell setPlacementStatus PLACED
+    }
+    puts [format "remote register: %s (%d loads, nearest %.1f um) from %.1f %.1f to %.1f %.1f um" \
+      [[lindex $cells end] getName] [llength $loads] [expr {$nearest / double($dbu)}] \
+      [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+    incr moved
+  }
+  return $moved
+}
+puts "remote registers moved: [move_remote_registers 80.0]"
+
 # trees by location on the nets of high fanout, then repair of slew and capacitance, then legal rows.
 # Slew is repaired here with the test inputs free and 15% under the limit, as at global route: in run
 # clean_3 the repair at global route still found 3,111 pins over that target and added 2,521 buffers,
