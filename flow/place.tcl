@@ -6,10 +6,16 @@ load_stage $build/3_1_global_place.odb func
 # after both slew rounds at global route and 139.6 ps routed (limit 80). With a buffer at the pin the wire
 # from the driver is an inner net, which repair buffers like any other, and each output's drive is one
 # known cell. The scan outputs keep the buffer that the chain stitching gave them.
+#
+# Every input that switches gets a buffer at its pin too, as sign-off asks of each port. In run clean_6
+# rst_core_n met the reset bypass gate directly (electrical, port_buffers); in earlier runs a hold buffer
+# had stood there by chance. The clocks are left to the tree, and scan_en and test_mode, constant in each
+# mode under case analysis, are left as they are (269 input buffers on clean_6's netlist).
 set block [ord::get_db_block]
 set existing [dict create]
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
 # the buffers start on their pins, outside the rows; each moves into the core beside its pin, so that
 # join_regions gives it the region there. Left on the pin, in run place_1 the write data buffers joined
 # no region and were legalized into the 1.9 um gap between the write master's region and the tile list
