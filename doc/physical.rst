@@ -155,6 +155,18 @@ this moves 34 registers: ``rst_back``, ``frame_abort`` and the 32 ``in_box``
 bits of the block assembler, whose loads are the box registers in the east
 (run ``place_1``).
 
+A register whose every load stands 80 um or more from it moves halfway
+towards them, with an inverter or buffer that it alone drives. Such
+registers carry status and commands between units at the two ends of the
+block, and their unit's region holds them at their own end: in run
+``clean_6`` ``frame_clear`` stood at x 8.9 um in the frame control's region
+and its only load, in the tile list writer, at x 344 um, and its path to a
+tail memory was the worst at global route (-70.7 ps at SS after repair) and
+routed (-82.6 ps). Halfway, the wire is shared between the path into the
+register and the path out of it. On ``clean_6``'s placement 22 registers
+move, and the global-route repair ended at -11.6 ps (run ``far_1``, not yet
+routed).
+
 Pins
 ----
 
@@ -206,7 +218,11 @@ buffer that the chain stitching gave them. Repair had left the ports' own
 nets as they were: in run ``clean_4`` ``m_axi_awlen[2]``, driven from 78 um
 away, kept 141.0 ps at SS after both slew rounds at global route. With the
 buffer at the pin, the wire from the driver is an inner net that repair
-buffers like any other, and each output's drive is one known cell.
+buffers like any other, and each output's drive is one known cell. Every
+input that switches has a ``BUFx4`` at its pin as well, since sign-off asks
+for a buffer at each such port: in run ``clean_6`` ``rst_core_n`` met the
+reset bypass gate directly. The clocks are left to the tree, and
+``scan_en`` and ``test_mode``, constant in each mode, are left as they are.
 
 Power grid
 ----------
@@ -250,10 +266,10 @@ that rib at the point that brings its clock pin to the tree's insertion delay.
 balanced to one insertion delay, so that the paths between ``clk_core`` and
 ``clk_reg`` close without hold padding.
 
-No layout routed so far has the fishbone: their tree, described first, is
-the tree builder's, which the flow now builds only with ``make
-CLOCK_TREE=builder``. Its tree is the tree builder's,
-with leaf clusters of at most 16 sinks within 40 um. Its nets above the
+The layouts routed up to run ``clean_5`` have the tree builder's tree,
+described first, which the flow now builds only with ``make
+CLOCK_TREE=builder``; run ``clean_6`` has the fishbone. The builder's tree has
+leaf clusters of at most 16 sinks within 40 um. Its nets above the
 leaves are routed on M6 and M7 (the router's clock layer range applies to
 those nets only; the leaf nets take the signal layers) and without the rule
 of double width and double spacing. With the rule, on every net above the
@@ -298,18 +314,26 @@ and at -55.3 ps with the port buffers and moved broadcast registers (run
 ``place_1``); in both netlists the worst paths have 78 to 79 ps between the
 late launch and early capture clocks, between neighbouring ribs. So the
 fishbone is the default for its insertion delay and the plan's structure,
-not for setup on every netlist. It has not yet been routed in detail,
-extracted or signed off. From the west
+not for setup on every netlist. Run ``clean_6`` routed it in detail for the
+first time: 0 violations after nine iterations, skew over both clocks
+58.2 ps at SS, its latest register at 428.8 ps, and 626 tree pins over
+40 ps, the worst (70.6 ps) on the net where one repeater at the middle fed
+both branches, then the gated clusters of 13 and 14 registers on an
+``ICGx5``; 67.3% of its non-leaf wire was on M6 and M7, the rest mostly the
+drops from the ribs to the leaf drivers' pins. The arrangement below is the
+one changed after that run (run ``slew_2``, through global route only: latest
+register 383.8 ps, 74 tree pins over 40 ps). From the west
 pin an express line of ``BUFx24`` repeaters, at most 105 um apart, runs
 unloaded along the trunk row at y = 39.96 um to the middle of the trunk
-segments and branches there both ways (the centre feed of run ``fish_t8``,
-so that a path from one end of the trunk to the other shares the line up to
-the middle); past the middle it carries only the trunk segment drivers,
+segments, where two branch drivers take it east and west (the centre feed of
+run ``fish_t8``, so that a path from one end of the trunk to the other
+shares the line up to the middle); past the middle it carries only the trunk
+segment drivers,
 each of which drives up to 34 fF of rib drivers along the row. Ribs stand
 every 14.9 um; each rib's loads north and south of the trunk are cut into
-runs of up to 22 fF, each with a ``BUFx12f`` under the trunk. Leaf clusters
+runs of up to 18 fF, each with a ``BUFx12f`` under the trunk. Leaf clusters
 of at most 16 registers and 16 um have a ``BUFx4`` on their rib's x at the
-cluster's height. A clock gate drives at most 14 registers: its further
+cluster's height. A clock gate drives at most 11 registers within 12 um: its further
 clusters get clones of the gate, of the same master, with the same enable
 and test enable, each on its rib. Every register is three cells below its
 trunk segment, and the segments near the pin take delay buffers until they
