@@ -89,3 +89,4 @@ slew_1,placement of clean_6 with branch drivers at the express line's middle (an
 slew_2,placement of clean_6 with the branch drivers in the place of the last repeater to the middle and gate clusters of 11 within 12 um and rib runs of 18 fF,global_route,-9.6,-109.1,10.2,0,,,"trial at 2 threads: 768 clones, 216 rib runs, 17 trunk segments, one express buffer fewer to the ends; tree stage +2.9 / -86.4 ps, clk_core 356.7 ps with placement estimates (clean_6 393.1); global route before repair -35.9 ps (clean_6 -55.5), after the slow-corner repair -9.6 ps (clean_6 -70.7), hold SS +23.3 ps, FF +10.2 ps; clock report on the global routes: clk_core 332.3-383.8 ps at SS (clean_6 359.4-415.9), skew both clocks 53.2 ps (56.5), 74 tree pins over 40 ps, worst 55.2 ps at the branch drivers' inputs (clean_6 311, 58.0 ps), no register clock pin over 40 ps (clean_6 225, up to 44.2 ps); made the flow's default"
 far_1,global placement of clean_6 with the flow of a95c36a and registers whose every load is 80 um or more away moved halfway to their loads,global_route,-11.6,-106.7,10.3,0,,,"trial at 3 threads: 22 registers moved (frame_clear from x 10.5 to 177.4 um, frame_dump, the tile writer's and write master's status and event flags); end of placement -1.3 ps as clean_6; tree stage with the fishbone of a95c36a; global route before repair -46.1 ps (clean_6 -55.5), after the slow-corner repair -11.6 ps (clean_6 -70.7, frame_clear to a tail memory); worst now acc_buf to acc_data in the block writer, launch 386.0 ps against capture 308.9 ps; made part of the flow"
 clean_6,make signoff NUM_THREADS=12 in a fresh clone of a95c36a (empty build folder; restarted at the views from 347b8fb),signoff,12.8,0.0,3.2,0,0,17157.6,"first routed fishbone: 05:09 to 09:16 through the views, then the signoff recipe of 347b8fb (project checks beside sign-off) to 09:59; end of placement -1.3 ps; tree stage +1.3 / -93.8 ps; global route after the slow-corner repair -70.7 ps (frame_clear to a tail memory); detailed routing 0 violations after 9 iterations in 1 h 38 min (clean_5 29, 3 h 6 min); ECO -82.6 -> +12.8 ps (152 setup and 33 slew swaps); SIGNOFF FAIL, 26 passed: clocks only on its stale pending row (removed); electrical 8 pins over 80 ps at SS, 3 at TT, rst_core_n without a buffer; power 94.3 mW; clock report: insertion 428.8 ps, skew 58.2 ps, 626 tree pins over 40 ps (worst 70.6 ps), 67.3% non-leaf wire on M6/M7; scan shift 8 of 8, reset pass, floorplan and SLVT pass (clean_pass_5.rst)"
+inbuf_1,global placement of clean_6 with the flow of 3efa007,place (to the first legalization; a check),,,,,,,"place.tcl up to the port buffers and the register moves, then join_regions and one detailed placement without the repair between: 380 output and 269 input buffers, 34 broadcast and 22 remote registers moved; 0 placement failures; every input buffer within 7.0 um of its pin"
