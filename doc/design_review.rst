@@ -116,7 +116,9 @@ Findings
        its distance). Run *final_2* (routed parasitics, SS): 26.3 to 28.6 ps
        at the 14 memory clock pins, each behind a ``BUFx12f``; the floorplan
        check passes. The inputs of those buffers reach 43.6 ps, which the
-       clock report lists with the other tree pins over 40 ps.
+       clock report lists with the other tree pins over 40 ps. Run
+       *clean_6* (the fishbone, routed parasitics, SS): 27.0 to 29.0 ps at
+       the 14 memory clock pins, each buffer 4.0 to 5.1 um from its pin.
 
 Second review
 -------------
