@@ -144,3 +144,13 @@ writer.
 
 Both changes are in the flow since commits 3bbbda5 and be8ec3f, with the
 input port buffers of 3efa007. None of the three has been routed.
+
+A trial of both changes together (run ``comb_1``, ``far_1``'s placement with
+the fishbone of 3bbbda5) ended the global-route repair at -30.3 ps, worse
+than either alone. Its trunk's middle fell at x 213 um, 2.01 times the 105 um
+repeater limit from the pin, so the line to the middle took two repeaters
+where ``slew_2`` had one, and the clock arrived about 30 ps later (387.2 ps
+against 356.7 ps at the tree stage). The repeater count therefore steps with
+the middle's position; that is open. Its worst path runs from
+``cfg_chunk_base`` in the frame control to the tile writer, a register that
+the 80 um rule leaves in place because it has a load near it as well.

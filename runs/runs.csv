@@ -90,3 +90,4 @@ slew_2,placement of clean_6 with the branch drivers in the place of the last rep
 far_1,global placement of clean_6 with the flow of a95c36a and registers whose every load is 80 um or more away moved halfway to their loads,global_route,-11.6,-106.7,10.3,0,,,"trial at 3 threads: 22 registers moved (frame_clear from x 10.5 to 177.4 um, frame_dump, the tile writer's and write master's status and event flags); end of placement -1.3 ps as clean_6; tree stage with the fishbone of a95c36a; global route before repair -46.1 ps (clean_6 -55.5), after the slow-corner repair -11.6 ps (clean_6 -70.7, frame_clear to a tail memory); worst now acc_buf to acc_data in the block writer, launch 386.0 ps against capture 308.9 ps; made part of the flow"
 clean_6,make signoff NUM_THREADS=12 in a fresh clone of a95c36a (empty build folder; restarted at the views from 347b8fb),signoff,12.8,0.0,3.2,0,0,17157.6,"first routed fishbone: 05:09 to 09:16 through the views, then the signoff recipe of 347b8fb (project checks beside sign-off) to 09:59; end of placement -1.3 ps; tree stage +1.3 / -93.8 ps; global route after the slow-corner repair -70.7 ps (frame_clear to a tail memory); detailed routing 0 violations after 9 iterations in 1 h 38 min (clean_5 29, 3 h 6 min); ECO -82.6 -> +12.8 ps (152 setup and 33 slew swaps); SIGNOFF FAIL, 26 passed: clocks only on its stale pending row (removed); electrical 8 pins over 80 ps at SS, 3 at TT, rst_core_n without a buffer; power 94.3 mW; clock report: insertion 428.8 ps, skew 58.2 ps, 626 tree pins over 40 ps (worst 70.6 ps), 67.3% non-leaf wire on M6/M7; scan shift 8 of 8, reset pass, floorplan and SLVT pass (clean_pass_5.rst)"
 inbuf_1,global placement of clean_6 with the flow of 3efa007,place (to the first legalization; a check),,,,,,,"place.tcl up to the port buffers and the register moves, then join_regions and one detailed placement without the repair between: 380 output and 269 input buffers, 34 broadcast and 22 remote registers moved; 0 placement failures; every input buffer within 7.0 um of its pin"
+comb_1,placement of far_1 with the fishbone of 3bbbda5 (branch drivers; gates of 11; rib runs of 18 fF),global_route,-30.3,-616.0,10.2,0,,,"trial at 2 threads: the trunk's middle fell at x 213 um, 2.01 times the 105 um repeater limit from the pin, so the line to the middle took two repeaters where slew_2 had one; latest leaf 405.8 ps and clk_core 387.2 ps at the tree stage with placement estimates (slew_2 373.3 and 356.7); global route before repair -40.4 ps, after the slow-corner repair -30.3 ps (slew_2 -9.6, far_1 -11.6), worst cfg_chunk_base in the frame control to the tile writer's oq_addr, launch 370.2 ps against capture 302.3 ps; the repeater count's step with the middle's position is open"
