@@ -77,3 +77,8 @@ max = 1.0
 [[goal]]
 figure = "bench_restart_cycles_per_triangle"
 max = 3.0
+
+# outline fixed at rtl freeze: 52% starting utilization, 5:1, die 418.824 x 85.860 um
+[[goal]]
+figure = "die_area_um2"
+max = 35961
