@@ -34,7 +34,7 @@ B := $(BUILD_DIR)
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -no_init -python -exit
 
-.PHONY: synth floorplan global_place place cts global_route route eco finish views picture layout-picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
+.PHONY: synth floorplan global_place place cts global_route route eco finish views picture layout-picture clock-picture congestion-picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -147,10 +147,17 @@ report:
 	REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) flow/timing_report.tcl > $(B)/logs/report_$(REPORT_STAGE).log 2>&1 || { tail -30 $(B)/logs/report_$(REPORT_STAGE).log; exit 1; }
 	cat $(B)/reports/$(REPORT_STAGE)_units.rpt
 
-# the picture of the final layout, metal layers M2 to M7
-layout-picture: $(B)/views.done
-	klayout -zz -rd gds=$(B)/6_final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=runs/$(DESIGN)_layout.png \
-	  -rd width=1600 -rd height=340 -r scripts/layout_picture.py
+# pictures of the final layout and of its clock trees, from the final database, and the congestion map of
+# the global route (the stage before the repairs' incremental routes)
+layout-picture: $(B)/6_final.odb
+	openroad -no_splash -python scripts/layout_picture.py --odb $(B)/6_final.odb --image runs/$(DESIGN)_layout.png
+
+clock-picture: $(B)/6_final.odb
+	openroad -no_splash -python scripts/clock_picture.py --odb $(B)/6_final.odb --image runs/$(DESIGN)_clock_tree.png
+
+congestion-picture: $(B)/5_1_global_route.odb
+	openroad -no_splash -threads 2 -python scripts/congestion_picture.py --odb $(B)/5_1_0_global_route.odb \
+	  --layers M2-M7 --clock-layers M6-M7 --adjustment 0.25 --image runs/$(DESIGN)_congestion.png
 
 # the placement picture, cells coloured by region
 picture: $(B)/3_place.odb
