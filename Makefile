@@ -2,7 +2,6 @@ DESIGN := duxbury_pbc
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_THREADS ?= 8
-VIEW_CORNERS := SS FF
 BUILD_DIR ?= build/flow
 SIGNOFF_DIR ?= build/signoff
 PYTHON ?= python3
@@ -18,14 +17,15 @@ SDC_FILES := flow/$(DESIGN)_func.sdc flow/$(DESIGN)_shift.sdc
 COMMON_TCL := flow/setup.tcl
 FLOORPLAN_TCL := flow/floorplan.tcl flow/plan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 GLOBAL_PLACE_TCL := flow/global_place.tcl flow/scan_stitch.tcl
-PLACE_TCL := flow/place.tcl
+PLACE_TCL := flow/place.tcl flow/clock_tree.tcl
 CTS_TCL := flow/cts.tcl flow/clock_tree.tcl flow/cts_hold.tcl
 SHIFT_HOLD_TCL := flow/shift_hold.tcl
 SETUP_REPAIR_TCL := flow/setup_repair.tcl
 GLOBAL_ROUTE_TCL := flow/route.tcl flow/route_repair.tcl flow/route_hold.tcl flow/clock_tree.tcl
 ROUTE_TCL := flow/detail_route.tcl
 ECO_TCL := flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl
-FINISH_TCL := flow/finish.tcl flow/views.tcl
+FINISH_TCL := flow/finish.tcl
+VIEWS_TCL := flow/views.tcl
 
 export FLOW_HOME BUILD_DIR NUM_THREADS CLOCK_TREE
 export RTL_FILES SYNTH_UNITS
@@ -61,7 +61,7 @@ endef
 $(eval $(call signature,synth,$(RTL_FILES) flow/synth.tcl,$(SYNTH_UNITS),))
 $(eval $(call signature,floorplan,$(B)/1_synth.v $(COMMON_TCL) $(FLOORPLAN_TCL),,$(B)/1_synth.v))
 $(eval $(call signature,global_place,$(B)/2_floorplan.odb $(COMMON_TCL) $(GLOBAL_PLACE_TCL),,$(B)/2_floorplan.odb))
-$(eval $(call signature,place,$(B)/3_1_global_place.odb $(COMMON_TCL) $(PLACE_TCL) $(SDC_FILES),,$(B)/3_1_global_place.odb))
+$(eval $(call signature,place,$(B)/3_1_global_place.odb $(COMMON_TCL) $(PLACE_TCL) $(SDC_FILES),tree=$(CLOCK_TREE),$(B)/3_1_global_place.odb))
 $(eval $(call signature,cts,$(B)/3_place.odb $(COMMON_TCL) $(CTS_TCL) $(SDC_FILES),tree=$(CLOCK_TREE),$(B)/3_place.odb))
 $(eval $(call signature,shift_hold,$(B)/4_cts.odb $(COMMON_TCL) $(SHIFT_HOLD_TCL) $(SDC_FILES),,$(B)/4_cts.odb))
 $(eval $(call signature,setup_repair,$(B)/4_2_shift_hold.odb $(COMMON_TCL) $(SETUP_REPAIR_TCL) $(SDC_FILES),,$(B)/4_2_shift_hold.odb))
@@ -69,6 +69,7 @@ $(eval $(call signature,global_route,$(B)/4_3_setup.odb $(COMMON_TCL) $(GLOBAL_R
 $(eval $(call signature,route,$(B)/5_1_global_route.odb $(COMMON_TCL) $(ROUTE_TCL),,$(B)/5_1_global_route.odb))
 $(eval $(call signature,eco,$(B)/5_route.odb $(COMMON_TCL) $(ECO_TCL) $(SDC_FILES),,$(B)/5_route.odb))
 $(eval $(call signature,finish,$(B)/5_2_eco.odb $(COMMON_TCL) $(FINISH_TCL) $(SDC_FILES),,$(B)/5_2_eco.odb))
+$(eval $(call signature,views,$(B)/6_final.odb $(COMMON_TCL) $(VIEWS_TCL) $(SDC_FILES),,$(B)/6_final.odb))
 
 # run-time copies of the kit's compressed Liberty
 MACRO_CELLS := fakeram7_128x64 fakeram7_256x32 fakeram7_256x34
@@ -126,20 +127,7 @@ $(B)/5_2_eco.odb: $(B)/stamps/eco.sig
 $(B)/6_final.odb: $(B)/stamps/finish.sig
 	$(OPENROAD) flow/finish.tcl > $(B)/logs/6_finish.log 2>&1 || { tail -30 $(B)/logs/6_finish.log; exit 1; }
 
-$(B)/views.done: $(B)/6_final.odb flow/views.tcl
-	@mkdir -p $(B)/views
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/views.tcl > $(B)/logs/7_views_$$corner.log 2>&1 || { tail -30 $(B)/logs/7_views_$$corner.log; exit 1; }; \
-	  cp $(B)/6_final_$$corner.spef $(B)/views/$(DESIGN)_$$corner.spef; done
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(B)/klayout.lyt \
-	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef) --reference-dir $(B)
-	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def \
-	  -rd in_files="$(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file="" \
-	  -rd out_file=$(B)/6_final.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/7_gds.log 2>&1 || { tail -30 $(B)/logs/7_gds.log; exit 1; }
-	cp $(B)/6_final.gds $(B)/views/$(DESIGN).gds
-	touch $@
+include flow/views.mk
 
 # worst paths and violations by unit, for any saved stage: make report REPORT_STAGE=3_place
 REPORT_STAGE ?= 3_place
@@ -202,7 +190,8 @@ signoff: views
 	$(ODB_PYTHON) scripts/check_floorplan.py --build $(B) --odb $(B)/6_final.odb --regions-released > $(CHECKS_DIR)/final.log 2>&1 & final=$$!; \
 	$(ODB_PYTHON) scripts/slvt_share.py $(B)/6_final.odb > $(CHECKS_DIR)/slvt.log 2>&1 & slvt=$$!; \
 	$(PYTHON) scripts/clock_report.py $(B)/6_final.odb --flow-build $(B) --build $(CHECKS_DIR)/clock_report \
-	  --spef SS=$(B)/views/$(DESIGN)_SS.spef --spef FF=$(B)/views/$(DESIGN)_FF.spef --threads 1 > $(CHECKS_DIR)/clock_report.log 2>&1 & clock_report=$$!; \
+	  --spef SS=$(B)/views/$(DESIGN)_SS.spef --spef FF=$(B)/views/$(DESIGN)_FF.spef --threads 1 \
+	  --summary $(CHECKS_DIR)/clock_report_summary.txt > $(CHECKS_DIR)/clock_report.log 2>&1 & clock_report=$$!; \
 	$(PYTHON) scripts/scan_shift_sim.py $(B)/views/$(DESIGN).v --build $(CHECKS_DIR)/scan_shift --name final > $(CHECKS_DIR)/scan_shift.log 2>&1 & scan_shift=$$!; \
 	$(PYTHON) scripts/reset_xsim.py --netlist $(B)/views/$(DESIGN).v --build $(CHECKS_DIR)/reset_xsim --name final > $(CHECKS_DIR)/reset_xsim.log 2>&1 & reset_xsim=$$!; \
 	signoff run signoff/$(DESIGN).toml -D flow=$(B) -j $(NUM_THREADS) --record --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \

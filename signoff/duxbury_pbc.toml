@@ -13,6 +13,19 @@ synth = "$flow/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
+# the committed hand-off views against those that make views has just built
+[[rebuilt]]
+committed = "views/duxbury_pbc.lef"
+built = "$flow/views/duxbury_pbc.lef"
+
+[[rebuilt]]
+committed = "views/duxbury_pbc_*.lib"
+built = "$flow/views/duxbury_pbc_*.lib"
+
+[[rebuilt]]
+committed = "views/duxbury_pbc_*.sdc"
+built = "$flow/views/duxbury_pbc_*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["flow/duxbury_pbc_func.sdc"]
