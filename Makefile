@@ -34,7 +34,7 @@ B := $(BUILD_DIR)
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -no_init -python -exit
 
-.PHONY: synth floorplan global_place place cts global_route route eco finish views picture layout-picture clock-picture congestion-picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
+.PHONY: synth synth-repeat floorplan global_place place cts global_route route eco finish views picture layout-picture clock-picture congestion-picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -128,6 +128,12 @@ $(B)/6_final.odb: $(B)/stamps/finish.sig
 	$(OPENROAD) flow/finish.tcl > $(B)/logs/6_finish.log 2>&1 || { tail -30 $(B)/logs/6_finish.log; exit 1; }
 
 include flow/views.mk
+
+# synthesis again in a second build folder, the two netlists compared byte for byte
+REPEAT_DIR ?= $(B)_repeat
+synth-repeat: $(B)/1_synth.v
+	$(MAKE) synth BUILD_DIR=$(REPEAT_DIR)
+	cmp $(B)/1_synth.v $(REPEAT_DIR)/1_synth.v
 
 # worst paths and violations by unit, for any saved stage: make report REPORT_STAGE=3_place
 REPORT_STAGE ?= 3_place

@@ -60,6 +60,9 @@ dfflibmap -liberty $seq_lib {*}$dont_use
 opt
 setundef -zero
 
+# ABC's merged Liberty stays with the run, not in a cache in /tmp shared by every checkout
+libcache -scl -dir $libdir
+
 set constr $build/abc.constr
 set file [open $constr w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -72,7 +75,10 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 
 # cell counts by unit, then one flat netlist
 tee -o $build/reports/synth_stat.txt stat {*}$lib_args {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
-# mapped cells get public names, which flatten prefixes with the instance path
+# mapped cells get public names, which flatten prefixes with the instance path. splitnets adds its wires
+# in the order of their memory addresses, which changes from run to run, so the names are given in
+# sorted order for a netlist that repeats
+sort
 yosys rename -enumerate -pattern cell_% {*}$unit_modules
 setattr -mod -unset keep_hierarchy
 flatten
