@@ -34,7 +34,7 @@ B := $(BUILD_DIR)
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -no_init -python -exit
 
-.PHONY: synth synth-repeat floorplan global_place place cts global_route route eco finish views picture layout-picture clock-picture congestion-picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
+.PHONY: synth synth-repeat proofs floorplan global_place place cts global_route route eco finish views picture layout-picture clock-picture congestion-picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -134,6 +134,10 @@ REPEAT_DIR ?= $(B)_repeat
 synth-repeat: $(B)/1_synth.v
 	$(MAKE) synth BUILD_DIR=$(REPEAT_DIR)
 	cmp $(B)/1_synth.v $(REPEAT_DIR)/1_synth.v
+
+# proofs that sign-off's surviving mutants change no output at their units
+proofs:
+	$(PYTHON) tb/formal/run_proofs.py --build $(B)/../proofs -j 2
 
 # worst paths and violations by unit, for any saved stage: make report REPORT_STAGE=3_place
 REPORT_STAGE ?= 3_place

@@ -119,6 +119,19 @@ Findings
        clock report lists with the other tree pins over 40 ps. Run
        *clean_6* (the fishbone, routed parasitics, SS): 27.0 to 29.0 ps at
        the 14 memory clock pins, each buffer 4.0 to 5.1 um from its pin.
+   * - R11
+     - Five mutants of sign-off's fixed draw survive the bench: a header skip
+       of a block that does not fit, the last flag of tail dump beats, the
+       tile walk's row limit, four terms of the block writer's idle flag and
+       the coder's edge record enable.
+     - low
+     - None in the RTL. Each changes a register only in cycles where the
+       design does not read it, so no test can show it at the ports. Four are
+       proved equivalent at their units. The idle flag is argued equivalent,
+       and its proof was stopped undecided after 30 minutes, so it stays a
+       survivor.
+     - ``make proofs`` (record *Mutant survivors*), sign-off's mutants check
+       (28 of 30, 17 of 20)
 
 Second review
 -------------

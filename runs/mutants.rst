@@ -1,0 +1,201 @@
+Mutant survivors
+================
+
+Sign-off's mutation check draws 30 mutants over all modules and 20 more in
+control logic. The draw follows from the text of each expression, so it is
+the same in every run of the frozen RTL. Run ``clean_6`` and the two runs
+below caught 28 of 30 (two were set aside as RAM-only and redrawn, and one the
+tool proved equivalent) and 17 of 20, against bars of 26 and 14. Five mutants
+survived. Each of them changes a register or an enable that the design reads
+only in cycles where the mutant's value equals its own, so no input sequence
+can show it at the block's ports, and no test can catch it. The project's
+proofs below show this for every input sequence after a reset for mutants 0,
+4, 102 and 106. For mutant 103 the argument below stands, but its proof did
+not finish, so it counts as a survivor. Sign-off does not read the proofs, so
+its record keeps listing the five.
+
+Survivors
+---------
+
+==========  ===============================  ==================================  ========================
+mutant      change                           effect                              answer
+==========  ===============================  ==================================  ========================
+0 (all)     ``pbc_block_writer.sv:691``,     a header skip of block buffer 1     equivalent
+            ``ptr_valid[1]`` stuck at 0 in   whose block does not fit is lost
+            ``i_skip``
+4 (all)     ``pbc_tile_writer.sv:642``,      every tail dump beat ends its       equivalent
+            ``oq_last[oq_rd]`` stuck at 1    burst for the write master's
+                                             arbiter
+102         ``pbc_tile_writer.sv:235``,      ``fy_max`` loads in every cycle     equivalent
+(control)   ``walk_start`` inverted for      but the walk start
+            ``fy_max``
+103         ``pbc_block_writer.sv:800``,     the first four terms of             equivalent by argument,
+(control)   the first four terms of          ``writer_idle`` are dropped         proof undecided
+            ``writer_idle`` stuck at 1
+106         ``pbc_ref_coder.sv:573``,        ``edge_rec1`` loads at every coded  equivalent
+(control)   ``f_pos == 2'd2`` stuck at 1     reference, not only the third
+==========  ===============================  ==================================  ========================
+
+Mutant 0
+~~~~~~~~
+
+A pointer that does not fit sets ``ptr_valid`` and ``ptr_bad`` of its buffer
+and pulses ``err_block_region`` at the same edge. The frame controller sees the
+pulse in RUN or FLUSH and raises ``frame_abort`` in the next cycle, which
+flushes the block writer at the end of that cycle. A skip of buffer 1 can
+therefore only happen in the two cycles before that flush. It sets ``i_sel``
+and ``release_pending[1]``, which the flush clears before ``write_release``
+carries them. In the cycle between, neither the design nor the mutant
+dispatches a header, because the design's ``release_hold`` is set and the
+mutant's buffer 1 is still bad. After an abort no block closes until the next
+START, and outside RUN and FLUSH no block is closed, so no bad pointer is
+allocated without an abort behind it.
+
+Mutant 4
+~~~~~~~~
+
+The write master's arbiter holds a source for the beats of a burst and looks
+at the other sources again after a beat with ``tile_beat_last``. Entries and
+links are single beats with ``last`` set anyway, so only the tail dump's
+bursts of up to 16 beats change. The dump is issued once the assembler, the
+block writer and the tile writer have been idle for eight cycles, and the
+block writer then offers no beat until a block closes, which does not happen
+in FLUSH after the close item. The tile writer's output queue keeps the next
+beat of a burst ready behind each beat, so ``tile_beat_valid`` never falls
+inside a dump burst. With no other request and the dump's request high,
+releasing the grant after every beat grants the tile writer again in the same
+cycle, and the readies, the W beats and their timing are the design's.
+
+Mutant 102
+~~~~~~~~~~
+
+The mutant loads ``fy_max`` from the footprint of ``walk_sel`` in every cycle
+but the walk start. The footprint of a pending block is final, since the
+assembler takes no triangle into a buffer until its tile release, so from the
+cycle after the walk start the mutant holds the design's value. ``fy_max`` is
+first read three cycles after the walk start, by the read iterators'
+``setup[2]`` step, and last by the entry walk before the walk ends. Outside a
+walk the iterators and the entry walk are idle.
+
+Mutant 103
+~~~~~~~~~~
+
+``writer_idle`` is read only by ``back_idle``, which the FLUSH step waits for
+before it issues the tail dump. The mutant holds the flag's first four terms
+(no allocation step, no closed or sealed block, no vertex read) at 1 and keeps
+the other eleven, which cover the block writer's own pipeline from the first
+token to the port registers. While the assembler is idle no block is closed
+or being allocated, and a block whose vertex reads are still running keeps a
+read, the delta queue or the first token busy and its section valid until its
+last beat has left. The dropped terms therefore add nothing while the
+assembler and the tile writer are idle, and ``back_idle`` is the design's in
+every cycle. This needs the coder's guarantee that every item but the close
+carries code bits, so that every block has an index section. The check
+``back_idle`` states this over the assembler and the block writer together,
+and ``abc pdr`` had not decided it after 30 minutes.
+
+The bench was also run on sign-off's mutated netlist with this mutant on,
+with a bench copy in the build folder that logs each frame's first dump beat
+and last block beat. In all ten runs both cycles were the design's. Holding
+the whole flag at 1, a stronger change than the mutant, does move the dump:
+in the workload run the dump then starts 232 cycles before the last block
+beat, and the bench still passes, because the specification (section Memory
+image) leaves the order between block beats, tile entries and the dump free
+within the frame and DONE still waits for every response.
+
+Mutant 106
+~~~~~~~~~~
+
+``edge_rec1`` follows the builder's trailing edge. The design loads it with
+the newest record of a strip step and with the third reference of a full
+triangle, the mutant with every reference. It is read only by a strip step,
+as the source of ``edge_rec0`` and of the first step of a block. A full
+triangle's three references pass the coder's stages in order, so the mutant's
+extra loads are always followed by the third reference before any step. A
+START or abort may cut a triangle after its first reference, but it also
+clears the builder's edge, so the next triangle that the coder takes is full.
+
+Proofs
+------
+
+``tb/formal/run_proofs.py`` proves the equivalences with SymbiYosys
+(``abc pdr``). Each check module in ``tb/formal/`` holds one or two units as
+written, with every input free and the memory macros cut out, so that their
+read data are free too. It models the mutant's changed register or enable
+beside the design's and asserts that the design reads it only in cycles where
+the two agree, which makes every output equal in every cycle. Where this needs
+behaviour of a neighbouring unit, the check assumes it, and a second check
+proves it on that unit. The script first checks that each mutated line still
+reads as in the draw. Units with clock gates that the checks read (the coder,
+the builder and the assembler's header records) are proved over both clock
+phases with the gates' latches. The write master's gates hold only its data
+queue, and ``dump_lock`` runs on one clock.
+
+==================  =======  ===========================================  ======  ===========
+check               mutants  assumed of the neighbours                    result  without it
+==================  =======  ===========================================  ======  ===========
+``ref_coder_edge``  106      the builder's output holds until taken, and  proved  fails
+                             a strip step follows a taken triangle
+                             since the last drop
+``builder_stream``  106      (proves that on the builder)                 proved
+``writer_skip``     0        ``frame_abort`` follows                      proved  fails
+                             ``err_block_region`` by one cycle
+``tile_walk_rows``  102      a pending block's footprint holds until its  proved  fails
+                             tile release
+``assembler_hold``  102, 4   (proves that on the assembler, and that a    proved
+                             block waits for its write only while
+                             closed)
+``dump_lock``       4        a tile beat holds until taken, the next      proved  fails
+                             beat of a burst follows at once, and no
+                             block writer beat during a dump burst
+``dump_beats``      4        (proves the tile writer's part, with the     proved
+                             dump issued only when the tile writer is
+                             idle)
+``writer_quiet``    4        (proves that the block writer, once idle,    proved
+                             offers no beat until a block closes)
+``back_idle``       103      the tile writer is not idle in the cycle     open
+                             after a tile release, and every coder item
+                             but the close carries code bits
+                             (``ref_coder_edge`` proves the latter)
+==================  =======  ===========================================  ======  ===========
+
+"Fails" means that the check, run with ``--without-neighbours``, finds a
+counterexample, so the assumption is needed and the check is not vacuous. The
+checks that assume nothing were shown to fail once each on a weakened claim:
+``assembler_hold`` without the tile release in its condition and
+``builder_stream`` with the payload required to hold after a take.
+``back_idle`` fails without the coder's guarantee, and with it stayed
+undecided.
+
+Two steps rest on the frame controller and the front of the pipeline rather
+than on a proof: the error pulse meets RUN or FLUSH, or an abort in the same
+cycle (mutant 0), and no item reaches the assembler in FLUSH after the close
+item, so the block writer stays idle through the dump (mutant 4). Both follow
+from the frame controller's code, in which an error in RUN or FLUSH always
+aborts and the dump waits for eight idle cycles of the whole back end after
+the front has been idle for eight, and from ``tri_ready`` being low outside
+RUN.
+
+Runs
+----
+
+=================================  ==========================================================
+run                                result
+=================================  ==========================================================
+``so0``, before, ``-j 3``          bench 14 of 14 in 205 s with the build (7.4 s of
+                                   simulation), coverage 99.7% of lines and 98.9% of
+                                   branches, mutants 28 of 30 and 17 of 20, survivors 0, 4,
+                                   102, 103 and 106; 14 min 2 s
+``so1``, after, ``-j 2``           the same verdicts, survivors and figures; bench 183 s
+                                   (6.4 s of simulation); 20 min 40 s on a loaded machine
+proofs, ``-j 2``                   eight checks proved, ``back_idle`` undecided; the
+                                   ``--without-neighbours`` runs of the five checks that
+                                   assume a neighbour all fail
+=================================  ==========================================================
+
+The proofs take 2 to 60 seconds each, except ``dump_beats``. That one was
+proved in 81 seconds once, and a second run on the same files, with the
+machine fully loaded, had not finished after 35 minutes, since ``abc pdr``
+times out its queries by the clock. The script runs ``back_idle`` only when it
+is named, and says so in every default run. The bench is unchanged,
+so its time and the CI's are too.
