@@ -320,30 +320,61 @@ first time: 0 violations after nine iterations, skew over both clocks
 40 ps, the worst (70.6 ps) on the net where one repeater at the middle fed
 both branches, then the gated clusters of 13 and 14 registers on an
 ``ICGx5``; 67.3% of its non-leaf wire was on M6 and M7, the rest mostly the
-drops from the ribs to the leaf drivers' pins. The arrangement below is the
-one changed after that run (run ``slew_2``, through global route only: latest
-register 383.8 ps, 74 tree pins over 40 ps). From the west
-pin an express line of ``BUFx24`` repeaters, at most 105 um apart, runs
-unloaded along the trunk row at y = 39.96 um to the middle of the trunk
-segments, where two branch drivers take it east and west (the centre feed of
-run ``fish_t8``, so that a path from one end of the trunk to the other
-shares the line up to the middle); past the middle it carries only the trunk
-segment drivers,
-each of which drives up to 34 fF of rib drivers along the row. Ribs stand
-every 14.9 um; each rib's loads north and south of the trunk are cut into
-runs of up to 18 fF, each with a ``BUFx12f`` under the trunk. Leaf clusters
-of at most 16 registers and 16 um have a ``BUFx4`` on their rib's x at the
-cluster's height. A clock gate drives at most 11 registers within 12 um: its further
-clusters get clones of the gate, of the same master, with the same enable
-and test enable, each on its rib. Every register is three cells below its
-trunk segment, and the segments near the pin take delay buffers until they
-are within 10 ps of the latest. Each memory's clock buffer takes delay
+drops from the ribs to the leaf drivers' pins. The arrangement below is the one changed after that run, shown so far
+through global route only (runs ``slew_2``, ``rows_1``, ``cols_1`` and
+``skel_1``; the figures are in the run records, *Closure pass*).
+
+The express line belongs to the floorplan. Its cells follow from the core and
+the clock pin alone: a ``BUFx24`` beside the west pin, a repeater halfway to the
+core's middle (the line is cut into pieces of at most 105 um, two from the pin
+at x = 1.6 um to the middle at x = 209.4 um) and the two branch drivers at the
+middle, east and west. The placement stage places them fixed on their own row
+at y = 42.12 um before legalization, so the clock's structure no longer moves
+with the placement (in run ``comb_1`` the middle of the segments fell at 2.01
+times the repeater limit from the pin and the line took one repeater more).
+On that row, three gcells above the trunk, the line found free M6: on the
+trunk row its second piece had gone down to M4 for 22 um and reached 55 ps
+at the branch drivers (run ``slew_2``). Past the middle the branch lines
+carry the trunk segment drivers, each of which drives up to 28 fF of rib
+drivers along the trunk, and a repeater where a piece would be longer than
+105 um.
+
+The trunk of ``clk_core`` runs along the rows at y = 39.96 to 40.77 um, clear
+of the M6 supply straps at 39.25 to 39.92 um (the south rib drivers stand a
+row below the trunk, the north ones on it, the segment drivers a row above).
+On the old trunk row the south rib drivers stood under the straps, and 295 of
+the 448 um of trunk segment wire went down to M4 (run ``clean_6``). The trunk
+of ``clk_reg`` runs two rows below the straps. Ribs stand every 16.2 um,
+1.5 times the M7 strap pitch, so that each keeps 1.9 um from the straps;
+at 14.9 um some ribs fell on a strap and were routed on M5 (631 um of rib wire
+in run ``clean_6``). Each rib's loads north and south of the trunk are cut into
+runs of up to 15 fF, each with a ``BUFx12f`` under the trunk. Leaf clusters of
+at most 16 registers and 16 um have a ``BUFx4``, and a clock gate drives at
+most 11 registers within 12 um, its further clusters taking clones of the gate
+with the same enable and test enable. Each of these units stands with its
+clock input under its rib's M7 track, on the nearest row to its cluster where
+that column is free, fixed while the rest of the placement legalizes around
+it. The runs of one rib side take five columns 0.64 um apart in turn, so that
+the up to 26 runs of a busy side spread over five gcell columns: with every
+unit on the rib's own x, M7 overflowed at the trunk in 129 gcells and the
+detours of the data nets around them left -144.6 ps of setup at global route
+before the repair (run ``rows_1``); with the columns the overflow was gone
+(runs ``cols_1``, ``skel_1``), though the global route took 18 runs in the
+outer columns near the straps to M5. Columns 0.32 um apart, with those near a
+strap kept on the rib's x, overflowed again (181 gcells on M7, run
+``cols_2``). Every register is
+three cells below its trunk segment. The segments near the middle take delay
+buffers until they are within 10 ps of the latest, a chain for each segment:
+chains shared by neighbouring segments ran along the trunk on M6 and left
+178 gcells over there (run ``share_1``). Each memory's clock buffer takes delay
 buffers until the memory is within 20 ps of the registers' mean arrival, in
-the tree step and again at global route. Only the express nets take the wide rule:
-on the trunk segments and ribs as well it left the global route with
-overflow. The trial figures (at most global route: latest register 424.3 ps
-at SS against 555.2 ps routed for the builder's tree) are in the run records
-(*Fishbone clock tree trial*).
+the tree step and again at global route.
+
+Only the express line and the branch lines take the wide rule. With the rule
+on every net above the leaves (319 nets, run ``ndr_1``), the global route
+still had overflow after 19 of its 20 extra rounds and began to drop the rule
+net by net (GRT-0273), first from the east branch line and the express line
+itself, and the run was stopped.
 
 The clock drivers of either tree are sized again at global route, from its
 parasitics, before the setup repair there.
@@ -421,6 +452,11 @@ registers at opposite ends of the trunk shares only the pin driver and loses
 about 30 ps of its cycle, while registers on one half rib share all but the
 last stage and lose about 7 ps. All figures in this section are planned until
 the clock tree run and the clock slew script report them.
+
+Routing adds to the insertion delay that global route shows. In run
+``clean_6`` the latest register arrived at 415.9 ps at SS on the global-route
+parasitics and at 428.8 ps on the routed ones, 12.9 ps more, so the tree is
+held to about 405 ps at global route.
 
 Port budgets
 ------------

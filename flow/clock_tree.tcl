@@ -12,6 +12,8 @@
 #
 # With feed centre the express line runs unloaded to the middle of the trunk and branches there into two
 # branch drivers, so that paths between the two ends share more of their clock paths (trial, run fish_t8).
+# With feed core the middle is the core's, and the line takes the cells that the placement stage fixed
+# (fishbone_express).
 #
 # balance_segments: delay buffers ahead of the early trunk segments.
 # balance_memories: delay buffers ahead of early memory clock buffers.
@@ -26,6 +28,11 @@ proc fb_master {name} {
 proc fb_inst {master name x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    if {[$inst getPlacementStatus] ne "FIRM"} { error "fishbone: $name exists and is not a placed skeleton cell" }
+    return $inst
+  }
   set inst [odb::dbInst_create $block $master $name]
   if {$inst eq "NULL"} { error "fishbone: could not create $name" }
   $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
@@ -79,21 +86,204 @@ proc fb_pin_item {iterm} {
 }
 
 # the rib nearest to x
-proc fb_rib {x west pitch count} {
-  return [expr {min($count - 1, max(0, int(floor(($x - $west) / $pitch))))}]
+proc fb_rib {x positions} {
+  set best 0
+  set index 0
+  foreach position $positions {
+    if {abs($position - $x) < abs([lindex $positions $best] - $x)} { set best $index }
+    incr index
+  }
+  return $best
 }
 
-# Builds the fishbone of one clock. trunk_y is the row of the trunk and of the rib drivers, pitch the
-# rib pitch, offset the x offset of this clock's ribs, cluster and span the leaf clusters' size and width.
-# Loads are counted in fF: rib runs up to rib_load, trunk segments up to trunk_load, wire at 0.2 fF/um.
-proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_load 22.0} {trunk_load 34.0} {segment 90.0} {gate_cluster 20} {gate_span 20.0} {feed west}} {
+# the x of the M7 supply straps, each as {x0 x1} in um
+proc fb_m7_straps {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+        if {[$box getDY] < 10 * $dbu} continue
+        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      }
+    }
+  }
+  return [lsort -unique $straps]
+}
+
+# Ribs stand every pitch um from west + offset. A rib that falls on an M7 supply strap or within clear um
+# of one moves to the nearest free x: on the straps the router had taken such ribs down to M5 (run clean_6:
+# 631 um of rib wire on M5, 27 ribs at 14.88 um against straps at 10.8 um).
+proc fb_rib_positions {west east pitch offset clear} {
+  set straps [fb_m7_straps]
+  if {[llength $straps] == 0} { error "fishbone: no M7 supply straps found" }
+  set positions {}
+  for {set x [expr {$west + $offset + 0.5 * $pitch}]} {$x < $east} {set x [expr {$x + $pitch}]} {
+    foreach strap $straps {
+      lassign $strap x0 x1
+      if {$x > $x0 - $clear && $x < $x1 + $clear} {
+        set low [expr {$x0 - $clear}]
+        set high [expr {$x1 + $clear}]
+        set moved [expr {$x - $low < $high - $x ? $low : $high}]
+        puts [format "fishbone: rib at %.2f um moves to %.2f um, off the strap at %.3f to %.3f um" $x $moved $x0 $x1]
+        set x $moved
+      }
+    }
+    lappend positions $x
+  }
+  return $positions
+}
+
+# The express line to the middle of the trunk: the pin buffer, the repeaters at most segment um apart and
+# the two branch drivers, as {name x y} in um. Their places follow from the core and the clock pin alone,
+# so the floorplan fixes them before placement (flow/place.tcl) and the tree takes them as they stand.
+proc fishbone_express {clock trunk_y express_y segment} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set west [expr {[$core xMin] / double($dbu)}]
   set east [expr {[$core xMax] / double($dbu)}]
-  set ribs [expr {max(1, int(round(($east - $west) / $pitch)))}]
-  set pitch [expr {($east - $west) / double($ribs)}]
+  set site 0.054
+  set width [expr {[[fb_master BUFx24_ASAP7_75t_L] getWidth] / double($dbu)}]
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL"} { error "fishbone: no port $clock" }
+  lassign [$port getFirstPinLocation] found px py
+  set start [expr {$west + $site * round((max($px / double($dbu), $west) + 0.5 - $west) / $site)}]
+  set middle [expr {($west + $east) / 2.0}]
+  set cells [list [list "clkbuf_fb_${clock}_trunk_pin" $start $trunk_y]]
+  set pieces [expr {max(1, int(ceil(($middle - $start) / $segment - 1e-6)))}]
+  set step [expr {($middle - $start) / double($pieces)}]
+  for {set k 1} {$k < $pieces} {incr k} {
+    set x [expr {$west + $site * round(($start + $k * $step - $west) / $site)}]
+    lappend cells [list "clkbuf_fb_${clock}_express_$k" $x $express_y]
+  }
+  set gap [expr {2 * $site}]
+  set x [expr {$west + $site * round(($middle - $gap - $width - $west) / $site)}]
+  lappend cells [list "clkbuf_fb_${clock}_branch_west" $x $express_y]
+  set x [expr {$west + $site * round(($middle + $gap - $west) / $site)}]
+  lappend cells [list "clkbuf_fb_${clock}_branch_east" $x $express_y]
+  return $cells
+}
+
+# the express line's cells, fixed and unconnected, each in the orientation of its row
+proc place_fishbone_express {clock trunk_y express_y segment} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [fb_master BUFx24_ASAP7_75t_L]
+  foreach cell [fishbone_express $clock $trunk_y $express_y $segment] {
+    lassign $cell name x y
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} { error "fishbone: could not create $name" }
+    set cx [expr {int(round($x * $dbu))}]
+    set cy [expr {int(round($y * $dbu))}]
+    set orient ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $cy && [$box xMin] <= $cx && [$box xMax] >= $cx + [$master getWidth]} { set orient [$row getOrient] }
+    }
+    if {$orient eq ""} { error "fishbone: no row under $name at $x $y um" }
+    $inst setOrient $orient
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus FIRM
+    puts [format "express line: %s at %.3f %.3f um" $name $x $y]
+  }
+}
+
+# Each leaf driver and clock gate stands with its clock input under its rib, so that the rib reaches it on
+# M7 with a via stack and no jog on the lower layers (run clean_6: 1,374 um of non-leaf clock wire on M2 to
+# M4 and 657 um on M5, 67.3% on M6 and M7). A unit takes the row nearest its cluster, or the nearest row
+# above or below where its column is free and inside a row; the units are fixed there while the rest of
+# the placement legalizes around them, then released. Rows of the trunks are left to the trunks.
+proc place_fishbone_units {units keepout} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  # taken: row y -> list of {x0 x1}
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
+  }
+  set placed 0
+  set offsets {}
+  foreach unit $units {
+    lassign $unit inst pin rib_x cy
+    if {[dict exists $::fishbone_columns [$inst getName]]} {
+      set rib_x [expr {$rib_x + [dict get $::fishbone_columns [$inst getName]]}]
+    }
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set mterm [$master findMTerm $pin]
+    set pin_box [$mterm getBBox]
+    set pin_dx [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set want_y [expr {int(round($cy * $dbu)) - $height / 2}]
+    set best ""
+    foreach row $rows {
+      lassign $row y x0 x1 orient site
+      if {abs($y - $want_y) > 40 * $height} continue
+      set skip 0
+      foreach band $keepout {
+        lassign $band b0 b1
+        if {$y + $height > int(round($b0 * $dbu)) && $y < int(round($b1 * $dbu))} { set skip 1 }
+      }
+      if {$skip} continue
+      set x [expr {$x0 + $site * int(round((round($rib_x * $dbu) - $pin_dx - $x0) / double($site)))}]
+      if {$x < $x0 || $x + $width > $x1} continue
+      set free 1
+      if {[dict exists $taken $y]} {
+        foreach span [dict get $taken $y] {
+          lassign $span s0 s1
+          if {$x < $s1 && $x + $width > $s0} { set free 0; break }
+        }
+      }
+      if {!$free} continue
+      set cost [expr {abs($y - $want_y)}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x $y $orient] }
+    }
+    if {$best eq ""} {
+      puts "fishbone: no free place under the rib at [format %.2f $rib_x] um for [$inst getName]"
+      continue
+    }
+    lassign $best cost x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    lappend offsets [expr {$cost / double($dbu)}]
+    incr placed
+  }
+  set moved 0
+  foreach offset $offsets {
+    if {$offset > 0.01} { incr moved }
+  }
+  puts "fishbone units: $placed of [llength $units] under their ribs, $moved a row or more from their cluster, the farthest [format %.2f [tcl::mathfunc::max 0 {*}$offsets]] um"
+  return $placed
+}
+
+# Builds the fishbone of one clock. trunk_y is the row of the trunk and of the rib drivers, pitch the
+# rib pitch, offset the x offset of this clock's ribs, cluster and span the leaf clusters' size and width.
+# Loads are counted in fF: rib runs up to rib_load, trunk segments up to trunk_load, wire at 0.2 fF/um.
+proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_load 22.0} {trunk_load 34.0} {segment 90.0} {gate_cluster 20} {gate_span 20.0} {feed west} {express_y ""}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set west [expr {[$core xMin] / double($dbu)}]
+  set east [expr {[$core xMax] / double($dbu)}]
+  set rib_x [fb_rib_positions $west $east $pitch $offset 0.6]
+  set ribs [llength $rib_x]
   set wire_cap 0.2
 
   set leaf_master [fb_master BUFx4_ASAP7_75t_L]
@@ -124,14 +314,13 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
 
   # units: {input-iterm x y cap} of every leaf driver, at its rib's x
   set units {}
-  set rib_x {}
-  for {set r 0} {$r < $ribs} {incr r} { lappend rib_x [expr {$west + ($r + 0.5) * $pitch + $offset}] }
   set leaves 0
   foreach group [fb_bisect $registers $cluster $span] {
     lassign [fb_centroid $group] cx cy
-    set x [lindex $rib_x [fb_rib $cx $west $pitch $ribs]]
+    set x [lindex $rib_x [fb_rib $cx $rib_x]]
     set name "clkbuf_fb_${clock}_leaf_$leaves"
     set inst [fb_inst $leaf_master $name $x $cy]
+    lappend ::fishbone_units [list $inst A $x $cy]
     set net [fb_net "clknet_fb_${clock}_leaf_$leaves"]
     [$inst findITerm Y] connect $net
     foreach item $group {
@@ -158,7 +347,7 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
     set first 1
     foreach group [fb_bisect $loads $gate_cluster $gate_span] {
       lassign [fb_centroid $group] cx cy
-      set x [lindex $rib_x [fb_rib $cx $west $pitch $ribs]]
+      set x [lindex $rib_x [fb_rib $cx $rib_x]]
       if {$first} {
         set inst $gate
         $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round($cy * $dbu))}]
@@ -182,6 +371,7 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
       $inst swapMaster [fb_master ${size}_ASAP7_75t_L]
       [$inst findITerm CLK] disconnect
       lappend units [list [$inst findITerm CLK] $x $cy $gate_cap]
+      lappend ::fishbone_units [list $inst CLK $x $cy]
     }
   }
 
@@ -213,13 +403,21 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
           }
         }
         if {[llength $run] == 0} continue
-        # one rib driver for the run, under the trunk; north runs a row above it, south runs a row below
-        set dy [expr {$side eq "north" ? 0.27 : -0.27}]
+        # one rib driver for the run: north runs on the trunk's row, south runs on the row below
+        set dy [expr {$side eq "north" ? 0.0 : -0.27}]
+        # Runs of one side take five columns 0.64 um apart in turn, so that no gcell column carries more
+        # than a fifth of the side's runs on M7: with every unit on the rib's own x, the 21 runs of one rib
+        # side overflowed M7 at the trunk (run rows_1: 129 gcells over on M7); with columns 0.32 um apart,
+        # and columns near a strap kept on the rib's x, 181 gcells were over (run cols_2)
+        set column [expr {(($k % 5) - 2) * 0.64}]
         set name "clkbuf_fb_${clock}_rib_${r}_${side}_$k"
-        set inst [fb_inst $rib_master $name [expr {$x + 0.3 * $k}] [expr {$trunk_y + $dy}]]
+        set inst [fb_inst $rib_master $name [expr {$x + $column - 0.6}] [expr {$trunk_y + $dy}]]
         set net [fb_net "clknet_fb_${clock}_rib_${r}_${side}_$k"]
         [$inst findITerm Y] connect $net
-        foreach iterm $run { $iterm connect $net }
+        foreach iterm $run {
+          $iterm connect $net
+          dict set ::fishbone_columns [[$iterm getInst] getName] $column
+        }
         lappend drivers [list [$inst findITerm A] $x $rib_cap $r]
         incr runs
         incr k
@@ -257,6 +455,8 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
 
   lassign [$port getFirstPinLocation] found px py
   set start [expr {max($px / double($dbu), $west) + 0.5}]
+  set segment_y [expr {$trunk_y + 0.27}]
+  if {$express_y eq ""} { set express_y $segment_y }
   set pin_buffer [fb_inst $trunk_master "clkbuf_fb_${clock}_trunk_pin" $start $trunk_y]
   [$pin_buffer findITerm A] connect $root
   set express [fb_net "clknet_fb_${clock}_express_0"]
@@ -269,14 +469,34 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
   set last [tcl::mathfunc::max {*}$centres]
   set repeaters 0
   set branches {}
-  if {$feed eq "centre"} {
+  if {$feed eq "core"} {
+    # the line to the core's middle as the floorplan fixed it
+    set skeleton [fishbone_express $clock $trunk_y $express_y $segment]
+    set middle [expr {([lindex $skeleton end-1 1] + [lindex $skeleton end 1] + [$trunk_master getWidth] / double($dbu)) / 2.0}]
+    foreach cell [lrange $skeleton 1 end-2] {
+      lassign $cell name x y
+      incr repeaters
+      set repeater [fb_inst $trunk_master $name $x $y]
+      [$repeater findITerm A] connect $express
+      set express [fb_net "clknet_fb_${clock}_express_$repeaters"]
+      [$repeater findITerm Y] connect $express
+    }
+    foreach cell [lrange $skeleton end-1 end] end [list $first $last] direction {-1 1} side {west east} {
+      lassign $cell name x y
+      set branch [fb_inst $trunk_master $name $x $y]
+      [$branch findITerm A] connect $express
+      set net [fb_net "clknet_fb_${clock}_express_branch_$side"]
+      [$branch findITerm Y] connect $net
+      lappend branches [list $middle $end $direction $net]
+    }
+  } elseif {$feed eq "centre"} {
     set middle [expr {($first + $last) / 2.0}]
     set pieces [expr {max(1, int(ceil(($middle - $start) / $segment - 1e-6)))}]
     set step [expr {($middle - $start) / double($pieces)}]
     # two branch drivers at the middle stand in the place of the last repeater
     for {set k 1} {$k < $pieces} {incr k} {
       incr repeaters
-      set repeater [fb_inst $trunk_master "clkbuf_fb_${clock}_express_$repeaters" [expr {$start + $k * $step}] [expr {$trunk_y + 0.54}]]
+      set repeater [fb_inst $trunk_master "clkbuf_fb_${clock}_express_$repeaters" [expr {$start + $k * $step}] $express_y]
       [$repeater findITerm A] connect $express
       set express [fb_net "clknet_fb_${clock}_express_$repeaters"]
       [$repeater findITerm Y] connect $express
@@ -286,7 +506,7 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
     # global route (run clean_6); with the branch drivers the latest register came 32 ps earlier as well
     # (run slew_2, one buffer fewer on the way to the ends).
     foreach {end direction side} [list $last 1 east $first -1 west] {
-      set branch [fb_inst $trunk_master "clkbuf_fb_${clock}_branch_$side" [expr {$middle + 0.6 * $direction}] [expr {$trunk_y + 0.54}]]
+      set branch [fb_inst $trunk_master "clkbuf_fb_${clock}_branch_$side" [expr {$middle + 0.6 * $direction}] $express_y]
       [$branch findITerm A] connect $express
       set net [fb_net "clknet_fb_${clock}_express_branch_$side"]
       [$branch findITerm Y] connect $net
@@ -295,7 +515,7 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
   } elseif {$feed eq "west"} {
     lappend branches [list $start $last 1 $express]
   } else {
-    error "fishbone: feed $feed, west or centre"
+    error "fishbone: feed $feed, west, centre or core"
   }
   set segments {}
   set index 0
@@ -315,12 +535,12 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
       while {$direction * ($sx - $node_x) > $step} {
         set node_x [expr {$node_x + $direction * $step}]
         incr repeaters
-        set repeater [fb_inst $trunk_master "clkbuf_fb_${clock}_express_$repeaters" $node_x [expr {$trunk_y + 0.54}]]
+        set repeater [fb_inst $trunk_master "clkbuf_fb_${clock}_express_$repeaters" $node_x $segment_y]
         [$repeater findITerm A] connect $express
         set express [fb_net "clknet_fb_${clock}_express_$repeaters"]
         [$repeater findITerm Y] connect $express
       }
-      set inst [fb_inst $trunk_master "clkbuf_fb_${clock}_segment_$index" $sx [expr {$trunk_y + 0.54}]]
+      set inst [fb_inst $trunk_master "clkbuf_fb_${clock}_segment_$index" $sx $segment_y]
       [$inst findITerm A] connect $express
       set net [fb_net "clknet_fb_${clock}_segment_$index"]
       [$inst findITerm Y] connect $net

@@ -21,19 +21,23 @@ set_wire_rc -clock -layer M6
 source $flow_dir/clock_tree.tcl
 
 if {$::clock_tree eq "fishbone"} {
-  # The fishbone of the physical plan (flow/clock_tree.tcl). The trunk runs along the row at y = 39.96 um,
-  # below the memories' halo; ribs every 14.9 um; leaf clusters of at most 16 registers and 16 um; a clock
-  # gate drives at most 11 registers within 12 um, cloned where it has more, and a rib run carries at most
-  # 18 fF. With 14 registers an ICGx5 gave 225 register clock pins of 40 to 44.2 ps at SS on the global
-  # routes, and rib runs of 22 fF gave leaf and clone inputs up to 52 ps (run clean_6); with 11 and 18 fF
-  # no register pin was over 40 ps and the worst leaf input was 42.4 ps (run slew_2). The express line's
-  # repeaters stand at most 105 um apart, and the global route gives its nets the wide rule. clk_reg has
-  # ribs of its own, 1 um east of those of clk_core and two rows lower. The express line runs from the pin
-  # to the middle of the trunk and branches there both ways (feed centre), so that paths from one end of
-  # the trunk to the other share the line up to the middle: on trial3's placement that left setup at
-  # -2.6 ps at SS after the global-route repair against -39.0 ps for the west feed (runs fish_t8, fish_t6).
-  set core_segments [build_fishbone clk_core 39.96 15.0 0.0 16 16.0 18.0 34.0 105.0 11 12.0 centre]
-  build_fishbone clk_reg 38.88 15.0 1.0 16 16.0 18.0 34.0 105.0 11 12.0 centre
+  # The fishbone of the physical plan (flow/clock_tree.tcl). The trunk of clk_core runs along the row at
+  # y = 40.23 um, below the memories' halo and clear of the M6 supply straps at 39.25 to 39.92 um: with the
+  # trunk at 39.96 um the south rib drivers stood under the straps, and 295 of the 448 um of trunk segment
+  # wire went down to M4 (run clean_6). The express line to the core's middle stands on its own row at
+  # 42.12 um, as the floorplan fixed it. Ribs every 16.2 um, at 1.5 times the M7 strap pitch, so that each
+  # rib keeps 1.9 um from the straps; leaf clusters of at most 16 registers and 16 um; a clock gate drives
+  # at most 11 registers within 12 um, cloned where it has more. A rib run carries at most 15 fF and a trunk
+  # segment 28 fF: at 18 and 34 fF the leaf inputs reached 42.4 ps and the rib driver inputs 47.0 ps at
+  # global route (run slew_2). With 14 registers an ICGx5 gave 225 register clock pins of 40 to 44.2 ps at SS
+  # (run clean_6). The express line's repeaters stand at most 105 um apart, and the global route gives its
+  # nets the wide rule. clk_reg has ribs of its own, 1 um east of those of clk_core, and its trunk two rows
+  # below the straps. The express line branches at the middle both ways, so that paths from one end of the
+  # trunk to the other share the line up to the middle (runs fish_t8, fish_t6).
+  set ::fishbone_units {}
+  set ::fishbone_columns [dict create]
+  set core_segments [build_fishbone clk_core 40.23 16.2 1.52 16 16.0 15.0 28.0 105.0 11 12.0 core 42.12]
+  build_fishbone clk_reg 38.34 16.2 2.52 16 16.0 15.0 28.0 105.0 11 12.0 centre
   set ::clock_tree_built 1
   read_constraints func
   balance_segments clk_core $core_segments 10.0
@@ -352,7 +356,13 @@ read_constraints func
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
+if {$::clock_tree eq "fishbone"} {
+  place_fishbone_units $::fishbone_units {{38.07 40.77}}
+}
 detailed_placement
+if {$::clock_tree eq "fishbone"} {
+  foreach unit $::fishbone_units { [lindex $unit 0] setPlacementStatus PLACED }
+}
 
 size_clock_drivers 4
 if {$::clock_tree eq "builder"} {

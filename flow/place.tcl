@@ -196,6 +196,12 @@ free_test_inputs
 one_thread { repair_design -slew_margin 15 -verbose }
 hold_test_inputs
 save_stage 3_2_repaired
+
+# the fishbone's express line belongs to the floorplan: its cells stand fixed before the legalization
+if {$::clock_tree eq "fishbone"} {
+  source $flow_dir/clock_tree.tcl
+  place_fishbone_express clk_core 40.23 42.12 105.0
+}
 join_regions
 detailed_placement -max_displacement {60 30}
 optimize_mirroring
