@@ -21,9 +21,9 @@ PLACE_TCL := flow/place.tcl flow/clock_tree.tcl
 CTS_TCL := flow/cts.tcl flow/clock_tree.tcl flow/cts_hold.tcl
 SHIFT_HOLD_TCL := flow/shift_hold.tcl
 SETUP_REPAIR_TCL := flow/setup_repair.tcl
-GLOBAL_ROUTE_TCL := flow/route.tcl flow/route_repair.tcl flow/route_hold.tcl flow/clock_tree.tcl
+GLOBAL_ROUTE_TCL := flow/route.tcl flow/route_repair.tcl flow/route_hold.tcl flow/clock_tree.tcl flow/drive.tcl
 ROUTE_TCL := flow/detail_route.tcl
-ECO_TCL := flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl
+ECO_TCL := flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/drive.tcl
 FINISH_TCL := flow/finish.tcl
 VIEWS_TCL := flow/views.tcl
 
@@ -117,12 +117,15 @@ $(B)/5_1_global_route.odb: $(B)/stamps/global_route.sig
 $(B)/5_route.odb: $(B)/stamps/route.sig
 	$(OPENROAD) flow/detail_route.tcl > $(B)/logs/5_route.log 2>&1 || { tail -30 $(B)/logs/5_route.log; exit 1; }
 
-# the last setup and slew misses of the routed database, by a threshold swap that keeps every wire,
-# with hold checked at the fast corner
+# the last setup and slew misses of the routed database: threshold swaps that keep every wire, hold checked
+# at the fast corner, then sizing and buffers on the nets that still fail, rerouted, extracted and checked again
 $(B)/5_2_eco.odb: $(B)/stamps/eco.sig
 	$(OPENROAD) flow/eco_extract.tcl > $(B)/logs/5_2_eco_extract.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(B)/logs/5_2_eco.log 2>&1 || { tail -30 $(B)/logs/5_2_eco.log; exit 1; }
 	$(OPENROAD) flow/eco_hold.tcl > $(B)/logs/5_2_eco_hold.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_hold.log; exit 1; }
+	$(OPENROAD) flow/eco_route.tcl > $(B)/logs/5_2_eco_route.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route.log; exit 1; }
+	ECO_PASS=route $(OPENROAD) flow/eco_extract.tcl > $(B)/logs/5_2_eco_route_extract.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_extract.log; exit 1; }
+	ECO_PASS=route $(OPENROAD) flow/eco_hold.tcl > $(B)/logs/5_2_eco_route_hold.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_hold.log; exit 1; }
 
 $(B)/6_final.odb: $(B)/stamps/finish.sig
 	$(OPENROAD) flow/finish.tcl > $(B)/logs/6_finish.log 2>&1 || { tail -30 $(B)/logs/6_finish.log; exit 1; }

@@ -3,9 +3,10 @@ load_stage $build/5_route.odb func 1 SS
 
 # setup misses of the routed database, mended by swapping cells of the failing paths from the low to the
 # super-low threshold flavour. Both flavours share the footprint and the pin shapes, so every wire stays as
-# routed. An incremental global and detailed route on this database rerouted the whole block, so the ECO
-# moves no cell and adds none. Paths are mended to 3 ps, which sign-off's extraction of the same wires
-# matched to 0.1 ps in run final_2.
+# routed. What the swaps cannot mend, such as a weak driver that is already of the super-low flavour, is
+# left to the routed ECO after the fast-corner check, which sizes and buffers the failing nets and reroutes
+# the nets it changes. Paths are mended to 3 ps, which sign-off's extraction of the same wires matched to
+# 0.1 ps in run final_2.
 read_spef $build/5_2_eco_before.spef
 report_stage 5_2_eco_before
 

@@ -1,4 +1,29 @@
 source [file dirname [info script]]/setup.tcl
+
+# the session serves twice: after the threshold swaps (it reverts swaps that cost hold), and with
+# ECO_PASS=route after the routed ECO, where it checks hold at the fast corner on the new parasitics
+# against the slack that the swaps left
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "swap"}]
+if {$pass eq "route"} {
+  if {![file exists $build/5_2_eco_route.odb]} {
+    file copy -force $build/5_2_eco_swapped.odb $build/5_2_eco.odb
+    puts "eco hold: the routed ECO changed nothing, the database of the swaps stands"
+    exit
+  }
+  load_stage $build/5_2_eco_route.odb func 1 FF
+  read_spef $build/5_2_eco_after.spef
+  set f [open $build/5_2_eco_hold_slack.txt]
+  set before [string trim [read $f]]
+  close $f
+  free_test_inputs
+  set after [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  hold_test_inputs
+  puts "eco hold: worst hold slack at FF $after ps after the routed ECO, $before ps before it"
+  if {$after < $before} { error "eco hold: the routed ECO took hold at FF from $before to $after ps" }
+  save_stage 5_2_eco
+  report_stage 5_2_eco_route_fast
+  exit
+}
 load_stage $build/5_2_eco_slow.odb func 1 FF
 
 # hold at the fast corner after the threshold swaps of the slow-corner session, on the same extracted
@@ -38,7 +63,12 @@ for {set round 1} {$round <= 5} {incr round} {
   }
 }
 puts "eco hold: $reverted cells back to the low threshold"
+
+# the worst hold slack that the swaps leave, for the check after the routed ECO
+set f [open $build/5_2_eco_hold_slack.txt w]
+puts $f [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+close $f
 hold_test_inputs
 
-save_stage 5_2_eco
+save_stage 5_2_eco_swapped
 report_stage 5_2_eco_fast
