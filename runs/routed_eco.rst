@@ -140,10 +140,18 @@ result with the new parasitics: it found the 5 pins on 3 nets, and
 Not checked
 -----------
 
-* The routed ECO mends only what ``repair_design`` mends on the failing nets.
-  It left the 141.2 ps block-writer net untouched, and why was not found; a
-  driver a size larger or a buffer placed by ``insert_buffer`` near the two
-  loads of that net is the next thing to try.
+* The routed ECO above mended only what ``repair_design`` mends on the
+  failing nets. It left the 141.2 ps block-writer net untouched, as the
+  global-route repair had (*Closure pass*, section Data slew). After that run
+  the step was given the drive step of the global-route repair, which takes
+  the driver of each net still over 76 ps up in drive and flavour until the
+  extracted wire is under it. On the same database and parasitics, in a
+  session of its own without the reroute and at a target of 72 ps, the drive
+  step changed 293 of 304 drivers (most to the super-low flavour alone) and
+  left two pins over 80 ps (``scan_out[1]`` and
+  ``u_vertex_window.cell_5526/C``, 80.7 ps), the 141.2 ps net among those
+  mended. The whole step with the drive step, its reroute and its hold check
+  has not been run.
 * The detailed router cannot look at the changed nets alone in a new session:
   its first pass sweeps the whole die and holds about 19.5 GB at 4 threads,
   at the session limit, and pin access for the whole block takes 40 min. An
