@@ -91,3 +91,10 @@ far_1,global placement of clean_6 with the flow of a95c36a and registers whose e
 clean_6,make signoff NUM_THREADS=12 in a fresh clone of a95c36a (empty build folder; restarted at the views from 347b8fb),signoff,12.8,0.0,3.2,0,0,17157.6,"first routed fishbone: 05:09 to 09:16 through the views, then the signoff recipe of 347b8fb (project checks beside sign-off) to 09:59; end of placement -1.3 ps; tree stage +1.3 / -93.8 ps; global route after the slow-corner repair -70.7 ps (frame_clear to a tail memory); detailed routing 0 violations after 9 iterations in 1 h 38 min (clean_5 29, 3 h 6 min); ECO -82.6 -> +12.8 ps (152 setup and 33 slew swaps); SIGNOFF FAIL, 26 passed: clocks only on its stale pending row (removed); electrical 8 pins over 80 ps at SS, 3 at TT, rst_core_n without a buffer; power 94.3 mW; clock report: insertion 428.8 ps, skew 58.2 ps, 626 tree pins over 40 ps (worst 70.6 ps), 67.3% non-leaf wire on M6/M7; scan shift 8 of 8, reset pass, floorplan and SLVT pass (clean_pass_5.rst)"
 inbuf_1,global placement of clean_6 with the flow of 3efa007,place (to the first legalization; a check),,,,,,,"place.tcl up to the port buffers and the register moves, then join_regions and one detailed placement without the repair between: 380 output and 269 input buffers, 34 broadcast and 22 remote registers moved; 0 placement failures; every input buffer within 7.0 um of its pin"
 comb_1,placement of far_1 with the fishbone of 3bbbda5 (branch drivers; gates of 11; rib runs of 18 fF),global_route,-30.3,-616.0,10.2,0,,,"trial at 2 threads: the trunk's middle fell at x 213 um, 2.01 times the 105 um repeater limit from the pin, so the line to the middle took two repeaters where slew_2 had one; latest leaf 405.8 ps and clk_core 387.2 ps at the tree stage with placement estimates (slew_2 373.3 and 356.7); global route before repair -40.4 ps, after the slow-corner repair -30.3 ps (slew_2 -9.6, far_1 -11.6), worst cfg_chunk_base in the frame control to the tile writer's oq_addr, launch 370.2 ps against capture 302.3 ps; the repeater count's step with the middle's position is open"
+rows_1,placement of comb_1 with the fishbone of trunk rows clear of the M6 straps; express line on its own row from the core's middle; ribs every 16.2 um off the M7 straps; leaf drivers and clock gates fixed under their ribs; rib runs 15 fF; segments 28 fF,global_route,-12.1,-106.1,10.4,256,,,"trial at 4 threads; overflow after the first global route M6 95 and M7 161 (the runs of busy rib sides on one M7 track), whose detours gave -144.6 ps before the repair (one memory read net down to the core's south edge and back); clock report on the global routes: latest register 388.5 ps, skew 47.0 ps, 25 tree pins over 40 ps (worst 49.4 ps at a memory clock pin), 89.5% of non-leaf wire on M6/M7 by the route guides (closure_pass_1.rst)"
+cols_1,rows_1 with the runs of one rib side in five columns 0.64 um apart,global_route,-58.3,-1351.0,10.2,0,,,"trial at 4 threads; no overflow; before the repair -84.8 ps; the drive step mended 21 of 24 nets over 68 ps; clock report: latest register 385.2 ps, skew 45.6 ps, 14 tree pins over 40 ps (worst 47.6 ps at the east branch line's repeater), 82.8% on M6/M7 by the guides, 832 um of non-leaf wire on M5 (runs in the outer columns near the straps)"
+skel_1,global placement of clean_6 with the placement stage of de91251 (input port buffers; remote registers; the express line fixed before legalization) and cols_1's tree,global_route,-38.2,-345.2,10.2,0,,,"trial at 4 threads; end of placement -1.3 ps; express line cells at x 1.566 / 105.516 / 207.684 / 209.520 um; no overflow; before the repair -55.2 ps; the drive step mended 31 of 33 nets over 68 ps; clock report: latest register 386.0 ps, skew 45.9 ps, 18 tree pins over 40 ps (worst 47.6 ps, the far ends of the branch lines' first pieces), 81.3% on M6/M7 by the guides; worst setup -24.6 ps between the branches (acc_buf[0] east to tok_word[29] west, launch 367.7 against capture 292.4 ps)"
+ndr_1,skel_1's tree stage with the wide rule on all 319 nets above the leaves,global_route (first route; stopped),,,,,,,"the global route kept overflow through 19 of its 20 extra rounds and began to drop the rule from one net after another (GRT-0273 on 14 nets, the east branch line and the express line first); stopped; the rule stays on the express and branch lines"
+cols_2,skel_1's placement with rib columns 0.32 um apart (those near a strap kept on the rib) and shared delay chains,global_route (first route; stopped),-63.2,-2121.4,9.1,323,,,"overflow M6 142 and M7 181; stopped; the two changes not separated"
+share_1,skel_1's placement with columns 0.64 um apart and shared delay chains,global_route (first route; stopped),-59.8,-2386.6,10.2,272,,,"13 delay chain heads in the first round against 32; overflow M6 178 and M7 94, the shared chains running along the trunk on M6; stopped and the sharing left out of the flow"
+eco_route_2,routed database of clean_6 after its threshold swaps,eco,12.8,0.0,3.2,,0,,"the routed ECO of ce47f3e without its drive step: repair_design on the 6 failing nets added 3 BUFx2, 6 nets rerouted with 0 violations in 1 h 28 min at 4 threads (pin access 40 min, 20.0 GB); pins over 80 ps at SS 8 -> 5, the 141.2 ps net unchanged; hold at FF +3.2 ps (routed_eco.rst)"
