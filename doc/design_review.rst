@@ -184,3 +184,102 @@ A second review of the plan added five cases.
        tails. Every triangle transferred before then belongs to the flushed
        frame.
      - ``+test=commands``
+
+Closure findings
+----------------
+
+The first routed layout with the fishbone (run ``clean_6``) left the classes
+below between it and sign-off. Each row gives the cause found, the fix the
+flow carries and the run that shows it. The runs after ``clean_6`` are trials
+on its netlist, through global route unless marked routed, and no clean run
+has carried the fixes yet (records *Closure pass*, *Routed ECO*, *Repeatable
+synthesis*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - 67.3% of the non-leaf clock wire on M6 and M7 against 90%: ribs on M7
+       supply straps went down to M5, the south rib drivers stood under the
+       M6 straps and their segments went down to M4, and legalization moved
+       leaf drivers off their ribs.
+     - medium
+     - Ribs every 16.2 um keep 1.9 um from the straps, the trunks run clear
+       of the M6 straps, and every leaf driver and clock gate stands fixed
+       with its clock input under its rib; the runs of a rib side take five
+       columns. Open: runs in the outer columns near a strap still go to M5.
+     - the clock report's layer table (runs ``rows_1``, ``cols_1``,
+       ``skel_1``: 89.5%, 82.8%, 81.3% by the route guides against 75.3% for
+       ``clean_6`` by the same measure), ``route_1`` routed
+   * - C2
+     - 626 clock tree pins over 40 ps: one repeater at the middle fed both
+       branches, gates drove 13 or 14 registers, and the express line's
+       second piece went down to M4 on the crowded trunk row.
+     - medium
+     - Branch drivers of their own, gates of at most 11 registers, rib runs
+       of 15 fF and segments of 28 fF, the express line on a row of its own.
+       Open: the far ends of the branch lines' first pieces, 43 to 48 ps.
+     - the clock report's slew table (``skel_1``: 18 pins over 40 ps at
+       global route, against 311 for ``clean_6``)
+   * - C3
+     - Insertion 428.8 ps against 420, and a repeater more when the trunk's
+       middle moved with the placement (``comb_1``).
+     - medium
+     - The express line's cells follow from the outline and the pin and are
+       fixed by the placement stage; the tree is held to about 405 ps at
+       global route for the 12.9 ps that routing added in ``clean_6``.
+     - the clock report (``skel_1``: 386.0 ps at global route)
+   * - C4
+     - In shift mode the registers behind clock gates had no rising clock
+       edge in the clock report.
+     - low
+     - The timer passes no edge through a gate whose test enable is held
+       constant. The report lifts the case analysis from the clock gates for
+       the clock measurements and shows that it changes no arrival of the
+       ungated sinks.
+     - the clock report in shift mode (``clean_6``: every sink clocked,
+       shift equal to func)
+   * - C5
+     - A data pin at 141.2 ps routed: an ``AO21x1`` on 11 fF of wire, left by
+       the slew repair, whose buffering works from its own estimate of the
+       wire, already at 146.5 ps on the global routes.
+     - medium
+     - The global-route repair and the routed ECO step up the drivers of
+       nets still over the target until the timer sees them under it.
+     - the repairs' logs (``skel_1``: 31 of 33 nets mended), sign-off's
+       electrical check in the next clean run
+   * - C6
+     - ``rst_core_n`` met the reset bypass gate with no buffer at its pin.
+     - medium
+     - Every switching input gets a buffer at its pin.
+     - the placement log (``skel_1``: 269 input buffers), sign-off's
+       electrical check in the next clean run
+   * - C7
+     - Paths between registers on the two branches see up to 80 ps between
+       late launch and early capture clocks.
+     - medium
+     - None yet. The clock report lists the worst such paths, and at global
+       route they are the worst of the block (``skel_1``: -24.6 ps), since
+       the block writer's region straddles the branch point.
+     - the clock report's branch table
+   * - C8
+     - The routed ECO could only swap thresholds; an ECO with new cells
+       rerouted the whole block.
+     - medium
+     - The ECO sizes and buffers the failing nets, legalizes only the changed
+       cells and reroutes only their nets and those whose pin access moved,
+       then checks hold at FF.
+     - run ``eco_route_2`` on ``clean_6``'s routed database (0 routing
+       violations)
+   * - C9
+     - Synthesis of one commit gave a different netlist in every clone.
+     - low
+     - Wires and cells are sorted before they are named.
+     - ``make synth-repeat``; three clones gave one netlist, and the
+       floorplan and global placement repeated
