@@ -130,4 +130,14 @@ done, 5,240 to go), since at about 1,000 nets in ten minutes it could not end
 in time. Up to there the two logs were the same byte for byte (230 lines:
 the 34 broadcast and 21 remote registers moved to the same places, buffer
 trees on the same 551 nets, and the same area, resize, buffer and net counts
-at every repair step). Whether the placed databases repeat is not shown yet.
+at every repair step).
+
+A second pair of clones of commit ddc1ee4, at
+``/var/cache/duxbury-pbc/repro2/a`` and ``.../repro2/bb/deeper``, each with an
+empty build folder, ran ``make place NUM_THREADS=3`` side by side from
+synthesis to the end of placement (15:31 to 16:13). The two netlists, global
+placements and placed databases (``3_place.odb``) were the same byte for byte,
+and ``scripts/compare_placement.py`` found 0 differing lines in 116,137
+instances and 114,223 nets. Both placed the express line's cells where run
+``skel_1`` had them (x 1.566, 105.516, 207.684 and 209.520 um), and both ended
+placement at +32.4 ps of setup at SS.
