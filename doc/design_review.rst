@@ -216,7 +216,8 @@ synthesis*).
        columns. Open: runs in the outer columns near a strap still go to M5.
      - the clock report's layer table (runs ``rows_1``, ``cols_1``,
        ``skel_1``: 89.5%, 82.8%, 81.3% by the route guides against 75.3% for
-       ``clean_6`` by the same measure), ``route_1`` routed
+       ``clean_6`` by the same measure); ``route_1`` was stopped before its
+       routing ended
    * - C2
      - 626 clock tree pins over 40 ps: one repeater at the middle fed both
        branches, gates drove 13 or 14 registers, and the express line's

@@ -3,8 +3,9 @@ Closure pass
 
 This pass worked on the clock tree, the data slew and the placement of the
 fishbone's express line after run ``clean_6``, on clean_6's netlist and on two
-of its placements, through global route. One trial was routed in detail
-(run ``route_1``). No clean run was made, so no figure below is signed off.
+of its placements, through global route. One trial went on into detailed
+routing (run ``route_1``) and was stopped before the end. No clean run was
+made, so no figure below is signed off.
 
 The trials ran the flow's stage scripts in build folders of their own, at 4
 threads for the tree and global-route stages and 8 for detailed routing,
@@ -31,7 +32,7 @@ skel_1      the placement of the current flow (input port buffers, remote
 cols_2      skel_1's placement, columns 0.32 um apart with those near a strap kept
             on the rib, and neighbouring early segments sharing one delay chain
 share_1     skel_1's placement, columns 0.64 um apart, shared delay chains
-route_1     skel_1 routed in detail and extracted
+route_1     skel_1 in detailed routing, stopped after eight passes
 ==========  ======================================================================
 
 Global route
@@ -121,9 +122,36 @@ The global-route repair now steps the drivers of the nets still over 68 ps up
 in drive until the timer sees them under it (on clean_6's global routes: 6
 nets, all mended; skel_1: 31 of 33; cols_1: 21 of 24).
 
+Routed trial
+------------
+
+route_1 ran the flow's detailed routing on skel_1's global-route database at 8
+threads from 13:45. It converged far more slowly than clean_6 (violations
+after each pass):
+
+==========  ======  ======  ======  =====  =====  =====  =====  =====
+pass        0       1       2       3      4      5      6      7
+==========  ======  ======  ======  =====  =====  =====  =====  =====
+route_1     76,841  19,742  16,479  4,854  3,478  2,952  2,728  2,492
+clean_6     66,482  12,912  10,293  507    28     5      4      4
+==========  ======  ======  ======  =====  =====  =====  =====  =====
+
+It was stopped at 16:26 in the ninth pass, so that the landing was not cut,
+and no routed database was saved. The violations of pass 7 were shorts (275
+on M2, 306 on M3, 181 on M4), end-of-line keep-out (267, 273, 414, 147 on M2
+to M5), spacing and cut spacing on M2 to M5; M6 and M7 held 88 together. Their
+cause was not analysed. Candidates are the leaf drivers and clock gates placed
+exactly under the ribs, with their neighbours pushed aside by the
+legalization around them, the column spacing of the rib runs, and the drive
+step's larger cells. The next step is a route to the end with the router's
+violations mapped by region, beside a route of the same placement with the
+tree of clean_6. So the routed share of clock wire on M6 and M7, the routed
+clock slew and the routed data slew of the new tree are not known.
+
 Not done
 --------
 
 No trial went through the ECO, sign-off or the project's checks after
-detailed routing. The routed share of clock wire on M6 and M7, the routed
-clock slew and the data slew of route_1 are below if the routing finished.
+detailed routing, and no clean run carried the changes. The paths between
+the branches were listed but not mended, and the branch lines' first pieces
+still carry more load than the 40 ps target allows at global route.

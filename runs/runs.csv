@@ -98,3 +98,4 @@ ndr_1,skel_1's tree stage with the wide rule on all 319 nets above the leaves,gl
 cols_2,skel_1's placement with rib columns 0.32 um apart (those near a strap kept on the rib) and shared delay chains,global_route (first route; stopped),-63.2,-2121.4,9.1,323,,,"overflow M6 142 and M7 181; stopped; the two changes not separated"
 share_1,skel_1's placement with columns 0.64 um apart and shared delay chains,global_route (first route; stopped),-59.8,-2386.6,10.2,272,,,"13 delay chain heads in the first round against 32; overflow M6 178 and M7 94, the shared chains running along the trunk on M6; stopped and the sharing left out of the flow"
 eco_route_2,routed database of clean_6 after its threshold swaps,eco,12.8,0.0,3.2,,0,,"the routed ECO of ce47f3e without its drive step: repair_design on the 6 failing nets added 3 BUFx2, 6 nets rerouted with 0 violations in 1 h 28 min at 4 threads (pin access 40 min, 20.0 GB); pins over 80 ps at SS 8 -> 5, the 141.2 ps net unchanged; hold at FF +3.2 ps (routed_eco.rst)"
+route_1,skel_1's global-route database,detail_route (stopped),,,,,2492,,"detailed routing at 8 threads from 13:45: violations after passes 0 to 7: 76841 19742 16479 4854 3478 2952 2728 2492 (clean_6: 66482 12912 10293 507 28 5 4 4); stopped at 16:26 in the ninth pass before the landing, no database saved; pass 7: shorts and end-of-line keep-out on M2 to M5, 88 on M6 and M7; cause not analysed (closure_pass_1.rst)"
