@@ -262,9 +262,9 @@ The SRAM clocks are joined to the flop tree after it is built. A rib runs over
 each of the seven channel mouths, and each SRAM's clock buffer is tapped from
 that rib at the point that brings its clock pin to the tree's insertion delay.
 
-``clk_reg`` has a small tree of its own in the west region. Both trees are
-balanced to one insertion delay, so that the paths between ``clk_core`` and
-``clk_reg`` close without hold padding.
+``clk_reg`` has a small tree of its own in the west region. The paths
+between the two clocks run in the register port, and the two trees are
+balanced there, at those paths, so that they close with little hold padding.
 
 The layouts routed up to run ``clean_5`` have the tree builder's tree,
 described first, which the flow now builds only with ``make
@@ -289,8 +289,10 @@ placement estimates, run ``split_1``). Register
 leaves that arrive early take delay buffers at their root, each of the size
 of the leaf's driver, until each reaches the 95th percentile of the leaves
 less 25 ps; delay buffers of the smallest size had left 7,966 clock pins over
-40 ps. ``clk_reg`` then takes a chain of buffers at its root until its mean
-insertion delay is within 15 ps of that of ``clk_core``. Ahead of those steps,
+40 ps. ``clk_reg`` then takes a chain of buffers at its root until the paths
+from ``clk_reg`` to ``clk_core`` see, on the mean, less than 15 ps more clock
+delay at capture than at launch (up to run ``clean_8`` the chain balanced the
+two trees' mean insertion over all registers instead). Ahead of those steps,
 a register more than 30 um from its leaf buffer moves to the nearest other
 leaf buffer within 20 um that has fewer than 20 loads, and a clock net of more
 than 24 loads is split in two along its longer side, the second half on a

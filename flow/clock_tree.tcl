@@ -273,10 +273,111 @@ proc place_fishbone_units {units keepout} {
   return $placed
 }
 
+# The cells on the trunk's segment nets (rib drivers, segment drivers, their delay buffers and the
+# express line's repeaters) stand fixed before the legalization, each at the free place nearest to where
+# the tree put it, counting distance along the row and across rows alike, on rows within span um of it
+# that are clear of the M6 supply straps. These nets route on M6 and M7 alone, and a pin in a gcell under
+# a strap, which has no M6 track left, cannot be reached: legalized with the other cells, 79 rib drivers
+# went to the two rows under the strap below the trunk and the global route kept 183 gcells of M6
+# overflow there (run clean_8). Held to the three trunk rows, the drivers' pins filled one gcell row,
+# where the segment nets overlapped up to 11 deep against 6 tracks (run trunk_1); spread over the rows
+# within 4 um, 30 M6 gcells stayed over against 183 (run spread_1, clean_8's placement).
+proc place_fishbone_trunk {clock trunk_y {span 4.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  # the M6 straps' extents in y
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} continue
+        lappend straps [list [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  if {[llength $straps] == 0} { error "fishbone: no M6 strap found" }
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set clear 1
+    foreach strap $straps {
+      lassign $strap s0 s1
+      if {[$box yMin] < $s1 && [$box yMax] > $s0} { set clear 0 }
+    }
+    if {$clear} { dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]] }
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
+  }
+  set trunk [expr {int(round($trunk_y * $dbu))}]
+  set reach [expr {int(round($span * $dbu))}]
+  # the row each kind of cell belongs on, in rows from the trunk (the express line's cells: their own row)
+  set kinds [list "clkbuf_fb_${clock}_segment_*" 1 "clkbuf_fb_${clock}_delay_*" 1 \
+    "clkbuf_fb_${clock}_rib_*_north_*" 0 "clkbuf_fb_${clock}_rib_*_south_*" -1 \
+    "clkbuf_fb_${clock}_express_*" own "clkbuf_fb_${clock}_branch_*" own]
+  set fixed {}
+  set worst 0.0
+  set total 0.0
+  foreach {pattern row_offset} $kinds {
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || ![string match $pattern [$inst getName]]} continue
+      lappend cells [list $inst {*}[$inst getLocation]]
+    }
+    foreach cell [lsort -integer -index 1 $cells] {
+      lassign $cell inst want_x want_y
+      if {$row_offset ne "own"} { set want_y [expr {$trunk + $row_offset * $height}] }
+      set width [[$inst getMaster] getWidth]
+      set best ""
+      dict for {y row} $rows {
+        if {abs($y - $want_y) > $reach} continue
+        set dy [expr {abs($y - $want_y)}]
+        if {$best ne "" && $dy >= [lindex $best 0]} continue
+        lassign $row x0 x1 orient site
+        set spans [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+        # the free stretches of the row, and in each the place nearest to want_x
+        set free_from $x0
+        foreach span [concat $spans [list [list $x1 $x1]]] {
+          lassign $span s0 s1
+          set lo [expr {$x0 + $site * int(ceil(($free_from - $x0) / double($site)))}]
+          set hi [expr {$x0 + $site * int(floor(($s0 - $width - $x0) / double($site)))}]
+          if {$hi >= $lo} {
+            set x [expr {$x0 + $site * int(round(($want_x - $x0) / double($site)))}]
+            set x [expr {min(max($x, $lo), $hi)}]
+            set cost [expr {abs($x - $want_x) + $dy}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x $y $orient] }
+          }
+          set free_from [expr {max($free_from, $s1)}]
+        }
+      }
+      if {$best eq ""} { error "fishbone: no free place within $span um for [$inst getName]" }
+      lassign $best cost x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+      set worst [expr {max($worst, $cost / double($dbu))}]
+      set total [expr {$total + $cost / double($dbu)}]
+      lappend fixed $inst
+    }
+  }
+  puts "fishbone $clock trunk: [llength $fixed] cells fixed on rows clear of the M6 straps, [format %.2f [expr {$total / max(1, [llength $fixed])}]] um from their places on the mean, the farthest [format %.2f $worst] um"
+  return $fixed
+}
+
 # Builds the fishbone of one clock. trunk_y is the row of the trunk and of the rib drivers, pitch the
 # rib pitch, offset the x offset of this clock's ribs, cluster and span the leaf clusters' size and width.
 # Loads are counted in fF: rib runs up to rib_load, trunk segments up to trunk_load, wire at 0.2 fF/um.
-proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_load 22.0} {trunk_load 34.0} {segment 90.0} {gate_cluster 20} {gate_span 20.0} {feed west} {express_y ""}} {
+proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_load 22.0} {trunk_load 34.0} {segment 90.0} {gate_cluster 20} {gate_span 20.0} {feed west} {express_y ""} {mirror {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -489,9 +590,43 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
       [$branch findITerm Y] connect $net
       lappend branches [list $middle $end $direction $net]
     }
-  } elseif {$feed eq "centre"} {
+  } elseif {$feed eq "centre" || $feed eq "mirror"} {
     set middle [expr {($first + $last) / 2.0}]
-    set pieces [expr {max(1, int(ceil(($middle - $start) / $segment - 1e-6)))}]
+    if {$feed eq "mirror"} {
+      # The line runs out along the express line of the clock that it mirrors ({clock trunk_y express_y}),
+      # a repeater beside each of that line's repeaters and its west branch driver, and back west to the
+      # middle of its own segments, so that its delay is made of the same cells driving the same lengths of
+      # wire. Paths from this clock's registers to the mirrored clock's registers beside them then see the
+      # same clock delay at every corner: with a delay chain of BUFx4 at the root, balanced at SS, the 208
+      # paths from clk_reg to clk_core in the register port saw 52 ps more capture than launch delay at SS
+      # and 72 ps at FF, where the chain is 2.2 times faster and the wire-bound line 1.4 times (run hold_1),
+      # and about 1,500 hold buffers filled the west edge, where detailed routing then converged slowly
+      # (run route_1).
+      lassign $mirror other other_trunk other_express
+      set skeleton [fishbone_express $other $other_trunk $other_express $segment]
+      foreach cell [lrange $skeleton 1 end-1] {
+        incr repeaters
+        set repeater [fb_inst $trunk_master "clkbuf_fb_${clock}_express_$repeaters" [lindex $cell 1] $trunk_y]
+        [$repeater findITerm A] connect $express
+        set express [fb_net "clknet_fb_${clock}_express_$repeaters"]
+        [$repeater findITerm Y] connect $express
+      }
+      # the way back starts at the turn, one row below the way out
+      set start [lindex $skeleton end-1 1]
+      set back_y [expr {$trunk_y - 0.27}]
+      set pieces [expr {max(1, int(ceil(($start - $middle) / $segment - 1e-6)))}]
+      set step [expr {($middle - $start) / double($pieces)}]
+      for {set k 1} {$k < $pieces} {incr k} {
+        incr repeaters
+        set repeater [fb_inst $trunk_master "clkbuf_fb_${clock}_express_$repeaters" [expr {$start + $k * $step}] $back_y]
+        [$repeater findITerm A] connect $express
+        set express [fb_net "clknet_fb_${clock}_express_$repeaters"]
+        [$repeater findITerm Y] connect $express
+      }
+      set pieces 1
+    } else {
+      set pieces [expr {max(1, int(ceil(($middle - $start) / $segment - 1e-6)))}]
+    }
     set step [expr {($middle - $start) / double($pieces)}]
     # two branch drivers at the middle stand in the place of the last repeater
     for {set k 1} {$k < $pieces} {incr k} {
@@ -515,7 +650,7 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
   } elseif {$feed eq "west"} {
     lappend branches [list $start $last 1 $express]
   } else {
-    error "fishbone: feed $feed, west, centre or core"
+    error "fishbone: feed $feed, west, centre, mirror or core"
   }
   set segments {}
   set index 0

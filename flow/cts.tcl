@@ -37,7 +37,7 @@ if {$::clock_tree eq "fishbone"} {
   set ::fishbone_units {}
   set ::fishbone_columns [dict create]
   set core_segments [build_fishbone clk_core 40.23 16.2 1.52 16 16.0 15.0 28.0 105.0 11 12.0 core 42.12]
-  build_fishbone clk_reg 38.34 16.2 2.52 16 16.0 15.0 28.0 105.0 11 12.0 centre
+  build_fishbone clk_reg 38.34 16.2 2.52 16 16.0 15.0 28.0 105.0 11 12.0 mirror "" {clk_core 40.23 42.12}
   set ::clock_tree_built 1
   read_constraints func
   balance_segments clk_core $core_segments 10.0
@@ -357,11 +357,13 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 if {$::clock_tree eq "fishbone"} {
+  set trunk_cells [concat [place_fishbone_trunk clk_core 40.23] [place_fishbone_trunk clk_reg 38.34]]
   place_fishbone_units $::fishbone_units {{38.07 40.77}}
 }
 detailed_placement
 if {$::clock_tree eq "fishbone"} {
   foreach unit $::fishbone_units { [lindex $unit 0] setPlacementStatus PLACED }
+  foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
 }
 
 size_clock_drivers 4
@@ -433,31 +435,39 @@ foreach clock {clk_core clk_reg} {
 size_clock_drivers 2
 detailed_placement
 
-# both trees to one insertion delay: the smaller clk_reg tree gets delay at its root,
-# so that the synchronous paths between the clocks need no hold padding
-proc mean_latency {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    set total [expr {$total + $arrival}]
-    incr count
+# The paths between the clocks run in the register port, from clk_reg's registers to clk_core's beside
+# them and back. Their clock delays are balanced there: clk_reg takes delay buffers at its root while the
+# paths from clk_reg to clk_core see, on the mean, more than 15 ps of clock delay at capture than at
+# launch at SS. Its mirrored express line (flow/clock_tree.tcl) keeps the two equal at FF as well.
+# Balancing the two trees' mean insertion over all registers left clk_core 52 ps later than clk_reg at
+# these paths at SS (run hold_1), since clk_core's registers at the west end are among its latest.
+proc crossing_skew {launch capture} {
+  set pairs {}
+  foreach path [find_timing_paths -from [all_registers -clock $launch -clock_pins -edge_triggered] \
+      -to [all_registers -clock $capture -data_pins -edge_triggered] -path_delay min -group_path_count 5000 -endpoint_path_count 1] {
+    lappend pairs [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
-  if {$count == 0} { error "no clocked register of $clock" }
-  return [expr {$total / $count}]
+  if {[llength $pairs] == 0} { error "no path from $launch to $capture" }
+  # the timing paths are read out before the arrivals, which update the timing and free them
+  set total 0.0
+  foreach pair $pairs {
+    lassign $pair from to
+    set from_clock [get_pins -of_objects [get_cells -of_objects [get_pins $from]] -filter "is_clock==1"]
+    set to_clock [get_pins -of_objects [get_cells -of_objects [get_pins $to]] -filter "is_clock==1"]
+    set total [expr {$total + [get_property $to_clock arrival_max_rise] - [get_property $from_clock arrival_max_rise]}]
+  }
+  return [list [expr {$total / [llength $pairs]}] [llength $pairs]]
 }
 
 set port_location [lrange [[$block findBTerm clk_reg] getFirstPinLocation] 1 2]
 set dbu [$block getDbUnitsPerMicron]
 for {set step 0} {$step < 30} {incr step} {
   estimate_parasitics -placement
-  set core [mean_latency clk_core]
-  set reg [mean_latency clk_reg]
-  puts "insertion: clk_core [format %.1f $core] ps, clk_reg [format %.1f $reg] ps"
-  if {$core - $reg < 15.0} break
+  lassign [crossing_skew clk_reg clk_core] skew paths
+  puts "paths from clk_reg to clk_core: $paths, [format %.1f $skew] ps more clock delay at capture than at launch"
+  if {$skew < 15.0} break
   # about 29 ps a buffer at the slow corner
-  set buffers [expr {max(1, int(($core - $reg) / 29.0 - 0.5))}]
+  set buffers [expr {max(1, int($skew / 29.0 - 0.5))}]
   set root_net [[$block findBTerm clk_reg] getNet]
   lassign $port_location px py
   for {set k 0} {$k < $buffers} {incr k} {
