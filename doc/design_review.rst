@@ -284,3 +284,29 @@ synthesis*).
      - Wires and cells are sorted before they are named.
      - ``make synth-repeat``; three clones gave one netlist, and the
        floorplan and global placement repeated
+   * - C10
+     - Detailed routing of ``skel_1`` converged slowly: after five passes
+       2,948 of 2,952 violations lay within 20 um of the west edge, where
+       2,886 hold buffers stood. About 1,570 of them padded the paths from
+       ``clk_reg``'s registers to ``clk_core``'s beside them, which saw
+       51.9 ps more capture than launch clock delay at SS and 71.7 ps at FF:
+       the root delay chain of ``clk_reg`` was balanced on the trees' mean
+       insertion at SS, and it speeds up at FF twice as much as
+       ``clk_core``'s wire-bound express line.
+     - high
+     - ``clk_reg``'s root runs out along ``clk_core``'s express line and
+       back, and its delay is balanced at the paths between the clocks.
+       Open: the detailed route of the new tree.
+     - runs ``drc_1`` (violations by region) and ``hold_1``, ``mirror_1``
+       (4.0 and 8.6 ps at SS and FF, 1,134 fewer hold buffers after the
+       tree), ``spread_1``
+   * - C11
+     - The global route of ``clean_8`` kept 245 gcells over, 183 of them on
+       M6 under the strap below the trunk, where 79 rib drivers had been
+       legalized; their trunk segment nets route on M6 and M7 only.
+     - high
+     - The cells on the trunk's segment nets stand fixed, before the
+       legalization, at the nearest free place on rows clear of the straps.
+       Open: 97 M7 gcells over in three busy rib columns.
+     - runs ``trunk_1`` (three rows only: 324 M6 gcells over) and
+       ``spread_1`` (30 M6, 97 M7)

@@ -372,6 +372,41 @@ chains shared by neighbouring segments ran along the trunk on M6 and left
 buffers until the memory is within 20 ps of the registers' mean arrival, in
 the tree step and again at global route.
 
+The cells on the trunk's segment nets, the rib drivers, the segment drivers,
+their delay buffers and the express line's repeaters, stand fixed before the
+legalization, each at the free place nearest to where the tree put it (along
+the row and across rows alike) on the rows within 4 um that are clear of the
+M6 straps. These nets route on M6 and M7 alone, and a pin in a gcell under a
+strap has no M6 track to reach it: legalized with the other cells, 79 rib
+drivers of run ``clean_8`` went to the two rows under the strap below the
+trunk, and the global route kept 183 gcells of M6 overflow there. Held to the
+three trunk rows, the drivers' pins filled one gcell row and the segment nets
+overlapped there up to 11 deep against 6 tracks (run ``trunk_1``, 324 over);
+spread over the rows within 4 um, 30 M6 gcells stayed over (run
+``spread_1``). The 97 M7 gcells still over in that run lie in three columns
+of busy ribs (x = 45.0, 271.9 and 302.7 to 304.4 um), where the runs of a rib
+side, up to 29, pile six deep in a column near the trunk or spill onto a
+strap's gcell; that is open.
+
+``clk_reg``'s root runs out along ``clk_core``'s express line, a ``BUFx24``
+beside each of that line's repeaters and its west branch driver, and back
+west to the middle of its own segments, one row below, so that the delay of
+both clocks to the register port is made of the same cells driving the same
+lengths of wire. The paths between the clocks run there, from ``clk_reg``'s
+registers to ``clk_core``'s configuration registers beside them and back. With
+a chain of ``BUFx4`` at the root, balanced on the two trees' mean insertion at
+SS, ``clk_core`` arrived 51.9 ps later than ``clk_reg`` at those 208 paths at
+SS and 71.7 ps later at FF, where the chain is about 2.2 times faster and the
+wire-bound express line about 1.4 times (run ``hold_1``, on ``skel_1``'s
+tree); about 1,570 hold buffers on those paths filled the west 20 um of the
+core, where detailed routing then converged slowly (run ``drc_1``: 2,948 of
+the 2,952 violations left after five passes lay there). With the line, and
+the root balanced at the paths themselves, the difference is 4.0 ps at SS
+and 8.6 ps at FF and the tree stage's hold repair adds 3,005 buffers instead
+of 4,139 (run ``mirror_1``). The line's nets take the wide rule like the
+express line; without it the global route of the same placement left more
+overflow (213 gcells against 143, run ``spread_2``).
+
 Only the express line and the branch lines take the wide rule. With the rule
 on every net above the leaves (319 nets, run ``ndr_1``), the global route
 still had overflow after 19 of its 20 extra rounds and began to drop the rule

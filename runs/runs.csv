@@ -99,3 +99,10 @@ cols_2,skel_1's placement with rib columns 0.32 um apart (those near a strap kep
 share_1,skel_1's placement with columns 0.64 um apart and shared delay chains,global_route (first route; stopped),-59.8,-2386.6,10.2,272,,,"13 delay chain heads in the first round against 32; overflow M6 178 and M7 94, the shared chains running along the trunk on M6; stopped and the sharing left out of the flow"
 eco_route_2,routed database of clean_6 after its threshold swaps,eco,12.8,0.0,3.2,,0,,"the routed ECO of ce47f3e without its drive step: repair_design on the 6 failing nets added 3 BUFx2, 6 nets rerouted with 0 violations in 1 h 28 min at 4 threads (pin access 40 min, 20.0 GB); pins over 80 ps at SS 8 -> 5, the 141.2 ps net unchanged; hold at FF +3.2 ps (routed_eco.rst)"
 route_1,skel_1's global-route database,detail_route (stopped),,,,,2492,,"detailed routing at 8 threads from 13:45: violations after passes 0 to 7: 76841 19742 16479 4854 3478 2952 2728 2492 (clean_6: 66482 12912 10293 507 28 5 4 4); stopped at 16:26 in the ninth pass before the landing, no database saved; pass 7: shorts and end-of-line keep-out on M2 to M5, 88 on M6 and M7; cause not analysed (closure_pass_1.rst)"
+drc_1,skel_1's global-route database,detail_route (6 passes; diagnosis),,,,,2952,,"passes 0 to 5 at 12 threads with a DRC report after each: 76841 19742 16479 4854 3478 2952 (route_1's counts at 8 threads); after pass 5 2948 of 2952 within 20 um of the west edge, where 2886 of 6261 hold buffers stand (runs/drc_1_map.txt, closure_pass_2.rst)"
+hold_1,skel_1's tree-stage database,cts (measurement),,,,,,,"208 paths from clk_reg to clk_core in the register port: capture clock 51.9 ps later than launch at SS (23.5 to 66.0) and 71.7 ps at FF (37.7 to 81.0); 191 and 207 failing hold before the repair; clk_reg's root chain balanced on the mean insertion (closure_pass_2.rst)"
+clean_8,make signoff NUM_THREADS=12 in a fresh clone of 79d661c (empty build folder),global_route (stopped),-48.9,-152.0,,242,,,"16:42 to 18:08; end of placement +32.4 ps; tree stage 4051 hold buffers; global route overflow M6 183 and M7 59 with the wide rule dropped from the express line's first piece, 176 M6 gcells under the strap below the trunk where 79 rib drivers stood; stopped in the last hold round after the GR repair (-48.9 ps)"
+mirror_1,skel_1's placement with clk_reg's root line out along the express line and back and its root balanced at the paths between the clocks,global_route,-58.5,-1250.4,10.2,224,,,"paths from clk_reg to clk_core 4.0 ps at SS and 8.6 ps at FF; hold buffers 4139 -> 3005 at the tree stage, 2886 -> 1948 in the west 20 um at the end; overflow M6 146 (77 gcells in the row under the strap) and M7 78"
+mirror_2,mirror_1's tree on clean_8's placement,global_route,-31.2,-46.0,10.3,246,,,"tree stage 2921 hold buffers (clean_8 4051); west 20 um 1898 at the end; overflow M6 169 (161 of the excess in the row under the strap) and M7 77"
+trunk_1,mirror_2 with the trunk segment nets' cells fixed on the three trunk rows,global_route (first route; stopped),-86.9,-2210.4,3.6,461,,,"every rib driver input in one gcell row, up to 11 segment nets deep against 6 M6 tracks: overflow M6 324 and M7 137; west 20 um 1715 hold buffers after the tree stage"
+spread_2,spread_1 without the wide rule on clk_reg's line,global_route (first route; stopped),-42.9,-1079.0,-58.5,202,,,"overflow M6 68 and M7 134 (spread_1 30 and 97); stopped"
