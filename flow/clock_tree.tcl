@@ -477,10 +477,22 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
   }
 
   # rib runs: each rib's units north and south of the trunk, nearest first, in runs up to the load limit
+  set m7_straps [fb_m7_straps]
   set drivers {}
   set runs 0
   for {set r 0} {$r < $ribs} {incr r} {
     set x [lindex $rib_x $r]
+    # the side of the rib away from its nearest M7 strap, where a busy side's extra columns go
+    set away 1
+    set nearest ""
+    foreach strap $m7_straps {
+      lassign $strap x0 x1
+      set gap [expr {abs(($x0 + $x1) / 2.0 - $x)}]
+      if {$nearest eq "" || $gap < $nearest} {
+        set nearest $gap
+        set away [expr {($x0 + $x1) / 2.0 > $x ? -1 : 1}]
+      }
+    }
     foreach side {north south} {
       set mine {}
       foreach unit $units {
@@ -490,27 +502,37 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
         lappend mine [list $iterm [expr {abs($uy - $trunk_y)}] $cap]
       }
       set mine [lsort -real -index 1 $mine]
+      set side_runs {}
       set run {}
       set load 0.0
-      set k 0
-      foreach unit [concat $mine [list {}]] {
-        if {$unit ne ""} {
-          lassign $unit iterm distance cap
-          set next [expr {$load + $cap}]
-          if {[llength $run] == 0 || ($next + $wire_cap * $distance <= $rib_load && [llength $run] < 20)} {
-            lappend run $iterm
-            set load $next
-            continue
-          }
+      foreach unit $mine {
+        lassign $unit iterm distance cap
+        set next [expr {$load + $cap}]
+        if {[llength $run] == 0 || ($next + $wire_cap * $distance <= $rib_load && [llength $run] < 20)} {
+          lappend run $iterm
+          set load $next
+          continue
         }
-        if {[llength $run] == 0} continue
+        lappend side_runs $run
+        set run [list $iterm]
+        set load $cap
+      }
+      if {[llength $run] > 0} { lappend side_runs $run }
+      # Runs of one side take five columns 0.64 um apart in turn, so that no gcell column carries more
+      # than a fifth of the side's runs on M7: with every unit on the rib's own x, the 21 runs of one rib
+      # side overflowed M7 at the trunk (run rows_1: 129 gcells over on M7); with columns 0.32 um apart,
+      # and columns near a strap kept on the rib's x, 181 gcells were over (run cols_2). A side of more
+      # than 25 runs takes two columns more, on the side away from the nearest strap, so that a column
+      # carries at most five runs past the trunk: with five, the block writer's sides of up to 29 runs
+      # piled six deep near the trunk against six M7 tracks, and a run spilled onto a strap's gcell
+      # (run spread_1: 97 M7 gcells over in three columns).
+      set columns {-1.28 -0.64 0.0 0.64 1.28}
+      if {[llength $side_runs] > 25} { lappend columns [expr {$away * 1.92}] [expr {$away * 2.56}] }
+      set k 0
+      foreach run $side_runs {
         # one rib driver for the run: north runs on the trunk's row, south runs on the row below
         set dy [expr {$side eq "north" ? 0.0 : -0.27}]
-        # Runs of one side take five columns 0.64 um apart in turn, so that no gcell column carries more
-        # than a fifth of the side's runs on M7: with every unit on the rib's own x, the 21 runs of one rib
-        # side overflowed M7 at the trunk (run rows_1: 129 gcells over on M7); with columns 0.32 um apart,
-        # and columns near a strap kept on the rib's x, 181 gcells were over (run cols_2)
-        set column [expr {(($k % 5) - 2) * 0.64}]
+        set column [lindex $columns [expr {$k % [llength $columns]}]]
         set name "clkbuf_fb_${clock}_rib_${r}_${side}_$k"
         set inst [fb_inst $rib_master $name [expr {$x + $column - 0.6}] [expr {$trunk_y + $dy}]]
         set net [fb_net "clknet_fb_${clock}_rib_${r}_${side}_$k"]
@@ -522,13 +544,6 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
         lappend drivers [list [$inst findITerm A] $x $rib_cap $r]
         incr runs
         incr k
-        set run {}
-        set load 0.0
-        if {$unit ne ""} {
-          lassign $unit iterm distance cap
-          lappend run $iterm
-          set load $cap
-        }
       }
     }
   }
