@@ -106,3 +106,4 @@ mirror_1,skel_1's placement with clk_reg's root line out along the express line 
 mirror_2,mirror_1's tree on clean_8's placement,global_route,-31.2,-46.0,10.3,246,,,"tree stage 2921 hold buffers (clean_8 4051); west 20 um 1898 at the end; overflow M6 169 (161 of the excess in the row under the strap) and M7 77"
 trunk_1,mirror_2 with the trunk segment nets' cells fixed on the three trunk rows,global_route (first route; stopped),-86.9,-2210.4,3.6,461,,,"every rib driver input in one gcell row, up to 11 segment nets deep against 6 M6 tracks: overflow M6 324 and M7 137; west 20 um 1715 hold buffers after the tree stage"
 spread_2,spread_1 without the wide rule on clk_reg's line,global_route (first route; stopped),-42.9,-1079.0,-58.5,202,,,"overflow M6 68 and M7 134 (spread_1 30 and 97); stopped"
+spread_1,mirror_2 with the trunk segment nets' cells fixed on the rows within 4 um clear of the M6 straps (flow of 1f673dd),global_route,-37.4,-44.6,10.3,127,,,"trunk cells 1.0 um from the tree's places on the mean; overflow M6 30 and M7 97 (x 45.0 on a strap's gcell, 271.9, 302.7 to 304.4 in busy ribs); tree stage 3049 hold buffers, west 20 um 1974 of 5131 at the end; clock report at global route: latest register 380.0 ps, skew 50.2 ps, 39 tree pins over 40 ps (worst 53.7 ps, the east branch line's delay chain heads), 90.3% of non-leaf wire on M6/M7 by the guides (runs/clock_summary_spread_1.txt)"
