@@ -296,10 +296,11 @@ synthesis*).
      - high
      - ``clk_reg``'s root runs out along ``clk_core``'s express line and
        back, and its delay is balanced at the paths between the clocks.
-       Open: the detailed route of the new tree.
+       Open: the north inputs' hold padding in the north-west corner, where
+       the detailed route still converged slowly (passes 18 to 41).
      - runs ``drc_1`` (violations by region) and ``hold_1``, ``mirror_1``
        (4.0 and 8.6 ps at SS and FF, 1,134 fewer hold buffers after the
-       tree), ``spread_1``
+       tree), ``route_2`` (0 violations after 43 passes)
    * - C11
      - The global route of ``clean_8`` kept 245 gcells over, 183 of them on
        M6 under the strap below the trunk, where 79 rib drivers had been

@@ -383,10 +383,15 @@ trunk, and the global route kept 183 gcells of M6 overflow there. Held to the
 three trunk rows, the drivers' pins filled one gcell row and the segment nets
 overlapped there up to 11 deep against 6 tracks (run ``trunk_1``, 324 over);
 spread over the rows within 4 um, 30 M6 gcells stayed over (run
-``spread_1``). The 97 M7 gcells still over in that run lie in three columns
+``spread_1``). The 97 M7 gcells still over in that run lay in three columns
 of busy ribs (x = 45.0, 271.9 and 302.7 to 304.4 um), where the runs of a rib
-side, up to 29, pile six deep in a column near the trunk or spill onto a
-strap's gcell; that is open.
+side, up to 29, piled six deep in a column near the trunk or spilled onto a
+strap's gcell. A side of more than 25 runs now takes two columns more, on the
+side of its rib away from the nearest M7 strap, so that a column carries at
+most five runs past the trunk: the block writer's columns went from 23 gcells
+over to 1 (run ``cols7_1``, 74 M7 gcells over in all, 47 on M6). The spills
+onto a strap's gcell beside the outer column of two ribs (x = 45.0 and
+271.9 um) are open.
 
 ``clk_reg``'s root runs out along ``clk_core``'s express line, a ``BUFx24``
 beside each of that line's repeaters and its west branch driver, and back

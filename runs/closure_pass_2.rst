@@ -38,6 +38,9 @@ spread_1      mirror_2 with those cells fixed on the rows within 4 um that are c
               of the M6 straps (the flow of commit 1f673dd)
 spread_2      spread_1 without the wide rule on ``clk_reg``'s line (stopped at
               global route)
+route_2       spread_1 routed in detail at 12 threads
+cols7_1       spread_1 with two more columns on a rib side of more than 25 runs
+              (the flow of commit 75d610e)
 ============  ====================================================================
 
 Detailed routing of skel_1
@@ -128,7 +131,53 @@ M7. Those lie in three columns: x = 45.0 um over 40 um of height, the gcell
 of a VSS strap onto which a run of rib 2 spilled, and x = 271.9 and 302.7
 to 304.4 um, near the trunk in the block writer's busy ribs, whose sides
 have up to 29 runs, so that each of the five columns carries six near the
-trunk. That is open; it was not tried further in this pass.
+trunk. With two more columns on such a side, away from the rib's nearest
+strap (run ``cols7_1``), the block writer's columns went from 23 gcells over
+to 1; M7 ended at 74 gcells over and M6 at 47, the M6 excess now in memory
+read nets at y = 0 and 50 um, and the two spills onto a strap's gcell stay.
+Its setup after the global-route repair was -0.6 ps (``spread_1``: -37.4 ps);
+it was not routed in detail.
 
 Without the wide rule on ``clk_reg``'s line (run ``spread_2``) the same
 placement ended with 213 gcells over and was stopped.
+
+Input hold at the north-west corner
+-----------------------------------
+
+With the register port's padding reduced, the west strip of ``spread_1``
+still held 1,974 hold buffers at the end of global route, and the 20 by
+9 um corner at the north-west (x < 20 um, y = 76 to 85 um) stood at 89% of
+its area in cells, 489 of them hold buffers. By the chains' sources about
+1,100 of the strip's buffers pad the north inputs (``vtx_record``,
+``tri_bbox``) and the input buffers at their pins on the way to the
+intake's registers. The port budgets count from the mean clock arrival at
+the registers (``at_mean_arrival``), and the intake's registers stand at the
+west end of the west branch, among the latest. On ``spread_1``'s tree
+stage at FF (placement parasitics, before the repair), ``vtx_record[5]`` to
+``u_intake.vin_record[5]``: the input delay counts from 234.0 ps, the
+capture clock arrives at 297.1 ps with the capture clock's aging (a leaf
+with 34.9 ps of delay behind two delay buffers), and the path fails hold
+by 59.1 ps with its 16.7 ps of data path. Nothing was changed for it in
+this pass.
+
+Detailed routing of spread_1
+----------------------------
+
+``spread_1``'s global-route database (30 M6 and 97 M7 gcells over) was
+routed in detail at 12 threads from 19:24 (run ``route_2``, the flow's
+``detail_route.tcl`` with a DRC report after each pass). Violations after
+passes 0 to 17: 68,786, 15,455, 11,374, 1,715, 1,051, 693, 493, 433, 381,
+105, 91, 67, 67, 12, 12, 12, 4, 4 (``route_1``: 76,841, 19,742, 16,479,
+4,854, 3,478, 2,952 after passes 0 to 5; ``clean_6``: 66,482, 12,912,
+10,293, 507, 28, 5). After pass 3, 1,105 of the 1,715 lay within 20 um of
+the west edge, 642 of them in the north-west corner; after pass 5, 630 of
+693 there and 63 beside the memories at x = 120 to 140 um. From pass 18 to
+38, three violations stayed in the north-west corner (x = 12.1 to 12.5 um,
+y = 79.6 to 81.2 um): two against the supply's via stacks and one short
+between an intake net and a buffer's net; passes 39 to 41 left one, and pass
+42 none. The route ended with 0 violations after 43 passes, 1 h 35 min of
+routing after 8 min of pin access, 17.4 GB, 980,177 um of wire (M5
+74,404 um, M6 111,409 um, M7 14,180 um). ``clean_6`` had needed nine passes
+and 1 h 38 min in all. So the register port's padding was what held
+``route_1`` back, and what remains slow is the north-west corner, where the
+north inputs' hold padding stands.
