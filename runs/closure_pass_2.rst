@@ -181,3 +181,25 @@ routing after 8 min of pin access, 17.4 GB, 980,177 um of wire (M5
 and 1 h 38 min in all. So the register port's padding was what held
 ``route_1`` back, and what remains slow is the north-west corner, where the
 north inputs' hold padding stands.
+
+Routed figures of route_2
+-------------------------
+
+On ``route_2``'s routed database, with its one routed extraction for both
+corners, before any ECO (``runs/clock_summary_route_2.txt``): 85.2% of the
+9,229 um of non-leaf clock wire on M6 and M7 (``clean_6``: 67.3%; the route
+guides of ``spread_1`` had read 90.3%), latest register 409.5 ps at SS
+(``clean_6``: 428.8), skew 56.7 ps at SS and 52.1 ps at FF, and 102 tree
+pins over 40 ps at SS (``clean_6``: 626), the worst 77.9 ps at SS and
+78.3 ps at FF, all on the east branch line's first piece and the delay
+chain heads it carries (53.7 ps on the global routes). Setup at SS -91.4 ps
+(``clean_6``: -82.6 ps), hold at SS +27.8 ps.
+
+The routed ECO's threshold swaps (``flow/eco.tcl``, ``flow/eco_hold.tcl``;
+``runs/eco_route_2.txt``) took setup at SS to +5.3 ps with 471 cells and the
+data pins over 80 ps from 100 to 2 with 45 drivers, and left hold at FF at
+-6.0 ps after reverting 4 swaps: the north inputs to the intake
+(``vtx_slot[4]`` to ``u_intake.vin_slot[4]``, input delay from 199.5 ps,
+capture clock at 269.3 ps, four hold buffers and the input buffer on the
+way). The routed ECO with new cells, fill, the views and sign-off were not
+run on this layout.

@@ -109,3 +109,4 @@ spread_2,spread_1 without the wide rule on clk_reg's line,global_route (first ro
 spread_1,mirror_2 with the trunk segment nets' cells fixed on the rows within 4 um clear of the M6 straps (flow of 1f673dd),global_route,-37.4,-44.6,10.3,127,,,"trunk cells 1.0 um from the tree's places on the mean; overflow M6 30 and M7 97 (x 45.0 on a strap's gcell, 271.9, 302.7 to 304.4 in busy ribs); tree stage 3049 hold buffers, west 20 um 1974 of 5131 at the end; clock report at global route: latest register 380.0 ps, skew 50.2 ps, 39 tree pins over 40 ps (worst 53.7 ps, the east branch line's delay chain heads), 90.3% of non-leaf wire on M6/M7 by the guides (runs/clock_summary_spread_1.txt)"
 cols7_1,spread_1 with two more rib columns on a side of more than 25 runs (flow of 75d610e),global_route,-0.6,-0.8,10.2,121,,,"overflow M6 47 and M7 74 (spread_1 30 and 97): the block writer's ribs at x 302.7 to 304.4 um 23 -> 1 M7 gcells over; the spills onto a strap's gcell at x 45.0 and 271.9 um stay; M6 excess in memory read nets at y 0 and 50 um; setup after the GR repair -0.6 ps (spread_1 -37.4)"
 route_2,spread_1's global-route database,detail_route,,,,,0,,"12 threads from 19:24: violations after passes 0 to 17: 68786 15455 11374 1715 1051 693 493 433 381 105 91 67 67 12 12 12 4 4, then 3 in the north-west corner to pass 38, 1 to pass 41, 0 after pass 42; 1 h 35 min after 8 min of pin access, 17.4 GB; 980177 um of wire (closure_pass_2.rst)"
+route_2_eco,route_2's routed database,eco (threshold swaps only),5.3,0.0,-6.0,,0,,"routed before the swaps: setup -91.4 ps at SS, hold +27.8 ps at SS; 471 setup and 45 slew swaps, data pins over 80 ps 100 -> 2; hold at FF -6.0 ps on the north inputs to the intake after 4 swaps reverted; clock report on the routed wires: 85.2% non-leaf on M6/M7, latest register 409.5 ps, skew 56.7 ps, 102 tree pins over 40 ps (worst 77.9 ps, the east branch line's first piece) (runs/clock_summary_route_2.txt, runs/eco_route_2.txt)"
