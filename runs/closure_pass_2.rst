@@ -192,7 +192,12 @@ guides of ``spread_1`` had read 90.3%), latest register 409.5 ps at SS
 (``clean_6``: 428.8), skew 56.7 ps at SS and 52.1 ps at FF, and 102 tree
 pins over 40 ps at SS (``clean_6``: 626), the worst 77.9 ps at SS and
 78.3 ps at FF, all on the east branch line's first piece and the delay
-chain heads it carries (53.7 ps on the global routes). Setup at SS -91.4 ps
+chain heads it carries (53.7 ps on the global routes): one ``BUFx24`` at the
+middle drives 90.5 um of M6 with the wide rule and 12 loads, the next
+repeater, the segment drivers and the delay chain heads of the segments
+near the middle. The growth from the global routes to the routed wire on
+that net (24 ps) is larger than the wire model of the tree stage and the
+global route expected; it was not analysed further. Setup at SS -91.4 ps
 (``clean_6``: -82.6 ps), hold at SS +27.8 ps.
 
 The routed ECO's threshold swaps (``flow/eco.tcl``, ``flow/eco_hold.tcl``;
