@@ -9,10 +9,9 @@ tool proved equivalent) and 17 of 20, against bars of 26 and 14. Five mutants
 survived. Each of them changes a register or an enable that the design reads
 only in cycles where the mutant's value equals its own, so no input sequence
 can show it at the block's ports, and no test can catch it. The project's
-proofs below show this for every input sequence after a reset for mutants 0,
-4, 102 and 106. For mutant 103 the argument below stands, but its proof did
-not finish, so it counts as a survivor. Sign-off does not read the proofs, so
-its record keeps listing the five.
+proofs below show this for every input sequence after a reset for all five,
+each under guarantees of the neighbouring units that are stated with it.
+Sign-off does not read the proofs, so its record keeps listing the five.
 
 Survivors
 ---------
@@ -29,9 +28,9 @@ mutant      change                           effect                             
 102         ``pbc_tile_writer.sv:235``,      ``fy_max`` loads in every cycle     equivalent
 (control)   ``walk_start`` inverted for      but the walk start
             ``fy_max``
-103         ``pbc_block_writer.sv:800``,     the first four terms of             equivalent by argument,
-(control)   the first four terms of          ``writer_idle`` are dropped         proof undecided
-            ``writer_idle`` stuck at 1
+103         ``pbc_block_writer.sv:800``,     the first four terms of             equivalent under the
+(control)   the first four terms of          ``writer_idle`` are dropped         frame controller's abort
+            ``writer_idle`` stuck at 1                                           and the code-length bound
 106         ``pbc_ref_coder.sv:573``,        ``edge_rec1`` loads at every coded  equivalent
 (control)   ``f_pos == 2'd2`` stuck at 1     reference, not only the third
 ==========  ===============================  ==================================  ========================
@@ -91,8 +90,25 @@ last beat has left. The dropped terms therefore add nothing while the
 assembler and the tile writer are idle, and ``back_idle`` is the design's in
 every cycle. This needs the coder's guarantee that every item but the close
 carries code bits, so that every block has an index section. The check
-``back_idle`` states this over the assembler and the block writer together,
-and ``abc pdr`` had not decided it after 30 minutes.
+``back_idle`` states this over the assembler and the block writer together.
+With only those two guarantees assumed, ``abc pdr`` had not decided it after
+30 minutes, and ``abc bmc3`` then found two counterexamples, both outside
+what the chip can do. In the first, a block that does not fit is skipped and
+its write released at once while nothing aborts the frame; the frame
+controller aborts one cycle after ``err_block_region`` in RUN and FLUSH, the
+guarantee that ``writer_skip`` assumes too. In the second, a block of exactly
+2,048 code bits wraps the assembler's 11-bit count to 0 and gets no index
+section; the longest code stream is 1,393 bits (*Duxbury-PBC specification*,
+section Write-out of a 64-triangle strip block). With both guarantees assumed and 57 invariants of the
+assembler's buffers, the allocation steps, the write releases, the vertex
+reads, the delta queue and the first token, which make the check inductive
+over one step of the two-phase clock model, the check is proved by
+k-induction (``smtbmc yices``, depth 4, about 2 s) and by ``abc pdr``
+(3 min 7 s). Each invariant, inverted alone, fails under ``abc bmc3`` within
+25 frames, and without either guarantee ``abc bmc3`` fails (at frame 21
+without the abort, at frame 139 without the bound). Neither guarantee is
+proved on its own unit: the abort rests on the frame controller's code and
+the bound on the specification's largest block.
 
 The bench was also run on sign-off's mutated netlist with this mutant on,
 with a bench copy in the build folder that logs each frame's first dump beat
@@ -153,10 +169,13 @@ check               mutants  assumed of the neighbours                    result
                              idle)
 ``writer_quiet``    4        (proves that the block writer, once idle,    proved
                              offers no beat until a block closes)
-``back_idle``       103      the tile writer is not idle in the cycle     open
-                             after a tile release, and every coder item
-                             but the close carries code bits
-                             (``ref_coder_edge`` proves the latter)
+``back_idle``       103      the tile writer is not idle in the cycle     proved
+                             after a tile release, every coder item but
+                             the close carries code bits
+                             (``ref_coder_edge`` proves it), the frame
+                             is aborted one cycle after
+                             ``err_block_region``, and a block's code
+                             stream stays under 2,048 bits
 ==================  =======  ===========================================  ======  ===========
 
 "Fails" means that the check, run with ``--without-neighbours``, finds a

@@ -79,10 +79,12 @@ module back_idle_check
   logic reset_seen;
   logic idle_mutant;
   logic release_q;
+  logic error_q;
 
   always_ff @(posedge clk) begin
     reset_seen <= reset_seen | rst;
     release_q <= |tile_release;
+    error_q <= err_block_region & ~(rst | frame_start | frame_abort);
     if (rst | frame_start | frame_abort) begin
       idle_mutant <= 1'b1;
     end else begin
@@ -94,8 +96,11 @@ module back_idle_check
   end
 
   // the tile writer's idle flag is registered from a term that needs release_q, its tile
-  // release, to be low, and every coder item but the close carries code bits (ref_coder_edge),
-  // so every block has an index section
+  // release, to be low, and every coder item but the close carries code bits (ref_coder_edge)
+  // A block that does not fit is skipped with its write released at once, so the frame
+  // controller's abort one cycle after err_block_region is needed, as in writer_skip. The
+  // assembler's code bit count is 11 bits wide, and a block of exactly 2048 code bits would
+  // have no index section, so the stream is taken to stay below that (the longest is 1393).
   // While the assembler and the tile writer are idle, the terms that the mutant drops add
   // nothing, so FLUSH sees the same back-end idle in every cycle.
   always_comb begin
@@ -108,8 +113,244 @@ module back_idle_check
     if (asm_valid & (asm_code_len == '0)) begin
       assume ((asm_vtx_count == 2'd0) & ~asm_tri_end);
     end
+    if (error_q) begin
+      assume (frame_abort | frame_start);
+    end
+    if (u_assembler.place & u_assembler.content) begin
+      assume ({1'b0, u_assembler.code_base} + {7'd0, u_assembler.in_code_len} < 12'd2048);
+    end
     if (reset_seen & asm_idle & tile_idle & idle_mutant) begin
       assert (writer_idle);
+    end
+  end
+
+  // The invariants below make the check one-step inductive, which the free clock of the
+  // two-phase model needs: it may stall for any number of steps.
+  logic [4:0] queued;
+  logic [1:0] queued_in;
+  logic [2:0] tail;
+  logic       writer_busy;
+
+  // delta queue slots in use
+  for (genvar j = 0; j < 5; j++) begin : g_slot
+    logic [2:0] depth;
+    assign depth = (3'(j) >= u_writer.rq_rd) ? 3'(j) - u_writer.rq_rd : 3'(j) + 3'd5 - u_writer.rq_rd;
+    assign queued[j] = depth < u_writer.rq_count;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_queued
+    always_comb begin
+      queued_in[b] = 1'b0;
+      for (int j = 0; j < 5; j++) begin
+        if (queued[j] & (u_writer.rq_buf[j] == 1'(b))) begin
+          queued_in[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign tail = (u_writer.rq_wr == 3'd0) ? 3'd4 : u_writer.rq_wr - 3'd1;
+  assign writer_busy = u_writer.first_pending | u_writer.read_inflight | (u_writer.rq_count != 3'd0)
+                     | u_writer.tok_valid | (u_writer.acc_full != 2'b00) | block_beat_valid
+                     | u_writer.i_active | u_writer.i_data_valid | index_beat_valid
+                     | (u_writer.section_valid != 2'b00) | (u_writer.release_pending != 2'b00);
+
+  // queue order, one block after the other
+  for (genvar j = 0; j < 5; j++) begin : g_queue
+    localparam int NEXT = (j + 1) % 5;
+    always_comb begin
+      if (queued[j] & queued[NEXT] & (3'(NEXT) != u_writer.rq_rd)) begin
+        if (u_writer.rq_buf[j] != u_writer.rq_buf[NEXT]) begin
+          assert (u_writer.rq_last[j]);
+        end
+        if (u_writer.first_pending & (u_writer.rq_buf[j] == u_writer.first_buf)) begin
+          assert (u_writer.rq_buf[NEXT] == u_writer.first_buf);
+        end
+      end
+      if (queued[j] & (~u_writer.first_pending | (u_writer.rq_buf[j] != u_writer.first_buf))) begin
+        assert (u_writer.rq_buf[j] == u_writer.cur_buf);
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    always_comb begin
+      // assembler buffers
+      if (u_assembler.closed[b] | u_assembler.untaken[b]) begin
+        assert (u_assembler.in_use[b]);
+      end
+      if (u_assembler.closed[b]) begin
+        assert (u_assembler.pend_write[b] | u_assembler.pend_tile[b] | u_assembler.untaken[b]);
+        assert (u_assembler.pend_write[b] | u_writer.ptr_valid[b]);
+        assert (u_assembler.index_words[b] != 8'd0);
+      end
+      if (u_assembler.pend_write[b] | u_assembler.pend_tile[b]) begin
+        assert (u_assembler.closed[b]);
+      end
+      if ((u_assembler.s1_close & (u_assembler.s1_close_buf == 1'(b)))
+          | (u_assembler.s2_close & (u_assembler.s2_close_buf == 1'(b)))
+          | (u_assembler.s3_close & (u_assembler.s3_close_buf == 1'(b)))) begin
+        assert (u_assembler.untaken[b] & ~u_assembler.closed[b]);
+      end
+      if (u_assembler.s1_close & (u_assembler.s1_close_buf == 1'(b))) begin
+        assert ((u_assembler.index_words[b] != 8'd0) | (u_assembler.s1_valid & (u_assembler.s1_buf == 1'(b))));
+      end
+      if ((u_assembler.s2_close & (u_assembler.s2_close_buf == 1'(b)))
+          | (u_assembler.s3_close & (u_assembler.s3_close_buf == 1'(b)))) begin
+        assert (u_assembler.index_words[b] != 8'd0);
+      end
+
+      // allocation
+      if (u_writer.alloc_stage[4] & (u_writer.alloc_sel == 1'(b))) begin
+        assert (u_assembler.closed[b] & u_assembler.pend_write[b] & ~u_writer.ptr_valid[b]
+                & ~u_writer.section_valid[b] & ~u_writer.release_pending[b] & ~u_writer.write_release_q[b]);
+      end
+      if (u_writer.alloc_stage[3] & (u_writer.alloc_sel != 1'(b))) begin
+        assert (u_writer.section_valid[b]);
+      end
+      if (u_writer.ptr_valid[b] & u_writer.ptr_bad[b]) begin
+        assert (u_writer.err_block_region | error_q);
+      end
+
+      // write release
+      if (u_writer.release_pending[b] | u_writer.write_release_q[b]) begin
+        assert (u_assembler.closed[b] & u_assembler.pend_write[b] & u_writer.ptr_valid[b]);
+        assert (~(u_writer.release_pending[b] & u_writer.write_release_q[b]));
+      end
+      if (u_writer.release_pending[b] & u_writer.ptr_bad[b]) begin
+        assert (error_q);
+      end
+      if (u_writer.release_pending[b] & ~u_writer.ptr_bad[b]) begin
+        assert ((u_writer.i_data_valid & u_writer.i_data_end & (u_writer.i_buf == 1'(b)))
+                | (u_writer.first_pending & (u_writer.first_buf == 1'(b)))
+                | (u_writer.tok_valid & u_writer.tok_first & (u_writer.tok_buf == 1'(b))));
+      end
+      if (u_writer.write_release_q[b]) begin
+        assert (~u_writer.ptr_bad[b] & writer_busy);
+      end
+
+      // vertex release and first token
+      if (u_writer.vertex_taken_q[b] | (u_writer.first_pending & (u_writer.first_buf == 1'(b)))) begin
+        assert (u_assembler.untaken[b]);
+      end
+      if (u_writer.vertex_taken_q[b]) begin
+        assert (u_writer.tok_valid & u_writer.tok_first & (u_writer.tok_buf == 1'(b)) & ~u_writer.first_pending
+                & u_assembler.closed[b]);
+      end
+      if (u_assembler.sealed[b] & (~u_assembler.untaken[b] | u_writer.vertex_taken_q[b]
+                                   | (u_writer.first_pending & (u_writer.first_buf == 1'(b))))) begin
+        assert ((u_writer.v_reading & (u_writer.v_buf == 1'(b))) | u_writer.vertex_release_q[b]);
+      end
+    end
+  end
+
+  always_comb begin
+    if (reset_seen & asm_idle & ~release_q & idle_mutant) begin
+      assert (writer_idle);
+    end
+
+    // assembler input and close stages
+    if (u_assembler.in_valid & (u_assembler.in_code_len == '0)) begin
+      assert ((u_assembler.in_vtx_count == 2'd0) & ~u_assembler.in_tri_end);
+    end
+    if (u_assembler.s1_valid) begin
+      assert (u_assembler.s1_bits != 11'd0);
+    end
+    if (u_assembler.s1_close & u_assembler.s2_close) begin
+      assert (u_assembler.s1_close_buf != u_assembler.s2_close_buf);
+    end
+    if (u_assembler.s2_close & u_assembler.s3_close) begin
+      assert (u_assembler.s2_close_buf != u_assembler.s3_close_buf);
+    end
+    if (u_assembler.s1_close & u_assembler.s3_close) begin
+      assert (u_assembler.s1_close_buf != u_assembler.s3_close_buf);
+    end
+    if (u_assembler.open_used) begin
+      assert (u_assembler.in_use[u_assembler.cur_buf] & ~u_assembler.untaken[u_assembler.cur_buf]
+              & ~u_assembler.closed[u_assembler.cur_buf]);
+      assert ((u_assembler.index_words[u_assembler.cur_buf] != 8'd0)
+              | (u_assembler.s1_valid & (u_assembler.s1_buf == u_assembler.cur_buf)));
+    end
+
+    // allocation steps
+    assert (u_writer.alloc_stage[2:0] == 3'd0);
+    assert (~(u_writer.alloc_stage[4] & u_writer.alloc_stage[3]));
+
+    // index section
+    if (u_writer.i_active | u_writer.i_data_valid) begin
+      assert (u_assembler.closed[u_writer.i_buf] & u_assembler.pend_write[u_writer.i_buf]
+              & u_writer.ptr_valid[u_writer.i_buf] & ~u_writer.ptr_bad[u_writer.i_buf]);
+    end
+    if (u_writer.i_active) begin
+      assert (~u_writer.release_pending[u_writer.i_buf] & ~u_writer.write_release_q[u_writer.i_buf]);
+    end
+
+    // delta queue pointers and credit
+    assert ((u_writer.rq_rd < 3'd5) & (u_writer.rq_wr < 3'd5));
+    assert ({1'b0, u_writer.rq_count} + {3'd0, u_writer.read_inflight} <= 4'd5);
+    assert ({1'b0, u_writer.rq_wr} == (({1'b0, u_writer.rq_rd} + {1'b0, u_writer.rq_count} >= 4'd5)
+                                       ? {1'b0, u_writer.rq_rd} + {1'b0, u_writer.rq_count} - 4'd5
+                                       : {1'b0, u_writer.rq_rd} + {1'b0, u_writer.rq_count}));
+
+    // vertex reads
+    if (u_writer.v_reading) begin
+      assert (u_writer.read_inflight | (u_writer.rq_count != 3'd0) | u_writer.first_pending);
+      assert (u_writer.v_sel != u_writer.v_buf);
+    end
+    if (u_writer.v_reading & ~u_writer.first_pending) begin
+      assert (u_writer.read_inflight | (u_writer.rq_count >= 3'd3));
+      assert (u_writer.v_buf == u_writer.cur_buf);
+    end
+    if (u_writer.v_reading & u_writer.first_pending) begin
+      assert (u_writer.v_buf == u_writer.first_buf);
+    end
+    if (|u_writer.vertex_release_q) begin
+      assert (u_writer.read_inflight | u_writer.first_pending);
+    end
+    if (u_writer.read_inflight & ~u_writer.read_last_q) begin
+      assert (u_writer.v_reading & (u_writer.v_buf == u_writer.read_buf_q));
+    end
+    if (u_writer.read_inflight & (~u_writer.first_pending | (u_writer.read_buf_q != u_writer.first_buf))) begin
+      assert (u_writer.read_buf_q == u_writer.cur_buf);
+    end
+    if (u_writer.read_inflight & u_writer.first_pending & (u_writer.read_buf_q != u_writer.first_buf)) begin
+      assert ((u_writer.rq_count != 3'd0) & (u_writer.rq_buf[tail] == u_writer.read_buf_q));
+    end
+    if (u_writer.read_inflight & u_writer.first_pending & queued_in[u_writer.first_buf]) begin
+      assert (u_writer.read_buf_q == u_writer.first_buf);
+    end
+    if ((u_writer.rq_count != 3'd0) & u_writer.read_inflight & (u_writer.rq_buf[tail] != u_writer.read_buf_q)) begin
+      assert (u_writer.rq_last[tail]);
+    end
+    if ((u_writer.rq_count != 3'd0) & ~u_writer.rq_last[tail]) begin
+      assert ((u_writer.read_inflight & (u_writer.read_buf_q == u_writer.rq_buf[tail]))
+              | (u_writer.v_reading & (u_writer.v_buf == u_writer.rq_buf[tail])));
+    end
+
+    // first token and token register
+    if (u_writer.first_pending) begin
+      assert (u_writer.v_sel != u_writer.first_buf);
+    end
+    if (|u_writer.vertex_taken_q) begin
+      assert (u_writer.tok_valid);
+    end
+    if (u_writer.tok_valid) begin
+      assert (u_writer.tok_buf == u_writer.cur_buf);
+    end
+    if (u_writer.tok_valid & u_writer.first_pending) begin
+      assert (u_writer.cur_buf != u_writer.first_buf);
+    end
+    if (~u_writer.first_pending & (u_writer.tok_valid | (u_writer.rq_count != 3'd0) | u_writer.read_inflight
+                                   | u_writer.v_reading)) begin
+      assert (u_writer.v_sel != u_writer.cur_buf);
+    end
+    if (u_writer.first_pending & (u_assembler.vtx_count[u_writer.first_buf] > 8'd3)
+        & ~(u_writer.v_reading & (u_writer.v_next == 8'd3))) begin
+      assert (queued_in[u_writer.first_buf] | (u_writer.read_inflight & (u_writer.read_buf_q == u_writer.first_buf))
+              | (u_writer.v_reading & (u_writer.v_buf == u_writer.first_buf)));
+    end
+    if (u_writer.tok_valid & u_writer.tok_first & ~u_writer.tok_last) begin
+      assert ((u_writer.rq_count != 3'd0) | u_writer.read_inflight | u_writer.v_reading);
     end
   end
 

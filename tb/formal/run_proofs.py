@@ -63,7 +63,6 @@ PROOFS = {
         "check": "back_idle_check",
         "gated": True,
         "alone": True,
-        "undecided": True,
         "units": ["rtl/pbc_sram_128x64.sv", "rtl/pbc_sram_256x32.sv", "rtl/pbc_block_assembler.sv",
                   "rtl/pbc_block_writer.sv"],
     },
