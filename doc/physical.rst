@@ -579,13 +579,20 @@ drivers of nets with a pin over the slew limit, from the low to the super-low
 threshold flavour. The two flavours share the footprint and the pin shapes,
 so no wire changes. A session at FF (``flow/eco_hold.tcl``) then returns to
 the low flavour every swapped cell with a pin under 2 ps of hold slack, with
-the test inputs free. The parasitics are extracted in a session of
-their own, because the extractor rewrites the wires that it reads: saved
-after extraction, a routed database lost the router's patch shapes, and its
-GDS failed DRC. An ECO that adds or resizes cells needs the
-incremental global and detailed route, and in its only trial the detailed
-router rerouted the whole design, so hold and slew are closed before detailed
-routing.
+the test inputs free, and mends the hold misses left on the routed wires with
+delay buffers (``repair_timing -hold`` with a margin of 4 ps). The routed
+clock reaches the registers later than the global route's estimate (run
+``route_2``: latest register 380.0 ps at global route, 409.5 ps routed), so
+the paths from the north inputs into late registers lost the 10 ps margin
+of the global-route hold repair and came to -6.0 ps at FF. The parasitics are
+extracted in a session of their own, because the extractor rewrites the wires
+that it reads: saved after extraction, a routed database lost the router's
+patch shapes, and its GDS failed DRC. The routed ECO (``flow/eco_route.tcl``)
+then sizes and buffers what is left over the slew limit or under the setup
+target at SS, legalizes the new and resized cells and the delay buffers with
+every other cell locked, and reroutes only their nets, those whose pin access
+moved and those that the detailed router names for a pin without an access
+point (record *Routed ECO*).
 
 Scan
 ----

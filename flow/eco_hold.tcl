@@ -19,7 +19,9 @@ if {$pass eq "route"} {
   set after [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
   hold_test_inputs
   puts "eco hold: worst hold slack at FF $after ps after the routed ECO, $before ps before it"
-  if {$after < $before} { error "eco hold: the routed ECO took hold at FF from $before to $after ps" }
+  # the slack before counts no wire on the nets of the hold buffers; a loss stops the run only where it
+  # leaves hold unmet
+  if {$after < $before && $after < 0} { error "eco hold: the routed ECO took hold at FF from $before to $after ps" }
   save_stage 5_2_eco
   report_stage 5_2_eco_route_fast
   exit
@@ -63,6 +65,28 @@ for {set round 1} {$round <= 5} {incr round} {
   }
 }
 puts "eco hold: $reverted cells back to the low threshold"
+
+# Hold misses that the swaps did not make, at the fast corner on the routed wires: the routed clock reaches
+# the registers later than at global route (route_2: 380.0 ps there, 409.5 ps routed at SS), so paths from
+# the inputs into late registers lost what the global-route repair's 10 ps margin left them (route_2: -6.0 ps
+# on the north inputs). Delay buffers mend them here with a margin of 4 ps for the wire of their own nets,
+# which has no parasitics in this session; the routed ECO legalizes them and routes the nets they change.
+set block [ord::get_db_block]
+set known [dict create]
+foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
+set hold_margin 4.0
+if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
+  one_thread { repair_timing -hold -hold_margin $hold_margin -verbose }
+}
+set f [open $build/5_2_eco_hold_cells.txt w]
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $known [$inst getName]]} continue
+  puts $f [$inst getName]
+  incr added
+}
+close $f
+puts "eco hold: $added delay buffers for hold on the routed wires, worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 
 # the worst hold slack that the swaps leave, for the check after the routed ECO
 set f [open $build/5_2_eco_hold_slack.txt w]

@@ -30,15 +30,26 @@ foreach name $pins {
   if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco route: no net found for $name" }
   dict set targets [[$term getNet] getName] 1
 }
+# the delay buffers of the fast-corner session, placed where the repair put them and not yet routed
+set hold_cells [dict create]
+set f [open $build/5_2_eco_hold_cells.txt]
+while {[gets $f name] >= 0} {
+  if {[$block findInst $name] eq "NULL"} { error "eco route: hold buffer $name not found" }
+  dict set hold_cells $name 1
+}
+close $f
 set wns [sta::worst_slack_cmd max]
-puts "eco route: [llength $pins] pins over their slew limit on [dict size $targets] nets, setup wns [format %.1f [expr {$wns * 1e12}]] ps"
-if {[dict size $targets] == 0 && $wns >= 0} {
+puts "eco route: [llength $pins] pins over their slew limit on [dict size $targets] nets, setup wns [format %.1f [expr {$wns * 1e12}]] ps, [dict size $hold_cells] hold buffers to place and route"
+if {[dict size $targets] == 0 && $wns >= 0 && [dict size $hold_cells] == 0} {
   puts "eco route: nothing to mend, the database stays as routed"
   exit
 }
 
 set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+foreach inst [$block getInsts] {
+  if {[dict exists $hold_cells [$inst getName]]} continue
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Slew is repaired on the failing nets alone: every other net is dont-touch for the repair. The target is
 # 10% under the limit, since the nets of new buffers have no parasitics in the extracted set. Nets that
@@ -63,13 +74,30 @@ if {[sta::worst_slack_cmd max] < 0} {
   one_thread { repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose }
 }
 
+# A change of threshold flavour alone keeps the footprint and the pin shapes, so such a cell keeps its place
+# and its wires. On route_2's database such swaps of the drive step were first counted as changed cells
+# (122 in all, 318 nets rerouted), and the detailed router stopped three times on pins of untouched scan
+# flops without an access point (DRT-1231).
+proc footprint {master} { regsub {_ASAP7_75t_(L|SL|R)$} $master {} }
 set changed [dict create]
+set flavour 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq $master} continue
+  if {[dict exists $masters $name] && [footprint [dict get $masters $name]] eq [footprint $master]} {
+    incr flavour
+    continue
+  }
   dict set changed $name $inst
 }
+puts "eco route: $flavour cells changed threshold flavour only and keep their wires"
 if {[dict size $changed] == 0} {
+  if {$flavour > 0} {
+    save_stage 5_2_eco_route
+    puts "eco route: threshold swaps only, nothing to reroute"
+    exit
+  }
   puts "eco route: the repair changed no cell, nothing to reroute"
   exit
 }
@@ -113,38 +141,84 @@ foreach inst [$block getInsts] {
 }
 puts "eco route: [llength $moved_access] pins of unchanged cells with a new preferred access point"
 
-# the nets to reroute are connected again with the incremental global route open, which marks them for it
-global_route -start_incremental
-set reroute [dict create]
-proc mark_reroute {iterm} {
-  upvar reroute reroute
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} return
-  dict set reroute [$net getName] $net
-  $iterm disconnect
-  $iterm connect $net
-}
-dict for {name inst} $changed {
-  foreach iterm [$inst getITerms] { mark_reroute $iterm }
-}
-foreach iterm $moved_access { mark_reroute $iterm }
-set destroyed 0
-dict for {name net} $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# A pin of an unchanged cell whose routed net has no preferred access point after pin access is rerouted
+# as well (it cannot keep a wire that ends on no access point). Memories have no preferred access points
+# and are left out.
+foreach inst [$block getInsts] {
+  if {[dict exists $changed [$inst getName]] || [[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$iterm getPrefAccessPoints]] == 0} { lappend moved_access $iterm }
   }
 }
-puts "eco route: [dict size $reroute] nets to reroute, $destroyed routed wires removed"
-global_route -end_incremental -allow_congestion
 
-# The guides of the other nets go, so that track assignment and the first pass of the detailed router see
-# the rerouted nets alone; every other net keeps its wires, which the router reads as routed.
-foreach net [$block getNets] {
-  if {![dict exists $reroute [$net getName]]} { $net clearGuides }
+# the nets to reroute are connected again with the incremental global route open, which marks them for it;
+# their routed wires are removed
+set reroute [dict create]
+proc reroute_pins {iterms} {
+  upvar reroute reroute
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set nets [dict create]
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set nets [$net getName] $net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    dict set reroute $name $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco route: [dict size $nets] nets to reroute, $destroyed routed wires removed"
+  global_route -end_incremental -allow_congestion
+  # The guides of the other nets go, so that track assignment and the first pass of the detailed router
+  # see the rerouted nets alone; every other net keeps its wires, which the router reads as routed.
+  foreach net [$block getNets] {
+    if {![dict exists $reroute [$net getName]]} { $net clearGuides }
+  }
 }
-detailed_route -no_pin_access -output_drc $build/reports/5_2_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+set iterms $moved_access
+dict for {name inst} $changed { lappend iterms {*}[$inst getITerms] }
+reroute_pins $iterms
+
+# The detailed router can stop with DRT-1231 on a pin of an untouched net (trial on route_2's database:
+# scan enable pins of flops far from any changed cell, whose wires reach their preferred access points,
+# one to three pins in each attempt, found in the same order in two trials). The router's output is copied
+# to a file, the nets of the pins that it names are rerouted too, and the detailed route runs again in the
+# same session, at most six times.
+set routed 0
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
+  set tee $build/logs/5_2_eco_route_drt_$attempt.txt
+  utl::teeFileBegin $tee
+  set failed [catch { detailed_route -no_pin_access -output_drc $build/reports/5_2_eco_route_drc.rpt -droute_end_iter 64 -verbose 1 } message]
+  utl::teeFileEnd
+  if {!$failed} {
+    set routed 1
+    break
+  }
+  set f [open $tee]
+  set text [read $f]
+  close $f
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0} { error "eco route: detailed route stopped: $message" }
+  set iterms {}
+  foreach {match name} $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} { error "eco route: the pin $name that the router names is not found" }
+    lappend iterms $iterm
+  }
+  puts "eco route: detailed route attempt $attempt stopped on [llength $iterms] pins without an access point, their nets rerouted too"
+  reroute_pins $iterms
+}
+if {!$routed} { error "eco route: detailed route stopped six times on pins without an access point" }
 set violations [drt::detailed_route_num_drvs]
 save_stage 5_2_eco_route
 if {$violations > 0} { error "eco route: $violations routing violations left, see $build/reports/5_2_eco_route_drc.rpt" }

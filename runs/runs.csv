@@ -110,3 +110,5 @@ spread_1,mirror_2 with the trunk segment nets' cells fixed on the rows within 4 
 cols7_1,spread_1 with two more rib columns on a side of more than 25 runs (flow of 75d610e),global_route,-0.6,-0.8,10.2,121,,,"overflow M6 47 and M7 74 (spread_1 30 and 97): the block writer's ribs at x 302.7 to 304.4 um 23 -> 1 M7 gcells over; the spills onto a strap's gcell at x 45.0 and 271.9 um stay; M6 excess in memory read nets at y 0 and 50 um; setup after the GR repair -0.6 ps (spread_1 -37.4)"
 route_2,spread_1's global-route database,detail_route,,,,,0,,"12 threads from 19:24: violations after passes 0 to 17: 68786 15455 11374 1715 1051 693 493 433 381 105 91 67 67 12 12 12 4 4, then 3 in the north-west corner to pass 38, 1 to pass 41, 0 after pass 42; 1 h 35 min after 8 min of pin access, 17.4 GB; 980177 um of wire (closure_pass_2.rst)"
 route_2_eco,route_2's routed database,eco (threshold swaps only),5.3,0.0,-6.0,,0,,"routed before the swaps: setup -91.4 ps at SS, hold +27.8 ps at SS; 471 setup and 45 slew swaps, data pins over 80 ps 100 -> 2; hold at FF -6.0 ps on the north inputs to the intake after 4 swaps reverted; clock report on the routed wires: 85.2% non-leaf on M6/M7, latest register 409.5 ps, skew 56.7 ps, 102 tree pins over 40 ps (worst 77.9 ps, the east branch line's first piece) (runs/clock_summary_route_2.txt, runs/eco_route_2.txt)"
+branch_1,clean_8's placement with the branch lines in pieces of at most 70 um (flow of 6d608c6 changed in a trial copy),cts (stopped in the global-route repair),,,,,,,"6 express buffers (4); segment drivers 157.2 to 268.1 ps after the first balancing round (cols7_1 162.6 to 249.0), latest register 412.9 ps on placement estimates (cols7_1 391.1): each branch's extra repeater costs about 20 ps of insertion, which the 420 ps target does not leave; with the global-route sizing target at 30 ps for every clock driver as well, 1,388 drivers were resized and the register mean came to 439.4 ps (355.6); stopped"
+rib_1,clean_8's placement with the rib drivers sized to 30 ps at global route (flow of 6d608c6 changed in a trial copy),global_route,-2.4,-2.4,10.2,,,,"21 more clock drivers resized than cols7_1 (571 and 550 in the first round); leaf inputs over 35 ps at global route 79 -> 41, but the worst (leaf_317 36.8 ps, leaf_398/399 34.2 ps, 46 to 47 ps routed in route_2) unchanged; clock report at global route: clk_core 378.0 ps (377.6), skew over both clocks 64.8 ps (64.3), 90.3% on M6/M7; not taken"
