@@ -126,10 +126,12 @@ Findings
        the coder's edge record enable.
      - low
      - None in the RTL. Each changes a register only in cycles where the
-       design does not read it, so no test can show it at the ports. Four are
-       proved equivalent at their units. The idle flag is argued equivalent,
-       and its proof was stopped undecided after 30 minutes, so it stays a
-       survivor.
+       design does not read it, so no test can show it at the ports. All five
+       are proved equivalent at their units, under stated guarantees of the
+       neighbouring units. The idle flag's proof needs two that rest on the
+       frame controller's code and the specification's largest block, not on
+       a proof: the abort one cycle after a region error, and a code stream
+       under 2,048 bits.
      - ``make proofs`` (record *Mutant survivors*), sign-off's mutants check
        (28 of 30, 17 of 20)
 
