@@ -23,7 +23,7 @@ SHIFT_HOLD_TCL := flow/shift_hold.tcl
 SETUP_REPAIR_TCL := flow/setup_repair.tcl
 GLOBAL_ROUTE_TCL := flow/route.tcl flow/route_repair.tcl flow/route_hold.tcl flow/clock_tree.tcl flow/drive.tcl
 ROUTE_TCL := flow/detail_route.tcl
-ECO_TCL := flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/drive.tcl
+ECO_TCL := flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_dr.tcl flow/drive.tcl
 FINISH_TCL := flow/finish.tcl
 VIEWS_TCL := flow/views.tcl
 
@@ -124,6 +124,14 @@ $(B)/5_2_eco.odb: $(B)/stamps/eco.sig
 	$(OPENROAD) flow/eco.tcl > $(B)/logs/5_2_eco.log 2>&1 || { tail -30 $(B)/logs/5_2_eco.log; exit 1; }
 	$(OPENROAD) flow/eco_hold.tcl > $(B)/logs/5_2_eco_hold.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_hold.log; exit 1; }
 	$(OPENROAD) flow/eco_route.tcl > $(B)/logs/5_2_eco_route.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route.log; exit 1; }
+	@if [ -f $(B)/5_2_eco_route_pre.odb ]; then \
+	  for attempt in 1 2 3 4 5 6; do \
+	    $(OPENROAD) flow/eco_route_dr.tcl > $(B)/logs/5_2_eco_route_dr_$$attempt.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    if [ $$status -ne 3 ] || [ $$attempt -eq 6 ]; then tail -30 $(B)/logs/5_2_eco_route_dr_$$attempt.log; exit 1; fi; \
+	    echo "routed ECO: attempt $$attempt stopped on pins without an access point"; \
+	  done; \
+	fi
 	ECO_PASS=route $(OPENROAD) flow/eco_extract.tcl > $(B)/logs/5_2_eco_route_extract.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_extract.log; exit 1; }
 	ECO_PASS=route $(OPENROAD) flow/eco_hold.tcl > $(B)/logs/5_2_eco_route_hold.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_hold.log; exit 1; }
 

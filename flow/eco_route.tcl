@@ -3,7 +3,7 @@ load_stage $build/5_2_eco_swapped.odb func 1 SS
 read_spef $build/5_2_eco_before.spef
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-file delete -force $build/5_2_eco_route.odb
+file delete -force $build/5_2_eco_route.odb $build/5_2_eco_route_pre.odb
 report_stage 5_2_eco_route_before
 
 # what the threshold swaps left: the pins over their transition limit at SS, with the test inputs free as
@@ -155,71 +155,33 @@ foreach inst [$block getInsts] {
 
 # the nets to reroute are connected again with the incremental global route open, which marks them for it;
 # their routed wires are removed
+global_route -start_incremental
 set reroute [dict create]
-proc reroute_pins {iterms} {
-  upvar reroute reroute
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  set nets [dict create]
-  foreach iterm $iterms {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    dict set nets [$net getName] $net
-    $iterm disconnect
-    $iterm connect $net
-  }
-  set destroyed 0
-  dict for {name net} $nets {
-    dict set reroute $name $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco route: [dict size $nets] nets to reroute, $destroyed routed wires removed"
-  global_route -end_incremental -allow_congestion
-  # The guides of the other nets go, so that track assignment and the first pass of the detailed router
-  # see the rerouted nets alone; every other net keeps its wires, which the router reads as routed.
-  foreach net [$block getNets] {
-    if {![dict exists $reroute [$net getName]]} { $net clearGuides }
-  }
-}
 set iterms $moved_access
 dict for {name inst} $changed { lappend iterms {*}[$inst getITerms] }
-reroute_pins $iterms
-
-# The detailed router can stop with DRT-1231 on a pin of an untouched net (trial on route_2's database:
-# scan enable pins of flops far from any changed cell, whose wires reach their preferred access points,
-# one to three pins in each attempt, found in the same order in two trials). The router's output is copied
-# to a file, the nets of the pins that it names are rerouted too, and the detailed route runs again in the
-# same session, at most six times.
-set routed 0
-for {set attempt 1} {$attempt <= 6} {incr attempt} {
-  set tee $build/logs/5_2_eco_route_drt_$attempt.txt
-  utl::teeFileBegin $tee
-  set failed [catch { detailed_route -no_pin_access -output_drc $build/reports/5_2_eco_route_drc.rpt -droute_end_iter 64 -verbose 1 } message]
-  utl::teeFileEnd
-  if {!$failed} {
-    set routed 1
-    break
-  }
-  set f [open $tee]
-  set text [read $f]
-  close $f
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0} { error "eco route: detailed route stopped: $message" }
-  set iterms {}
-  foreach {match name} $pins {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} { error "eco route: the pin $name that the router names is not found" }
-    lappend iterms $iterm
-  }
-  puts "eco route: detailed route attempt $attempt stopped on [llength $iterms] pins without an access point, their nets rerouted too"
-  reroute_pins $iterms
+foreach iterm $iterms {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  dict set reroute [$net getName] $net
+  $iterm disconnect
+  $iterm connect $net
 }
-if {!$routed} { error "eco route: detailed route stopped six times on pins without an access point" }
-set violations [drt::detailed_route_num_drvs]
-save_stage 5_2_eco_route
-if {$violations > 0} { error "eco route: $violations routing violations left, see $build/reports/5_2_eco_route_drc.rpt" }
-puts "eco route: [dict size $changed] cells and [dict size $reroute] nets changed, routed with no violation"
+set destroyed 0
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco route: [dict size $reroute] nets to reroute, $destroyed routed wires removed"
+global_route -end_incremental -allow_congestion
+
+# The detailed route runs in sessions of its own (flow/eco_route_dr.tcl) on this database, which keeps the
+# guides of every net, with the list of the nets to reroute.
+set f [open $build/5_2_eco_route_nets.txt w]
+dict for {name net} $reroute { puts $f $name }
+close $f
+file delete -force $build/5_2_eco_route_pins.txt
+save_stage 5_2_eco_route_pre
+puts "eco route: [dict size $changed] cells changed, [dict size $reroute] nets to reroute"
