@@ -6,9 +6,9 @@ set block [ord::get_db_block]
 # The detailed router can stop with DRT-1231 on a pin of an untouched net (trial on route_2's database:
 # scan enable pins of flops far from any changed cell, whose wires reach their preferred access points,
 # one to three pins in each attempt, found in the same order in two trials). Each attempt is a session of
-# its own: run again in one session, the router kept the aborted attempts' wires and ended its passes at
-# about 1,000 violations. The pins that an attempt names are listed, and the next attempt removes their
-# nets' wires too and routes them again from their global-route guides.
+# its own: run again in the same session, the router started each attempt from the last one's count of
+# violations and stood at 1,002 from its 10th pass on. The pins that an attempt names are listed, and the
+# next attempt removes their nets' wires too and routes them again from their global-route guides.
 set reroute [dict create]
 set f [open $build/5_2_eco_route_nets.txt]
 while {[gets $f name] >= 0} {
