@@ -277,9 +277,13 @@ synthesis*).
      - medium
      - The ECO sizes and buffers the failing nets, legalizes only the changed
        cells and reroutes only their nets and those whose pin access moved,
-       then checks hold at FF.
+       then checks hold at FF. Cells that change threshold flavour alone keep
+       their place and wires. Each detailed-route attempt is a session of its
+       own, and the nets of pins that the router names for a missing access
+       point (DRT-1231) are rerouted in the next attempt.
      - run ``eco_route_2`` on ``clean_6``'s routed database (0 routing
-       violations)
+       violations); trials ``eco_hold_1`` to ``eco_hold_4`` on ``route_2``'s
+       (record *Routed ECO*)
    * - C9
      - Synthesis of one commit gave a different netlist in every clone.
      - low
@@ -313,3 +317,17 @@ synthesis*).
        Open: 97 M7 gcells over in three busy rib columns.
      - runs ``trunk_1`` (three rows only: 324 M6 gcells over) and
        ``spread_1`` (30 M6, 97 M7)
+   * - C12
+     - Hold at FF on the routed wires of ``route_2``: -6.0 ps on the paths
+       from the north inputs (``vtx_slot[4]`` to ``u_intake``), whose
+       registers in the north-west corner take their clock 70 ps after the
+       mean arrival that the input budgets count from. The routed clock is
+       later than the global route's estimate (latest register 380.0 ps at
+       global route, 409.5 ps routed), which took the 10 ps margin of the
+       global-route hold repair.
+     - high
+     - The fast-corner session of the ECO mends hold on the routed wires
+       with delay buffers, at a margin of 4 ps, and the routed ECO places
+       and routes them.
+     - trial ``eco_hold_1`` (31 buffers at 30 endpoints, -6.0 to +4.2 ps
+       before the reroute), run ``clean_9``

@@ -30,6 +30,23 @@ foreach name $pins {
   if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco route: no net found for $name" }
   dict set targets [[$term getNet] getName] 1
 }
+# The nets in violations that the detailed route left (its last report) are rerouted as well.
+set drc_nets [dict create]
+set drc_count 0
+set f [open $build/reports/5_route_drc.rpt]
+while {[gets $f line] >= 0} {
+  if {[string match "violation type:*" $line]} { incr drc_count }
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source $sources {
+    if {![regexp {^net:(.+)$} $source -> name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco route: net $name of the route's violations not found" }
+    if {[$net getSigType] in {SIGNAL CLOCK}} { dict set drc_nets $name $net }
+  }
+}
+close $f
+puts "eco route: $drc_count routing violations left by the detailed route, [dict size $drc_nets] signal nets in them"
+
 # the delay buffers of the fast-corner session, placed where the repair put them and not yet routed
 set hold_cells [dict create]
 set f [open $build/5_2_eco_hold_cells.txt]
@@ -40,7 +57,7 @@ while {[gets $f name] >= 0} {
 close $f
 set wns [sta::worst_slack_cmd max]
 puts "eco route: [llength $pins] pins over their slew limit on [dict size $targets] nets, setup wns [format %.1f [expr {$wns * 1e12}]] ps, [dict size $hold_cells] hold buffers to place and route"
-if {[dict size $targets] == 0 && $wns >= 0 && [dict size $hold_cells] == 0} {
+if {[dict size $targets] == 0 && $wns >= 0 && [dict size $hold_cells] == 0 && [dict size $drc_nets] == 0} {
   puts "eco route: nothing to mend, the database stays as routed"
   exit
 }
@@ -92,7 +109,7 @@ foreach inst [$block getInsts] {
   dict set changed $name $inst
 }
 puts "eco route: $flavour cells changed threshold flavour only and keep their wires"
-if {[dict size $changed] == 0} {
+if {[dict size $changed] == 0 && [dict size $drc_nets] == 0} {
   if {$flavour > 0} {
     save_stage 5_2_eco_route
     puts "eco route: threshold swaps only, nothing to reroute"
@@ -159,6 +176,7 @@ global_route -start_incremental
 set reroute [dict create]
 set iterms $moved_access
 dict for {name inst} $changed { lappend iterms {*}[$inst getITerms] }
+dict for {name net} $drc_nets { lappend iterms {*}[$net getITerms] }
 foreach iterm $iterms {
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
