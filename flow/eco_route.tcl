@@ -195,6 +195,14 @@ dict for {name net} $reroute {
 puts "eco route: [dict size $reroute] nets to reroute, $destroyed routed wires removed"
 global_route -end_incremental -allow_congestion
 
+# In run clean_9 the new net of one repeater (net23920, four clock gate enables) got no guides here, so the
+# detailed route left it open, and only sign-off's LVS found it.
+set unguided {}
+dict for {name net} $reroute {
+  if {[llength [$net getGuides]] == 0} { lappend unguided $name }
+}
+if {[llength $unguided] > 0} { error "eco route: [llength $unguided] nets to reroute have no global route: [lrange $unguided 0 9]" }
+
 # The detailed route runs in sessions of its own (flow/eco_route_dr.tcl) on this database, which keeps the
 # guides of every net, with the list of the nets to reroute.
 set f [open $build/5_2_eco_route_nets.txt w]

@@ -57,6 +57,11 @@ if {$failed} {
   exit 3
 }
 set violations [drt::detailed_route_num_drvs]
+set open {}
+dict for {name net} $reroute {
+  if {[$net getWire] eq "NULL"} { lappend open $name }
+}
 save_stage 5_2_eco_route
+if {[llength $open] > 0} { error "eco route: [llength $open] rerouted nets have no wire: [lrange $open 0 9]" }
 if {$violations > 0} { error "eco route: $violations routing violations left, see $build/reports/5_2_eco_route_drc.rpt" }
 puts "eco route: [dict size $reroute] nets rerouted with no violation"
