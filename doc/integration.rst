@@ -467,8 +467,9 @@ Hand-off views
 ``make views`` builds the views from the final routed database, and ``make
 signoff`` builds them on its way. The LEF, the timing models and the
 constraints are committed under ``views/``, and sign-off compares them with
-those just built. The views committed now were built from run ``clean_6``'s
-database.
+those just built. The views committed now were built from run ``clean_9``'s
+database (commit 9eef298), which did not pass sign-off, so they are not yet
+the views of a signed-off layout.
 
 ======================================  =========  =====================================
 view                                    committed  content
@@ -552,7 +553,7 @@ capture cycle in test mode          No mode times ``test_mode`` at 1 with ``scan
 memory test                         The block has none, and the SRAMs are not in the
                                     chains.
 MX, MY and R180                     No chip-level run has placed the block so.
-committed views against a rebuild   Sign-off's comparison was not yet configured in
-                                    run ``clean_6``, so the release run makes it
-                                    first.
+committed views against a rebuild   Run ``clean_9`` built the committed views, so
+                                    its comparison was with themselves; a later
+                                    clean run makes the first real comparison.
 ==================================  ===================================================
