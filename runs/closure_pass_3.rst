@@ -123,6 +123,35 @@ in that row is the likely reason for the detour; it was not checked against
 the router's capacities. The routed ECO repairs data nets only, so it left
 the pin.
 
+Sign-off of clean_9
+-------------------
+
+``make signoff`` ended at 03:07 with SIGNOFF FAIL: ``routing``, ``lvs`` and
+``parasitics`` failed on one open net, ``drc`` on 6 M6.W.3 and 4 M7.W.3
+markers, and ``electrical`` stayed open on the two pins above; 24 checks
+passed, timing among them (setup +5.9 ps at SS, hold +3.9 ps at FF, with OCV
+and aging, both modes). Check lines: ``runs/signoff_clean_9.txt``.
+
+* ``net23920`` is the output net of ``wire23928``, a ``BUFx2`` that the ECO's
+  slew repair put in front of four clock gate enables. It is on the list of
+  nets to reroute, but the database saved after the incremental global route
+  holds no guides for it, so the detailed route gave it no wire and counted
+  no violation, and the ECO's extraction and hold check read it as a net
+  without wire. The ECO now stops when a net to reroute has no guides after
+  the global route, or no wire after the detailed route (commit bd9ab53;
+  both checks report ``net23920`` on ``clean_9``'s databases). Why the global
+  route skipped the net was not found.
+* The DRC markers lie at x 110 um, y 37.0 um, where ``clk_reg``'s line turns
+  down on its detour, and on ``clk_core``'s branch lines at x 260 and 398 um:
+  wires of the lines' wide rule, twice the minimum width, in the layer's
+  non-preferred direction, where the deck forbids an even multiple. The deck
+  ran on 76 of the die's 378 windows. ``clean_6``, with the same rule, passed
+  in its windows.
+* The project's clock report: ``clk_core`` 407.5 ps and ``clk_reg`` 425.8 ps
+  at SS (420), skew over both clocks 79.7 ps (80), 88 tree pins over 40 ps,
+  85.3% of the non-leaf wire on M6 and M7 (``runs/clock_summary_clean_9.txt``).
+  The detour added the ``clk_reg`` insertion over ``route_2``'s 393.8 ps.
+
 Clock tree trials
 -----------------
 

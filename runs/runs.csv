@@ -112,3 +112,7 @@ route_2,spread_1's global-route database,detail_route,,,,,0,,"12 threads from 19
 route_2_eco,route_2's routed database,eco (threshold swaps only),5.3,0.0,-6.0,,0,,"routed before the swaps: setup -91.4 ps at SS, hold +27.8 ps at SS; 471 setup and 45 slew swaps, data pins over 80 ps 100 -> 2; hold at FF -6.0 ps on the north inputs to the intake after 4 swaps reverted; clock report on the routed wires: 85.2% non-leaf on M6/M7, latest register 409.5 ps, skew 56.7 ps, 102 tree pins over 40 ps (worst 77.9 ps, the east branch line's first piece) (runs/clock_summary_route_2.txt, runs/eco_route_2.txt)"
 branch_1,clean_8's placement with the branch lines in pieces of at most 70 um (flow of 6d608c6 changed in a trial copy),cts (stopped in the global-route repair),,,,,,,"6 express buffers (4); segment drivers 157.2 to 268.1 ps after the first balancing round (cols7_1 162.6 to 249.0), latest register 412.9 ps on placement estimates (cols7_1 391.1): each branch's extra repeater costs about 20 ps of insertion, which the 420 ps target does not leave; with the global-route sizing target at 30 ps for every clock driver as well, 1,388 drivers were resized and the register mean came to 439.4 ps (355.6); stopped"
 rib_1,clean_8's placement with the rib drivers sized to 30 ps at global route (flow of 6d608c6 changed in a trial copy),global_route,-2.4,-2.4,10.2,,,,"21 more clock drivers resized than cols7_1 (571 and 550 in the first round); leaf inputs over 35 ps at global route 79 -> 41, but the worst (leaf_317 36.8 ps, leaf_398/399 34.2 ps, 46 to 47 ps routed in route_2) unchanged; clock report at global route: clk_core 378.0 ps (377.6), skew over both clocks 64.8 ps (64.3), 90.3% on M6/M7; not taken"
+eco_hold_1,route_2's database after the threshold swaps (flow of bc9fa00 in a trial copy),eco (hold repair and routed ECO),,,4.2,,,,"fast-corner session: 4 swaps reverted, -6.0 ps at FF, 30 endpoints mended with 31 delay buffers to +4.2 ps (no wire on their nets yet); routed ECO: setup -12.3 ps at SS with them, 122 cells new, resized or of another flavour, 318 nets rerouted; detailed route stopped after 6 min with DRT-1231 on u_block_writer.anchor_q[52]/SE, an untouched scan flop"
+eco_hold_2,eco_hold_1 with the detailed route run again in the same session on the pins it names,eco (routed ECO),,,,,,,"attempt 1 stopped on anchor_q[52]/SE, attempt 2 on u_vertex_window.buf_record[1][100]/SE and two u_block_assembler.box_q SE pins; violations counted on from one attempt to the next (1,092 -> 2,910 -> 4,657); stopped by hand in attempt 3"
+eco_hold_3,eco_hold_2 with threshold-only swaps kept in place and off the reroute,eco (routed ECO),,,,,,,"71 cells of another flavour kept their wires, 51 new or resized, 107 nets rerouted; the same pins stopped attempts 1 and 2 in the same order; attempt 3 passed the first pass with 1,814 violations, then 1,048 after pass 1 and 1,002 from pass 10 on (shorts and end-of-line keep-out on M2 to M6); stopped by hand at pass 15"
+clean_9,make route of 6d608c6 in a fresh clone (12 threads) then make signoff of 9eef298 in the same build folder,signoff,5.9,,3.9,128,0,17223.2,"SIGNOFF FAIL: routing, drc, lvs, parasitics; open: electrical. Global route equal to cols7_1 (M6 47, M7 74 over); detailed route 0 violations after 43 passes, 22:57 to 01:20; ECO: setup -23.4 -> +16.0 ps by swaps, hold at FF -2.4 -> +4.2 ps by 13 delay buffers, 31 cells and 74 nets rerouted in three attempts (DRT-1231 twice), 0 violations, setup +21.8 ps; one new net left open (net23920), 2 pins over 80 ps (clk_reg line's detoured back piece 121.3 ps), M6.W.3/M7.W.3 at the wide rule's non-preferred jogs; power 95.2 mW; clock report: clk_core 407.5 ps, clk_reg 425.8 ps, skew 79.7 ps, 88 tree pins over 40 ps, 85.3% on M6/M7 (runs/signoff_clean_9.txt, runs/clock_summary_clean_9.txt)"
