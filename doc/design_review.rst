@@ -330,4 +330,14 @@ synthesis*).
        with delay buffers, at a margin of 4 ps, and the routed ECO places
        and routes them.
      - trial ``eco_hold_1`` (31 buffers at 30 endpoints, -6.0 to +4.2 ps
-       before the reroute), run ``clean_9``
+       before the reroute), run ``clean_9`` (13 buffers, -2.4 to +4.9 ps
+       routed; sign-off's hold +3.9 ps)
+   * - C13
+     - The routed ECO of ``clean_9`` left one new net open (``net23920``),
+       which its incremental global route gave no guides; the detailed route
+       counted no violation for it.
+     - high
+     - The ECO stops on a net to reroute without guides or without a wire
+       after the detailed route. Why the global route skipped it is open.
+     - sign-off's ``routing``, ``lvs`` and ``parasitics`` checks of
+       ``clean_9``; both ECO checks fail on ``clean_9``'s databases
