@@ -617,16 +617,21 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
       # and 72 ps at FF, where the chain is 2.2 times faster and the wire-bound line 1.4 times (run hold_1),
       # and about 1,500 hold buffers filled the west edge, where detailed routing then converged slowly
       # (run route_1).
+      # The way out stands four rows (two gcell rows) below the trunk's row. With it on the trunk's row, the
+      # way out, the way back and the branch lines, three nets of the wide rule, shared the gcell row of the
+      # trunk and the segment drivers between the middle and the turn, and the global route took the way
+      # back down to the south edge and back (run clean_9: 197 um of wire for 98 um, 121.3 ps at its end).
       lassign $mirror other other_trunk other_express
       set skeleton [fishbone_express $other $other_trunk $other_express $segment]
+      set out_y [expr {$trunk_y - 4 * 0.27}]
       foreach cell [lrange $skeleton 1 end-1] {
         incr repeaters
-        set repeater [fb_inst $trunk_master "clkbuf_fb_${clock}_express_$repeaters" [lindex $cell 1] $trunk_y]
+        set repeater [fb_inst $trunk_master "clkbuf_fb_${clock}_express_$repeaters" [lindex $cell 1] $out_y]
         [$repeater findITerm A] connect $express
         set express [fb_net "clknet_fb_${clock}_express_$repeaters"]
         [$repeater findITerm Y] connect $express
       }
-      # the way back starts at the turn, one row below the way out
+      # the way back starts at the turn; its repeaters, where it needs any, stand one row below the trunk
       set start [lindex $skeleton end-1 1]
       set back_y [expr {$trunk_y - 0.27}]
       set pieces [expr {max(1, int(ceil(($start - $middle) / $segment - 1e-6)))}]

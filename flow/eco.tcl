@@ -9,6 +9,10 @@ load_stage $build/5_route.odb func 1 SS
 # 0.1 ps in run final_2.
 read_spef $build/5_2_eco_before.spef
 report_stage 5_2_eco_before
+# The data transition limit is 80 ps; the ECO sessions mend pins over 76 ps, so that a pin just under the
+# limit here does not end over it after the routed ECO has changed its neighbours (run clean_9: wire10782/A
+# at 80.4 ps in sign-off's extraction of the final layout). Only these sessions hold the tighter limit.
+set_max_transition 76 [current_design]
 
 set swapped 0
 set eco_swaps {}

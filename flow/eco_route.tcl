@@ -1,6 +1,8 @@
 source [file dirname [info script]]/setup.tcl
 load_stage $build/5_2_eco_swapped.odb func 1 SS
 read_spef $build/5_2_eco_before.spef
+# pins over 76 ps are mended, 4 ps under the data transition limit, as in flow/eco.tcl
+set_max_transition 76 [current_design]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 file delete -force $build/5_2_eco_route.odb $build/5_2_eco_route_pre.odb
@@ -83,7 +85,7 @@ foreach net $held { $net setDoNotTouch 0 }
 # repair_design left the weakest drivers as they were (clean_6: an AO21x1 at 141.2 ps on 13 fF of routed
 # wire); they step up in drive until the extracted wire is under the target
 source $flow_dir/drive.tcl
-upsize_slow_drivers 76.0
+upsize_slow_drivers 72.0
 hold_test_inputs
 
 # moves that change the pins of a cell that keeps its master are left out, as in the global-route repair
@@ -196,11 +198,48 @@ puts "eco route: [dict size $reroute] nets to reroute, $destroyed routed wires r
 global_route -end_incremental -allow_congestion
 
 # In run clean_9 the new net of one repeater (net23920, four clock gate enables) got no guides here, so the
-# detailed route left it open, and only sign-off's LVS found it.
-set unguided {}
-dict for {name net} $reroute {
-  if {[llength [$net getGuides]] == 0} { lappend unguided $name }
+# detailed route left it open, and only sign-off's LVS found it. The incremental global route leaves out
+# local nets, those whose pins all fall in one gcell (grt's partial routes of an incremental run skip them,
+# and a full global route gives them guides of their own on the pin layer and the layer above). Such a net
+# gets those guides here: the gcell of its pins on M1 and M2, and M3 above them. Any other net to reroute
+# without guides stops the stage.
+set gcells [$block getGCellGrid]
+if {$gcells eq "NULL"} { error "eco route: the database has no gcell grid" }
+set grid_x [$gcells getGridX]
+set grid_y [$gcells getGridY]
+set die [$block getDieArea]
+proc gcell_span {lines lo hi value} {
+  set start $lo
+  set end $hi
+  foreach line $lines {
+    if {$line <= $value} { set start $line } elseif {$line < $end} { set end $line; break }
+  }
+  return [list $start $end]
 }
+set tech [[ord::get_db] getTech]
+set local_layers [list M1 M2 M2 M1 M2 M3 M3 M2]
+set unguided {}
+set local {}
+dict for {name net} $reroute {
+  if {[llength [$net getGuides]] > 0} continue
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set cells [list {*}[gcell_span $grid_x [$die xMin] [$die xMax] $cx] {*}[gcell_span $grid_y [$die yMin] [$die yMax] $cy]] 1
+  }
+  if {[llength [$net getBTerms]] > 0 || [dict size $cells] != 1} {
+    lappend unguided "$name ([dict size $cells] gcells)"
+    continue
+  }
+  lassign [lindex [dict keys $cells] 0] x0 x1 y0 y1
+  foreach {layer via} $local_layers {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  lappend local $name
+}
+if {[llength $local] > 0} { puts "eco route: [llength $local] local nets to reroute given the guides of their gcell: [lrange $local 0 9]" }
 if {[llength $unguided] > 0} { error "eco route: [llength $unguided] nets to reroute have no global route: [lrange $unguided 0 9]" }
 
 # The detailed route runs in sessions of its own (flow/eco_route_dr.tcl) on this database, which keeps the

@@ -9,12 +9,21 @@ load_stage $build/4_3_setup.odb func 1
 # on M6 and M7, as the physical plan asks for at least 90% of non-leaf clock wire there; M8 and M9
 # belong to the top
 set_routing_layers -signal M2-M7 -clock M6-M7
-# The fishbone's express line (CLOCK_TREE=fishbone), whose repeaters stand up to 105 um apart, takes double
-# width and spacing on M6 and M7. On the trial (runs fish_t5c, fish_t5d) the rule on the 14 trunk segments
-# as well left overflow after 20 rounds, and the global route began to drop it, first at the west end; on
-# the five express nets alone it routed with no overflow. The builder's tree has no such nets.
+# The fishbone's express line (CLOCK_TREE=fishbone), whose repeaters stand up to 105 um apart, takes a wide
+# rule on M6 and M7. On the trial (runs fish_t5c, fish_t5d) the rule on the 14 trunk segments as well left
+# overflow after 20 rounds, and the global route began to drop it, first at the west end; on the express
+# nets alone it routed with no overflow. The builder's tree has no such nets.
+# Width: three times the minimum. The kit's DRC deck (M6.W.3, M7.W.3) forbids a width that is an even
+# multiple of the minimum on any piece shorter than 0.641 um, and with twice the minimum the detailed route
+# left ten such pieces where the lines drop to their loads and at one turn (run clean_9, M6.W.3 6 and
+# M7.W.3 4). An odd multiple is legal at any length, and the lower resistance lowers the lines' transition.
+# Spacing: four times the minimum (0.128 um). A wire wider than 0.033 um keeps 0.072 um from its neighbours
+# by the layer's spacing table, so the 0.096 um wire takes its own track and two on each side in the
+# detailed route; the global route charges an NDR net by its width and the rule's spacing alone, which at
+# twice the minimum spacing is two tracks, and at four times is four, one under what the detailed route
+# takes (at twice the width and spacing it was two against three).
 if {$::clock_tree eq "fishbone"} {
-  create_ndr -name clock_ndr -spacing {M6:M7 *2} -width {M6:M7 *2}
+  create_ndr -name clock_ndr -spacing {M6:M7 *4} -width {M6:M7 *3}
   set ndr_nets 0
   foreach net [[ord::get_db_block] getNets] {
     if {[regexp {^clknet_fb_clk_(core|reg)_express_} [$net getName]]} {
