@@ -70,6 +70,13 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The incremental global route is open from here on, so that it learns of every cell and net that the
+# repairs make. Opened only after them, with the changed cells' pins connected again to mark their nets, it
+# routed none of them: the nets to reroute kept the guides of the first global route, and a net made by
+# the repair had none (run clean_9: net23920, left open; reproduced on a small routed block, where the new
+# net got guides only with the route opened before the buffer was made).
+global_route -start_incremental
+
 # Slew is repaired on the failing nets alone: every other net is dont-touch for the repair. The target is
 # 10% under the limit, since the nets of new buffers have no parasitics in the extracted set. Nets that
 # were dont-touch before keep the flag.
@@ -172,9 +179,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the nets to reroute are connected again with the incremental global route open, which marks them for it;
-# their routed wires are removed
-global_route -start_incremental
+# the nets to reroute are connected again, which marks them for the incremental global route; their
+# routed wires are removed
 set reroute [dict create]
 set iterms $moved_access
 dict for {name inst} $changed { lappend iterms {*}[$inst getITerms] }
