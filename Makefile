@@ -34,7 +34,7 @@ B := $(BUILD_DIR)
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -no_init -python -exit
 
-.PHONY: synth synth-repeat proofs floorplan global_place place cts global_route route eco finish views picture layout-picture clock-picture congestion-picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
+.PHONY: eco-guides-test synth synth-repeat proofs floorplan global_place place cts global_route route eco finish views picture layout-picture clock-picture congestion-picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -190,9 +190,14 @@ ci-function:
 ci-early: $(B)/3_1_global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(B)/3_1_global_place.odb -j 4 --out $(SIGNOFF_DIR)/early
 
-ci-checks:
+ci-checks: eco-guides-test
 	$(PYTHON) scripts/reset_xsim.py
 	$(PYTHON) scripts/scan_shift_sim.py tests/scan_shift/scan_shift_sample.v
+
+# the routed ECO's guide check on a small routed block: it stops on a new net that the incremental global
+# route left without guides, gives a local net those of its gcell, and passes in the order the ECO uses
+eco-guides-test:
+	tests/eco_guides/run.sh $(B)/../eco_guides
 
 # through global placement, with the checks that stop a landing
 ci-flow: $(B)/3_1_global_place.odb
