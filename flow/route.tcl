@@ -17,13 +17,14 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # multiple of the minimum on any piece shorter than 0.641 um, and with twice the minimum the detailed route
 # left ten such pieces where the lines drop to their loads and at one turn (run clean_9, M6.W.3 6 and
 # M7.W.3 4). An odd multiple is legal at any length, and the lower resistance lowers the lines' transition.
-# Spacing: four times the minimum (0.128 um). A wire wider than 0.033 um keeps 0.072 um from its neighbours
-# by the layer's spacing table, so the 0.096 um wire takes its own track and two on each side in the
-# detailed route; the global route charges an NDR net by its width and the rule's spacing alone, which at
-# twice the minimum spacing is two tracks, and at four times is four, one under what the detailed route
-# takes (at twice the width and spacing it was two against three).
+# Spacing: twice the minimum. A wire wider than 0.033 um keeps 0.072 um from its neighbours by the
+# layer's spacing table, so the 0.096 um wire takes its own track and two on each side in the detailed
+# route, where the global route charges an NDR net by its width and the rule's spacing alone: two tracks
+# (at twice the width it took three). With four times the spacing, charged four tracks, the global route
+# kept 164 M6 and 103 M7 gcells over against 47 and 74, dropped the rule from clk_core's second express
+# net and took that net 40 um down and back (trial of run clean_10's first global route).
 if {$::clock_tree eq "fishbone"} {
-  create_ndr -name clock_ndr -spacing {M6:M7 *4} -width {M6:M7 *3}
+  create_ndr -name clock_ndr -spacing {M6:M7 *2} -width {M6:M7 *3}
   set ndr_nets 0
   foreach net [[ord::get_db_block] getNets] {
     if {[regexp {^clknet_fb_clk_(core|reg)_express_} [$net getName]]} {
