@@ -617,23 +617,26 @@ proc build_fishbone {clock trunk_y pitch offset {cluster 16} {span 16.0} {rib_lo
       # and 72 ps at FF, where the chain is 2.2 times faster and the wire-bound line 1.4 times (run hold_1),
       # and about 1,500 hold buffers filled the west edge, where detailed routing then converged slowly
       # (run route_1).
-      # The way out stands four rows (two gcell rows) below the trunk's row. With it on the trunk's row, the
-      # way out, the way back and the branch lines, three nets of the wide rule, shared the gcell row of the
-      # trunk and the segment drivers between the middle and the turn, and the global route took the way
-      # back down to the south edge and back (run clean_9: 197 um of wire for 98 um, 121.3 ps at its end).
-      lassign $mirror other other_trunk other_express
+      # The way out and the way back stand on rows of their own (line_y, the fourth item of mirror, and the
+      # row below it), by default four rows below the trunk's row. In the global route M6 is close to full
+      # over the whole core between x 106 and 209 um from y 0 to 63 um, and the lines crossing it there went
+      # round: on the trunk's row clk_reg's way back went down to the south edge and back (run clean_9: 197 um
+      # of wire for 98 um, 121.3 ps at its end), and four rows below, without the wide rule, both pieces went
+      # 40 um down and up (trial of clean_10). Over the memories in the north M6 has free tracks, and the lines
+      # stand on the top rows under the memories' halo, so that their long runs go there.
+      lassign $mirror other other_trunk other_express line_y
+      if {$line_y eq ""} { set line_y [expr {$trunk_y - 4 * 0.27}] }
       set skeleton [fishbone_express $other $other_trunk $other_express $segment]
-      set out_y [expr {$trunk_y - 4 * 0.27}]
       foreach cell [lrange $skeleton 1 end-1] {
         incr repeaters
-        set repeater [fb_inst $trunk_master "clkbuf_fb_${clock}_express_$repeaters" [lindex $cell 1] $out_y]
+        set repeater [fb_inst $trunk_master "clkbuf_fb_${clock}_express_$repeaters" [lindex $cell 1] $line_y]
         [$repeater findITerm A] connect $express
         set express [fb_net "clknet_fb_${clock}_express_$repeaters"]
         [$repeater findITerm Y] connect $express
       }
-      # the way back starts at the turn; its repeaters, where it needs any, stand one row below the trunk
+      # the way back starts at the turn; its repeaters stand one row below the way out
       set start [lindex $skeleton end-1 1]
-      set back_y [expr {$trunk_y - 0.27}]
+      set back_y [expr {$line_y - 0.27}]
       set pieces [expr {max(1, int(ceil(($start - $middle) / $segment - 1e-6)))}]
       set step [expr {($middle - $start) / double($pieces)}]
       for {set k 1} {$k < $pieces} {incr k} {

@@ -37,7 +37,7 @@ if {$::clock_tree eq "fishbone"} {
   set ::fishbone_units {}
   set ::fishbone_columns [dict create]
   set core_segments [build_fishbone clk_core 40.23 16.2 1.52 16 16.0 15.0 28.0 105.0 11 12.0 core 42.12]
-  build_fishbone clk_reg 38.34 16.2 2.52 16 16.0 15.0 28.0 105.0 11 12.0 mirror "" {clk_core 40.23 42.12}
+  build_fishbone clk_reg 38.34 16.2 2.52 16 16.0 15.0 28.0 105.0 11 12.0 mirror "" {clk_core 40.23 42.12 60.48}
   set ::clock_tree_built 1
   read_constraints func
   balance_segments clk_core $core_segments 10.0

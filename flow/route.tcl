@@ -23,17 +23,16 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # (at twice the width it took three). With four times the spacing, charged four tracks, the global route
 # kept 164 M6 and 103 M7 gcells over against 47 and 74, dropped the rule from clk_core's second express
 # net and took that net 40 um down and back (trial of run clean_10's first global route).
-# clk_reg's line out along clk_core's express line and back takes no rule. M6 is about 80% used over the
-# whole trunk band by the global route, and with the rule on clk_reg's four pieces as well, four nets of
-# the rule shared the stretch from x 106 to 209 um: the global route took clk_reg's pieces up through
-# clk_core's express row and dropped the rule from clk_core's second express net after 19 extra rounds,
-# detoured 48 um (trials of run clean_10's global route; in clean_9 it took clk_reg's way back down to the
-# south edge instead). clk_reg drives 107 registers; its pieces, of minimum width, are charged one track.
+# clk_reg's line out and back takes the rule too: its long runs cross the core's middle over the
+# memories in the north, where M6 has free tracks (flow/clock_tree.tcl). Without the rule and on rows four
+# below its trunk, both of its long pieces went 40 um down and up around M6 that the signals filled
+# (trial of run clean_10), and with the rule on those rows clk_core's second express net lost the rule
+# (GRT-0273) and detoured 48 um.
 if {$::clock_tree eq "fishbone"} {
   create_ndr -name clock_ndr -spacing {M6:M7 *2} -width {M6:M7 *3}
   set ndr_nets 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^clknet_fb_clk_core_express_} [$net getName]]} {
+    if {[regexp {^clknet_fb_clk_(core|reg)_express_} [$net getName]]} {
       assign_ndr -ndr clock_ndr -net [$net getName]
       incr ndr_nets
     }
