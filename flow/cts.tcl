@@ -356,8 +356,60 @@ read_constraints func
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
+# clk_reg's line out and back stands on the top rows under the memories (flow/clock_tree.tcl), which the
+# memories' columns at x 232 to 256 um and from 368 um on cut into pieces. place_fishbone_trunk keeps one
+# piece of each row, the last, which there lies east of x 257 um, and it took the line's three cells
+# about 150 um east (trial of run clean_10). Those cells stand fixed here, before it, at the free place
+# nearest to where the tree put them on the piece of their row under them. The trunk rows are whole.
+proc fix_on_row_piece {inst} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] want_x want_y
+  set width [[$inst getMaster] getWidth]
+  set piece ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $want_y && [$box xMin] <= $want_x && [$box xMax] >= $want_x + $width} { set piece $row }
+  }
+  if {$piece eq ""} { error "fishbone: no row piece under [$inst getName] at [expr {$want_x / double($dbu)}] [expr {$want_y / double($dbu)}] um" }
+  set box [$piece getBBox]
+  set site [[$piece getSite] getWidth]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] ni {FIRM LOCKED COVER} || $other eq $inst} continue
+    set ob [$other getBBox]
+    if {[$ob yMin] < $want_y + [[$piece getSite] getHeight] && [$ob yMax] > $want_y} { lappend taken [list [$ob xMin] [$ob xMax]] }
+  }
+  set base [expr {[$box xMin] + $site * int(round(($want_x - [$box xMin]) / double($site)))}]
+  for {set k 0} {$k < 2000} {incr k} {
+    foreach x [list [expr {$base + $k * $site}] [expr {$base - $k * $site}]] {
+      if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+      set free 1
+      foreach span $taken {
+        lassign $span s0 s1
+        if {$x < $s1 && $x + $width > $s0} { set free 0; break }
+      }
+      if {$free} {
+        $inst setOrient [$piece getOrient]
+        $inst setLocation $x $want_y
+        $inst setPlacementStatus FIRM
+        puts [format "fishbone: %s fixed at %.3f %.3f um on its row piece" [$inst getName] [expr {$x / double($dbu)}] [expr {$want_y / double($dbu)}]]
+        return $inst
+      }
+    }
+  }
+  error "fishbone: no free place on the row piece under [$inst getName]"
+}
+
 if {$::clock_tree eq "fishbone"} {
-  set trunk_cells [concat [place_fishbone_trunk clk_core 40.23] [place_fishbone_trunk clk_reg 38.34]]
+  set line_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_fb_clk_reg_express_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && [lindex [$inst getLocation] 1] > 50 * [$block getDbUnitsPerMicron]} {
+      lappend line_cells [fix_on_row_piece $inst]
+    }
+  }
+  if {[llength $line_cells] != 3} { error "fishbone: [llength $line_cells] cells of clk_reg's line on the rows under the memories, 3 expected" }
+  set trunk_cells [concat $line_cells [place_fishbone_trunk clk_core 40.23] [place_fishbone_trunk clk_reg 38.34]]
   place_fishbone_units $::fishbone_units {{38.07 40.77}}
 }
 detailed_placement
