@@ -5,6 +5,7 @@ read_spef $build/5_2_eco_before.spef
 set_max_transition 76 [current_design]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6 0.15
 file delete -force $build/5_2_eco_route.odb $build/5_2_eco_route_pre.odb
 report_stage 5_2_eco_route_before
 

@@ -40,6 +40,12 @@ if {$::clock_tree eq "fishbone"} {
   puts "clock rule: $ndr_nets nets"
 }
 set_global_routing_layer_adjustment M2-M7 0.25
+# M6 keeps 15% of its tracks from the global route, the other layers 25%. At 25% the global route filled M6
+# to its capacity over the core between x 106 and 209 um from y 0 to 63 um, kept 29 M6 and 97 M7 gcells
+# over after its extra rounds, dropped the wide rule from clk_core's second express net (GRT-0273) and took
+# that net from y 0.6 to 47.9 um; at 15% on M6 it ended its first round with no overflow on any layer, and
+# every express net kept the rule and its straight course (trials of run clean_10 on one placement).
+set_global_routing_layer_adjustment M6 0.15
 # the overflow left after 20 rounds goes to the detailed router: in the first full pass 30 rounds did not
 # clear the last segments, and a second series of 30 began with the wide rule dropped from clock nets
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose

@@ -16,6 +16,7 @@ load_stage $build/$hold_in.odb func 1 FF
 # The nets of the new and moved cells are routed once the cells are legal.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6 0.15
 estimate_parasitics -global_routing -spef_file $build/$hold_out.spef
 read_spef $build/$hold_out.spef
 set block [ord::get_db_block]

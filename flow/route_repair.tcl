@@ -14,6 +14,7 @@ load_stage $build/5_1_1_hold_fast.odb func 1
 # (buffer removal, pin swaps, cloning) are left out, since the route could not find those nets.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6 0.15
 estimate_parasitics -global_routing -spef_file $build/5_1_global_route_repair.spef
 read_spef $build/5_1_global_route_repair.spef
 set block [ord::get_db_block]
