@@ -166,7 +166,7 @@ clock-picture: $(B)/6_final.odb
 
 congestion-picture: $(B)/5_1_global_route.odb
 	openroad -no_splash -threads 2 -python scripts/congestion_picture.py --odb $(B)/5_1_0_global_route.odb \
-	  --layers M2-M7 --clock-layers M6-M7 --adjustment 0.25 --image runs/$(DESIGN)_congestion.png
+	  --layers M2-M7 --clock-layers M6-M7 --adjustment 0.25 --layer-adjustment M6=0.15 --image runs/$(DESIGN)_congestion.png
 
 # the placement picture, cells coloured by region
 picture: $(B)/3_place.odb

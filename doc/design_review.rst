@@ -191,11 +191,12 @@ Closure findings
 ----------------
 
 The first routed layout with the fishbone (run ``clean_6``) left the classes
-below between it and sign-off. Each row gives the cause found, the fix the
-flow carries and the run that shows it. The runs after ``clean_6`` are trials
-on its netlist, through global route unless marked routed, and no clean run
-has carried the fixes yet (records *Closure pass*, *Routed ECO*, *Repeatable
-synthesis*).
+C1 to C9 between it and sign-off; the later clean runs ``clean_9`` and
+``clean_10`` left C10 to C16. Each row gives the cause found, the fix the flow
+carries and the run that shows it. Rows C1 to C9 name trials on
+``clean_6``'s netlist, through global route unless marked routed (records
+*Closure pass*, *Routed ECO*, *Repeatable synthesis*); the clean runs are in
+the records *Closure pass 3* and *Closure pass 4*.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +338,41 @@ synthesis*).
        which its incremental global route gave no guides; the detailed route
        counted no violation for it.
      - high
-     - The ECO stops on a net to reroute without guides or without a wire
-       after the detailed route. Why the global route skipped it is open.
-     - sign-off's ``routing``, ``lvs`` and ``parasitics`` checks of
-       ``clean_9``; both ECO checks fail on ``clean_9``'s databases
+     - The ECO opens the incremental global route before its repairs, so
+       that the route learns of the cells and nets they make; opened after
+       them, it rerouted none of the nets on a small routed block, and the
+       nets kept their first guides. A net still without guides gets its
+       gcell's guides where all its pins lie in one gcell, and stops the
+       stage otherwise; a rerouted net without a wire stops it too.
+     - ``make eco-guides-test`` (part of ``make ci``: the stop seen on the
+       old order, the local net routed, both nets routed in the new order);
+       the routed ECO of ``clean_10`` (record *Closure pass 4*)
+   * - C14
+     - ``M6.W.3`` and ``M7.W.3`` in ``clean_9``: pieces under 0.641 um of the
+       clock lines' wide rule at twice the minimum width, an even multiple,
+       where the lines step between tracks to their loads and at a turn.
+     - high
+     - The rule is three times the minimum width, an odd multiple that the
+       deck allows at any length, with twice the minimum spacing; the global
+       route charges it two tracks and the detailed route takes five.
+     - sign-off's ``drc`` check of ``clean_10``
+   * - C15
+     - ``clk_reg``'s way back detoured to the south edge in ``clean_9``
+       (121.3 ps at its end), and in the trials of ``clean_10`` the global
+       route dropped the wide rule from ``clk_core``'s second express net
+       and detoured it: at 25% of M6 kept back, the global route filled M6
+       over the whole core's middle-west from y 0 to 63 um.
+     - high
+     - ``clk_reg``'s line out and back stands on the top rows under the
+       memories, whose M6 has free tracks, its cells fixed on their row
+       pieces; the global route keeps 15% of M6 back instead of 25%.
+     - the express nets' guides in trials ``clean10_a`` to ``clean10_e``,
+       ``gr_e1`` and ``gr_e2`` (record *Closure pass 4*), sign-off's
+       ``electrical`` check and the clock report of ``clean_10``
+   * - C16
+     - ``wire10782/A`` at 80.4 ps in ``clean_9``: the ECO mended pins over
+       80 ps, and one just under the limit ended over it after the routed
+       ECO.
+     - medium
+     - Both ECO sessions mend pins over 76 ps.
+     - sign-off's ``electrical`` check of ``clean_10``

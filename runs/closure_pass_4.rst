@@ -86,9 +86,31 @@ c          as b, no rule on ``clk_reg``'s line           75        107       ``c
 d          as b, ``clk_reg``'s line on the rows under    52        105       ``clk_reg``'s line cells at x 259 um (the
            the memories (placement and tree again)                           trunk cells' search keeps one piece of each
                                                                              row); 283 and 262 um pieces
-e          as d, the line's cells fixed on their row     RESULT    RESULT    RESULT
-           piece
+e          as d, the line's cells fixed on their row     29        97        ``clk_reg``'s pieces straight, their long runs
+           piece                                                             on y 60 to 62 um; the rule dropped again from
+                                                                             ``clk_core``'s second express net, y 0.6 to
+                                                                             47.9 um
+gr_e2      as e, rule of single width and twice the      32        98        the same drop
+           spacing (charged one track)
+gr_e1      as e, the global route keeping 15% of M6      0         0         every express net kept the rule and its
+           (25% on the other layers)                                         course: ``clk_core``'s second 106 to 210 um
+                                                                             on y 42.2 to 47.9 um (11 um of M7),
+                                                                             ``clk_reg``'s long pieces on y 59.9 to 62.1
+                                                                             um; setup -32.8 ps before the repairs
+                                                                             (e: -58.2 ps)
 =========  ============================================  ========  ========  ==============================================
+
+Trials gr_e1 and gr_e2 ran only the first global route, at one thread each,
+on copies of the flow beside the build folder, from trial e's database after
+the tree. The global route of ``clean_10`` that went on to the detailed
+route is gr_e1's setting (commit f2b99cb), run again in the build folder at
+12 threads.
+
+With 25% of every layer kept back, the global route had 6.75 of the 9 M6
+tracks of a gcell to give, and over the stretch above it gave them all to
+signals; at 15% it has 7.65. The detailed route then has 15% of M6 beyond
+what the global route planned, where a net of the wide rule takes three
+tracks more than it was charged.
 
 Trial d also showed a weakness of ``place_fishbone_trunk``: it keeps one
 piece of each row, the last, so on rows that the memories cut into pieces it

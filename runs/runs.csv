@@ -116,3 +116,10 @@ eco_hold_1,route_2's database after the threshold swaps (flow of bc9fa00 in a tr
 eco_hold_2,eco_hold_1 with the detailed route run again in the same session on the pins it names,eco (routed ECO),,,,,,,"attempt 1 stopped on anchor_q[52]/SE, attempt 2 on u_vertex_window.buf_record[1][100]/SE and two u_block_assembler.box_q SE pins; violations counted on from one attempt to the next (1,092 -> 2,910 -> 4,657); stopped by hand in attempt 3"
 eco_hold_3,eco_hold_2 with threshold-only swaps kept in place and off the reroute,eco (routed ECO),,,,,,,"71 cells of another flavour kept their wires, 51 new or resized, 107 nets rerouted; the same pins stopped attempts 1 and 2 in the same order; attempt 3 passed the first pass with 1,814 violations, then 1,048 after pass 1 and 1,002 from pass 10 on (shorts and end-of-line keep-out on M2 to M6); stopped by hand at pass 15"
 clean_9,make route of 6d608c6 in a fresh clone (12 threads) then make signoff of 9eef298 in the same build folder,signoff,5.9,,3.9,128,0,17223.2,"SIGNOFF FAIL: routing, drc, lvs, parasitics; open: electrical. Global route equal to cols7_1 (M6 47, M7 74 over); detailed route 0 violations after 43 passes, 22:57 to 01:20; ECO: setup -23.4 -> +16.0 ps by swaps, hold at FF -2.4 -> +4.2 ps by 13 delay buffers, 31 cells and 74 nets rerouted in three attempts (DRT-1231 twice), 0 violations, setup +21.8 ps; one new net left open (net23920), 2 pins over 80 ps (clk_reg line's detoured back piece 121.3 ps), M6.W.3/M7.W.3 at the wide rule's non-preferred jogs; power 95.2 mW; clock report: clk_core 407.5 ps, clk_reg 425.8 ps, skew 79.7 ps, 88 tree pins over 40 ps, 85.3% on M6/M7 (runs/signoff_clean_9.txt, runs/clock_summary_clean_9.txt)"
+clean10_a,"clean_10's placement, wide rule at 3x width and 4x spacing, clk_reg's way out four rows below its trunk (commit 4f30e0a)",global_route (first round),-56.4,-1595.8,3.9,269,,,"M6 164, M7 103 gcells over; GRT-0273 dropped the rule from clknet_fb_clk_core_express_1, routed from y 1.7 to 47.3 um (109 um of M7); stopped"
+clean10_b,as clean10_a with 2x spacing (commit 070126c),global_route (first round),-59.5,-2085.8,2.6,135,,,"M6 14, M7 107 over; the same drop (y 0.0 to 48.5 um); clk_reg's pieces up through clk_core's express row; stopped"
+clean10_c,"as clean10_b, no rule on clk_reg's line (commit 5e4e5c5)",global_route (first round),-54.6,-1452.3,-75.9,185,,,"M6 75, M7 107 over; clk_core's nets kept the rule; clk_reg's long pieces from y 0 to 50 um and 17 to 53 um (115 and 89 um of M7); stopped"
+clean10_d,"clk_reg's line on the rows under the memories with the rule, placement and tree again (commit 4277d86)",global_route (first round),-41.9,-1113.7,2.9,166,,,"M6 52, M7 105 over; clk_reg's line cells taken to x 259 um by the trunk cells' search (one piece kept per row), pieces of 283 and 262 um; stopped"
+clean10_e,"as clean10_d, the line's cells fixed on their row piece (commit 5fc27da)",global_route (first round),-58.2,-1345.5,3.8,132,,,"M6 29, M7 97 over; clk_reg's pieces straight on y 60 to 62 um; GRT-0273 again on clknet_fb_clk_core_express_1 (y 0.6 to 47.9 um); stopped"
+gr_e2,"clean10_e's tree database, rule of single width and 2x spacing (trial copy, 1 thread)",global_route (first round),-61.3,-1285.8,-19.6,145,,,"M6 32, M7 98 over; the same drop on clknet_fb_clk_core_express_1; not taken"
+gr_e1,"clean10_e's tree database, M6 adjustment 0.15, others 0.25 (trial copy, 1 thread)",global_route (first round),-32.8,-681.9,4.5,0,,,"no overflow on any layer in the first round (3 min of routing); every express net kept the rule: clk_core's second piece y 42.2 to 47.9 um (11 um of M7), clk_reg's long pieces on y 59.9 to 62.1 um; taken (commit f2b99cb)"

@@ -114,6 +114,8 @@ parser.add_argument("--image", required=True)
 parser.add_argument("--layers", default="M2-M7", help="signal routing layers of the global route")
 parser.add_argument("--clock-layers", default="M6-M7", help="clock routing layers of the global route")
 parser.add_argument("--adjustment", type=float, default=0.25, help="layer adjustment of the global route")
+parser.add_argument("--layer-adjustment", action="append", default=[], metavar="LAYER=VALUE",
+                    help="adjustment of one layer after --adjustment, as the flow sets it (repeatable)")
 parser.add_argument("--title", default="")
 parser.add_argument("--width", type=int, default=WIDTH)
 args = parser.parse_args()
@@ -182,6 +184,15 @@ if guided == 0:
 # guides above.
 design.evalTclString(f"set_routing_layers -signal {args.layers} -clock {args.clock_layers}")
 design.evalTclString(f"set_global_routing_layer_adjustment {args.layers} {args.adjustment}")
+for item in args.layer_adjustment:
+    name, sep, value = item.partition("=")
+    try:
+        value = float(value)
+    except ValueError:
+        fail(f"--layer-adjustment {item}: not LAYER=VALUE")
+    if not sep or tech.findLayer(name) is None:
+        fail(f"--layer-adjustment {item}: no such layer")
+    design.evalTclString(f"set_global_routing_layer_adjustment {name} {value}")
 design.evalTclString("global_route -start_incremental")
 design.evalTclString("global_route -end_incremental -allow_congestion")
 grid = block.getGCellGrid()
@@ -255,7 +266,8 @@ overflow = sum(total[2] for total in totals.values())
 title = args.title or (f"{block.getName()} global-route congestion of {os.path.basename(args.odb)}: wire demand over routing "
                        f"resource in each gcell of {gcell:.2f} um, {names[0]} to {names[-1]} together")
 canvas.text("label", title, die_box.left, top, 17)
-canvas.text("label", f"resource: tracks left after blockages and the {args.adjustment:.0%} layer adjustment; demand from the "
+adjusted = "".join(f", {item.partition('=')[0]} {float(item.partition('=')[2]):.0%}" for item in args.layer_adjustment)
+canvas.text("label", f"resource: tracks left after blockages and the {args.adjustment:.0%} layer adjustment{adjusted}; demand from the "
             f"stored guides of {guided:,} nets; over 100%: a layer of the gcell over its resource "
             f"({int(over_any.sum()):,} gcells, {overflow:,} gcell layers); macros outlined", die_box.left, top - 26 / scale, 13)
 swatch = 22 / scale
