@@ -194,8 +194,8 @@ ci-checks: eco-guides-test
 	$(PYTHON) scripts/reset_xsim.py
 	$(PYTHON) scripts/scan_shift_sim.py tests/scan_shift/scan_shift_sample.v
 
-# the routed ECO's guide check on a small routed block: it stops on a new net that the incremental global
-# route left without guides, gives a local net those of its gcell, and passes in the order the ECO uses
+# the routed ECO's guide check on a small routed block: a new net without guides gets guides over its pins'
+# gcells and is routed, and a net with a pin outside its guides stops the check
 eco-guides-test:
 	tests/eco_guides/run.sh $(B)/../eco_guides
 

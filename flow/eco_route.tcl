@@ -71,13 +71,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The incremental global route is open from here on, so that it learns of every cell and net that the
-# repairs make. Opened only after them, with the changed cells' pins connected again to mark their nets, it
-# routed none of them: the nets to reroute kept the guides of the first global route, and a net made by
-# the repair had none (run clean_9: net23920, left open; reproduced on a small routed block, where the new
-# net got guides only with the route opened before the buffer was made).
-global_route -start_incremental
-
 # Slew is repaired on the failing nets alone: every other net is dont-touch for the repair. The target is
 # 10% under the limit, since the nets of new buffers have no parasitics in the extracted set. Nets that
 # were dont-touch before keep the flag.
@@ -180,8 +173,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the nets to reroute are connected again, which marks them for the incremental global route; their
-# routed wires are removed
+# the nets to reroute are connected again with the incremental global route open, which marks them for it;
+# their routed wires are removed. The route is opened here, after the repairs: opened before them (commit
+# 4f30e0a), it left the database of run clean_10's routed ECO with wires on the 138 rerouted nets alone,
+# every other wire gone (the ECO's hold check at FF stopped it at -11.1 ps on the parasitics of those 138
+# nets); on a small routed block the same order kept every wire, so the cause is not known.
+global_route -start_incremental
 set reroute [dict create]
 set iterms $moved_access
 dict for {name inst} $changed { lappend iterms {*}[$inst getITerms] }
@@ -205,16 +202,17 @@ puts "eco route: [dict size $reroute] nets to reroute, $destroyed routed wires r
 global_route -end_incremental -allow_congestion
 
 # In run clean_9 the new net of one repeater (net23920, four clock gate enables) got no guides here, so the
-# detailed route left it open, and only sign-off's LVS found it. The incremental global route leaves out
-# local nets, those whose pins all fall in one gcell (grt's partial routes of an incremental run skip them,
-# and a full global route gives them guides of their own on the pin layer and the layer above). Such a net
-# gets those guides here: the gcell of its pins on M1 and M2, and M3 above them. Any other net to reroute
-# without guides stops the stage.
+# detailed route left it open, and only sign-off's LVS found it. In this order the incremental global route
+# routes none of the marked nets (on a small routed block, tests/eco_guides): a net that existed keeps the
+# guides of the first global route, and a net that the repairs made has none. Such a net gets guides over
+# the gcells of its pins' bounding box on M1 to M4, the layers that a short net takes; a box wider or taller
+# than 20 um stops the stage, as does a net to reroute whose pins its guides do not cover.
 set gcells [$block getGCellGrid]
 if {$gcells eq "NULL"} { error "eco route: the database has no gcell grid" }
 set grid_x [$gcells getGridX]
 set grid_y [$gcells getGridY]
 set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
 proc gcell_span {lines lo hi value} {
   set start $lo
   set end $hi
@@ -224,30 +222,48 @@ proc gcell_span {lines lo hi value} {
   return [list $start $end]
 }
 set tech [[ord::get_db] getTech]
-set local_layers [list M1 M2 M2 M1 M2 M3 M3 M2]
+set box_layers [list M1 M2 M2 M1 M2 M3 M3 M2 M3 M4 M4 M3]
 set unguided {}
-set local {}
+set boxed {}
 dict for {name net} $reroute {
-  if {[llength [$net getGuides]] > 0} continue
-  set cells {}
+  set points {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict set cells [list {*}[gcell_span $grid_x [$die xMin] [$die xMax] $cx] {*}[gcell_span $grid_y [$die yMin] [$die yMax] $cy]] 1
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  if {[llength [$net getBTerms]] > 0 || [dict size $cells] != 1} {
-    lappend unguided "$name ([dict size $cells] gcells)"
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set guides [$net getGuides]
+  if {[llength $guides] > 0} {
+    # every pin inside a guide
+    foreach point $points {
+      lassign $point px py
+      set inside 0
+      foreach guide $guides {
+        set g [$guide getBox]
+        if {$px >= [$g xMin] && $px <= [$g xMax] && $py >= [$g yMin] && $py <= [$g yMax]} { set inside 1; break }
+      }
+      if {!$inside} { lappend unguided "$name (a pin outside its guides)"; break }
+    }
     continue
   }
-  lassign [lindex [dict keys $cells] 0] x0 x1 y0 y1
-  foreach {layer via} $local_layers {
+  if {[llength [$net getBTerms]] > 0} { lappend unguided "$name (port, no guides)"; continue }
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  lassign [gcell_span $grid_x [$die xMin] [$die xMax] [tcl::mathfunc::min {*}$xs]] x0
+  lassign [gcell_span $grid_x [$die xMin] [$die xMax] [tcl::mathfunc::max {*}$xs]] _ x1
+  lassign [gcell_span $grid_y [$die yMin] [$die yMax] [tcl::mathfunc::min {*}$ys]] y0
+  lassign [gcell_span $grid_y [$die yMin] [$die yMax] [tcl::mathfunc::max {*}$ys]] _ y1
+  if {$x1 - $x0 > 20 * $dbu || $y1 - $y0 > 20 * $dbu} { lappend unguided "$name (no guides, pins over [format %.1f [expr {($x1 - $x0) / double($dbu)}]] x [format %.1f [expr {($y1 - $y0) / double($dbu)}]] um)"; continue }
+  foreach {layer via} $box_layers {
     odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
   }
-  lappend local $name
+  lappend boxed $name
 }
-if {[llength $local] > 0} { puts "eco route: [llength $local] local nets to reroute given the guides of their gcell: [lrange $local 0 9]" }
-if {[llength $unguided] > 0} { error "eco route: [llength $unguided] nets to reroute have no global route: [lrange $unguided 0 9]" }
+if {[llength $boxed] > 0} { puts "eco route: [llength $boxed] nets to reroute without guides given guides over their pins' gcells on M1 to M4: [lrange $boxed 0 9]" }
+if {[llength $unguided] > 0} { error "eco route: [llength $unguided] nets to reroute without usable guides: [lrange $unguided 0 9]" }
 
 # The detailed route runs in sessions of its own (flow/eco_route_dr.tcl) on this database, which keeps the
 # guides of every net, with the list of the nets to reroute.
@@ -255,5 +271,13 @@ set f [open $build/5_2_eco_route_nets.txt w]
 dict for {name net} $reroute { puts $f $name }
 close $f
 file delete -force $build/5_2_eco_route_pins.txt
+# every net that is not rerouted keeps its wire
+set lost {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $reroute [$net getName]]} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2 || [$net getWire] ne "NULL"} continue
+  lappend lost [$net getName]
+}
+if {[llength $lost] > 0} { error "eco route: [llength $lost] nets not to reroute have lost their wires: [lrange $lost 0 9]" }
 save_stage 5_2_eco_route_pre
 puts "eco route: [dict size $changed] cells changed, [dict size $reroute] nets to reroute"

@@ -1,9 +1,10 @@
 # One routed ECO on the small block: a new buffer takes loads of n0 onto a new net nn, the incremental
 # global route reroutes both, and the guide check of flow/eco_route.tcl (the lines from "set gcells" to its
 # error, read from that file) runs before the detailed route.
-#   ORDER=before: the incremental route opens before the buffer is made, as flow/eco_route.tcl does
-#   ORDER=after:  it opens after, and the pins are connected again (the order of run clean_9)
-#   LOADS: the loads moved to nn (l0 alone makes nn a local net, inside one gcell)
+#   ORDER=after:  the incremental route opens after the buffer is made and the pins are connected again,
+#                 as flow/eco_route.tcl does
+#   ORDER=before: it opens before the buffer is made
+#   LOADS: the loads moved to nn; NB_X, NB_Y: the new buffer's place in um (default 20.0, 11.07)
 set P $::env(FLOW_HOME)/platforms/asap7
 set out $::env(OUT)
 set order $::env(ORDER)
@@ -25,7 +26,9 @@ foreach name $::env(LOADS) {
 }
 [$nb findITerm A] connect $n0
 [$nb findITerm Y] connect $nn
-$nb setLocation [expr {int(20.0 * $dbu)}] [expr {int(11.07 * $dbu)}]
+set nb_x [expr {[info exists ::env(NB_X)] ? $::env(NB_X) : 20.0}]
+set nb_y [expr {[info exists ::env(NB_Y)] ? $::env(NB_Y) : 11.07}]
+$nb setLocation [expr {int($nb_x * $dbu)}] [expr {int($nb_y * $dbu)}]
 $nb setPlacementStatus PLACED
 detailed_placement
 if {$order eq "after"} { global_route -start_incremental }
@@ -40,7 +43,7 @@ set f [open $::env(ECO_ROUTE)]
 set text [read $f]
 close $f
 set start [string first "set gcells \[\$block getGCellGrid\]" $text]
-set end [string first "\n" $text [string first "nets to reroute have no global route" $text]]
+set end [string first "\n" $text [string first "nets to reroute without usable guides" $text]]
 if {$start < 0 || $end < 0} { error "eco guides test: the guide check is not found in $::env(ECO_ROUTE)" }
 eval [string range $text $start $end]
 detailed_route -verbose 0
