@@ -195,7 +195,8 @@ ci-checks: eco-guides-test
 	$(PYTHON) scripts/scan_shift_sim.py tests/scan_shift/scan_shift_sample.v
 
 # the routed ECO's guide check on a small routed block: a new net without guides gets guides over its pins'
-# gcells and is routed, and a net with a pin outside its guides stops the check
+# gcells and is routed, as does a net with a pin outside its old guides, and a net over 20 um that needs
+# such guides stops the check
 eco-guides-test:
 	tests/eco_guides/run.sh $(B)/../eco_guides
 

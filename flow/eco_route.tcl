@@ -204,9 +204,10 @@ global_route -end_incremental -allow_congestion
 # In run clean_9 the new net of one repeater (net23920, four clock gate enables) got no guides here, so the
 # detailed route left it open, and only sign-off's LVS found it. In this order the incremental global route
 # routes none of the marked nets (on a small routed block, tests/eco_guides): a net that existed keeps the
-# guides of the first global route, and a net that the repairs made has none. Such a net gets guides over
-# the gcells of its pins' bounding box on M1 to M4, the layers that a short net takes; a box wider or taller
-# than 20 um stops the stage, as does a net to reroute whose pins its guides do not cover.
+# guides of the first global route, and a net that the repairs made has none. In clean_10's second routed
+# ECO 61 of the 138 nets to reroute had a pin outside their old guides. A net without guides, or with a
+# pin outside them, gets guides over the gcells of its pins' bounding box on M1 to M4, the layers that a
+# short net takes; a box wider or taller than 20 um stops the stage.
 set gcells [$block getGCellGrid]
 if {$gcells eq "NULL"} { error "eco route: the database has no gcell grid" }
 set grid_x [$gcells getGridX]
@@ -236,33 +237,31 @@ dict for {name net} $reroute {
     lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   set guides [$net getGuides]
-  if {[llength $guides] > 0} {
-    # every pin inside a guide
-    foreach point $points {
-      lassign $point px py
-      set inside 0
-      foreach guide $guides {
-        set g [$guide getBox]
-        if {$px >= [$g xMin] && $px <= [$g xMax] && $py >= [$g yMin] && $py <= [$g yMax]} { set inside 1; break }
-      }
-      if {!$inside} { lappend unguided "$name (a pin outside its guides)"; break }
+  set covered [expr {[llength $guides] > 0}]
+  foreach point $points {
+    lassign $point px py
+    set inside 0
+    foreach guide $guides {
+      set g [$guide getBox]
+      if {$px >= [$g xMin] && $px <= [$g xMax] && $py >= [$g yMin] && $py <= [$g yMax]} { set inside 1; break }
     }
-    continue
+    if {!$inside} { set covered 0; break }
   }
-  if {[llength [$net getBTerms]] > 0} { lappend unguided "$name (port, no guides)"; continue }
+  if {$covered} continue
+  if {[llength [$net getBTerms]] > 0} { lappend unguided "$name (port, a pin outside its guides)"; continue }
   set xs [lmap p $points {lindex $p 0}]
   set ys [lmap p $points {lindex $p 1}]
   lassign [gcell_span $grid_x [$die xMin] [$die xMax] [tcl::mathfunc::min {*}$xs]] x0
   lassign [gcell_span $grid_x [$die xMin] [$die xMax] [tcl::mathfunc::max {*}$xs]] _ x1
   lassign [gcell_span $grid_y [$die yMin] [$die yMax] [tcl::mathfunc::min {*}$ys]] y0
   lassign [gcell_span $grid_y [$die yMin] [$die yMax] [tcl::mathfunc::max {*}$ys]] _ y1
-  if {$x1 - $x0 > 20 * $dbu || $y1 - $y0 > 20 * $dbu} { lappend unguided "$name (no guides, pins over [format %.1f [expr {($x1 - $x0) / double($dbu)}]] x [format %.1f [expr {($y1 - $y0) / double($dbu)}]] um)"; continue }
+  if {$x1 - $x0 > 20 * $dbu || $y1 - $y0 > 20 * $dbu} { lappend unguided "$name (pins over [format %.1f [expr {($x1 - $x0) / double($dbu)}]] x [format %.1f [expr {($y1 - $y0) / double($dbu)}]] um)"; continue }
   foreach {layer via} $box_layers {
     odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
   }
   lappend boxed $name
 }
-if {[llength $boxed] > 0} { puts "eco route: [llength $boxed] nets to reroute without guides given guides over their pins' gcells on M1 to M4: [lrange $boxed 0 9]" }
+if {[llength $boxed] > 0} { puts "eco route: [llength $boxed] nets to reroute without guides over every pin given guides over their pins' gcells on M1 to M4: [lrange $boxed 0 9]" }
 if {[llength $unguided] > 0} { error "eco route: [llength $unguided] nets to reroute without usable guides: [lrange $unguided 0 9]" }
 
 # The detailed route runs in sessions of its own (flow/eco_route_dr.tcl) on this database, which keeps the

@@ -117,3 +117,38 @@ piece of each row, the last, so on rows that the memories cut into pieces it
 searches only east of x 257 um. The trunk rows (y 37 to 42 um) are whole, so
 the trunk cells are not affected; ``clk_reg``'s line cells are now fixed
 before the search (``flow/cts.tcl``). The proc itself is not yet mended.
+
+Run ``clean_10``
+----------------
+
+``make route NUM_THREADS=14`` of commit f2b99cb in a fresh clone with an
+empty build folder; the stages before the global route are those built for
+the trials above (their signatures did not change), and the global route and
+everything after it ran once from 06:45, the detailed route from 07:03 (the
+first minute at 12 threads, then again from its start at 14).
+
+* Global route: no gcell over on any layer after the first round; every
+  express net kept the wide rule. Setup at SS -32.8 ps before the repairs,
+  -0.5 ps after the slow-corner repair, hold at FF +10.4 ps at the end of the
+  stage (``5_1_global_route``).
+* Detailed route: 0 violations after 46 passes, 07:03 to 08:30 (63,113
+  after the first pass, 4 from pass 19 to pass 43, shorts and spacing on M2
+  and M3).
+* Threshold swaps: setup at SS -20.2 to +0.7 ps (198 cells), 124 drivers to
+  the super-low flavour for slew (316 pins over 76 ps, 33 left); at FF 2 swaps
+  returned, hold -0.8 to +4.1 ps with 9 delay buffers.
+* Routed ECO, first attempt (flow of f2b99cb, incremental global route opened
+  before the repairs): ``repair_design`` put in 15 buffers and resized 5
+  cells, 59 cells new or resized, 207 of another flavour only, 138 nets to
+  reroute, routed in one attempt to 0 violations. The ECO's hold check at FF
+  then stopped the stage: -11.1 ps against +4.1 ps before. Its extraction
+  held 138 nets: the saved database had wires on the 138 rerouted nets alone
+  (5_2_eco_route_pre.odb: none of 122,613), so every other net was timed
+  without wire (setup at SS +129.4 ps). The same order kept every wire on the
+  small block of ``tests/eco_guides``; the cause in the full block was not
+  found. The ECO opens the route after its repairs again (commit e3cd631),
+  gives a net without guides guides over its pins' gcells, and stops if a
+  net not rerouted has lost its wire.
+* Routed ECO, second attempt: ``make views`` and ``make signoff`` of commit
+  e3cd631 in the same clone and build folder from 09:33; only the ECO and
+  the stages after it ran again.
