@@ -338,15 +338,17 @@ the records *Closure pass 3* and *Closure pass 4*.
        which its incremental global route gave no guides; the detailed route
        counted no violation for it.
      - high
-     - The ECO opens the incremental global route before its repairs, so
-       that the route learns of the cells and nets they make; opened after
-       them, it rerouted none of the nets on a small routed block, and the
-       nets kept their first guides. A net still without guides gets its
-       gcell's guides where all its pins lie in one gcell, and stops the
-       stage otherwise; a rerouted net without a wire stops it too.
-     - ``make eco-guides-test`` (part of ``make ci``: the stop seen on the
-       old order, the local net routed, both nets routed in the new order);
-       the routed ECO of ``clean_10`` (record *Closure pass 4*)
+     - The incremental global route of the ECO reroutes none of the marked
+       nets (small routed block), so a new net has no guides and an old one
+       keeps its first guides. A net without guides over every pin gets
+       guides over its pins' gcells on M1 to M4 (up to 20 um, else the
+       stage stops); a net not rerouted that has lost its wire, or a
+       rerouted net without a wire, stops the stage. Opening the route
+       before the repairs lost the full block's wires in ``clean_10`` and
+       is not used. Open: not yet run on the full block.
+     - ``make eco-guides-test`` (part of ``make ci``: new net routed, net
+       with a pin outside routed, stop on a net over 20 um); the two
+       stopped routed ECOs of ``clean_10`` (record *Closure pass 4*)
    * - C14
      - ``M6.W.3`` and ``M7.W.3`` in ``clean_9``: pieces under 0.641 um of the
        clock lines' wide rule at twice the minimum width, an even multiple,

@@ -151,4 +151,29 @@ first minute at 12 threads, then again from its start at 14).
   net not rerouted has lost its wire.
 * Routed ECO, second attempt: ``make views`` and ``make signoff`` of commit
   e3cd631 in the same clone and build folder from 09:33; only the ECO and
-  the stages after it ran again.
+  the stages after it ran again. The swaps and the hold session repeated the
+  first attempt's figures. The routed ECO stopped before its detailed route:
+  of the 138 nets to reroute, 2 new nets had no guides (given guides over
+  their pins' gcells) and 61 had a pin outside their old guides, among them
+  ``clknet_fb_clk_core_leaf_24``, a scan enable net and fanout nets, on which
+  the check of e3cd631 stopped. In ``clean_9`` the detailed route had routed
+  such nets from their old guides without a violation, and only the net
+  without guides stayed open. Commit e6464a3 gives those nets guides over
+  their pins' gcells as well; it has run on the small block only
+  (``tests/eco_guides``), not on the full block.
+
+No sign-off ran on ``clean_10``: the session's time ended before a third
+routed ECO could run. Its routed database (0 violations) stands in the build
+folder; what sign-off would say of its DRC (the wide rule at three times the
+width), its clock lines and its transitions is not known.
+
+Open after this pass
+--------------------
+
+* The routed ECO on the full block with the guides of e6464a3 (not run).
+* Why opening the incremental global route before the repairs left the full
+  block's database without wires (not found; the order is not used).
+* ``place_fishbone_trunk`` searches only the last piece of a row that the
+  memories cut (worked round for ``clk_reg``'s line, not mended).
+* Every sign-off failure of ``clean_9`` stays in ``signoff/pending`` with
+  its fix named, until a clean run shows it.

@@ -123,3 +123,4 @@ clean10_d,"clk_reg's line on the rows under the memories with the rule, placemen
 clean10_e,"as clean10_d, the line's cells fixed on their row piece (commit 5fc27da)",global_route (first round),-58.2,-1345.5,3.8,132,,,"M6 29, M7 97 over; clk_reg's pieces straight on y 60 to 62 um; GRT-0273 again on clknet_fb_clk_core_express_1 (y 0.6 to 47.9 um); stopped"
 gr_e2,"clean10_e's tree database, rule of single width and 2x spacing (trial copy, 1 thread)",global_route (first round),-61.3,-1285.8,-19.6,145,,,"M6 32, M7 98 over; the same drop on clknet_fb_clk_core_express_1; not taken"
 gr_e1,"clean10_e's tree database, M6 adjustment 0.15, others 0.25 (trial copy, 1 thread)",global_route (first round),-32.8,-681.9,4.5,0,,,"no overflow on any layer in the first round (3 min of routing); every express net kept the rule: clk_core's second piece y 42.2 to 47.9 um (11 um of M7), clk_reg's long pieces on y 59.9 to 62.1 um; taken (commit f2b99cb)"
+clean_10,"make route of f2b99cb in a fresh clone (14 threads; stages up to the tree from the trials in its build folder), then make signoff of e3cd631 in the same build folder",eco (stopped),0.7,,4.1,0,0,,"global route: no overflow, every express net with the wide rule; detailed route 0 violations after 46 passes (07:03 to 08:30); swaps: setup -20.2 -> +0.7 ps, hold at FF +4.1 ps with 9 delay buffers; routed ECO of f2b99cb left wires on its 138 rerouted nets alone (hold check stopped it at -11.1 ps); routed ECO of e3cd631 stopped on 61 nets with a pin outside their old guides; no sign-off"
