@@ -78,6 +78,11 @@ max = 1.0
 figure = "bench_restart_cycles_per_triangle"
 max = 3.0
 
+# extra cycles of one restart inside a strip at the full rate
+[[goal]]
+figure = "bench_strip_restart_extra_cycles"
+max = 2.0
+
 # outline fixed at rtl freeze: 52% starting utilization, 5:1, die 418.824 x 85.860 um
 [[goal]]
 figure = "die_area_um2"
