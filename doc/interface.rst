@@ -160,6 +160,10 @@ FLUSH in the same register write: FLUSH is then rejected, because the state is
 CLEAR. Vertices are accepted in every state, because the window is not part
 of a frame.
 
+START, FLUSH and a W1C of STATUS act within 16 ``clk_core`` cycles of the
+write's handshake. No address is issued later than 8 cycles after a SLVERR or
+DECERR response.
+
 Errors, with their codes in ``STATUS.CODE``:
 
 ====  ===============================================================
@@ -217,8 +221,12 @@ offset  name               type   fields
 0x054   ``BEATS``          RO     W beats sent
 ======  =================  =====  ================================================
 
-Reset values are 0 unless given. The counters are cleared at START and by
-core reset, and wrap at 2^32.
+Reset values are 0 unless given. Bits outside the listed fields read 0 and
+ignore writes. DONE, ERROR with CODE, and REJECT are held in the core. Each is
+cleared by its W1C and by a core reset, and kept through START and through a
+register reset. The counters are cleared at START and by core reset, and wrap
+at 2^32. A read returns STATUS and the counters as they stood at most 16
+``clk_core`` cycles earlier.
 
 ``irq`` is high while (DONE and IRQ_ENABLE bit 0) or (ERROR and
 IRQ_ENABLE bit 1).
@@ -243,18 +251,19 @@ output registers), with margin. Both resets may be asserted at any time,
 alone or together, and released in any order.
 
 Both clocks must run while a reset is held, because every flop has a
-synchronous reset. A reset takes effect three cycles of its own clock after
-its pin falls (two synchronizer stages and the reset register). Transfers in
-those cycles are ordinary transfers, and the reset then discards them. Before
-the first reset after power-up the ready and valid outputs are undefined, and
-the first reset discards any transfer that they showed.
+synchronous reset. A reset acts at the fourth rising edge of its own clock
+after its pin falls (two synchronizer stages, the reset register, then the
+flops). Transfers up to that edge are ordinary transfers, and the reset then
+discards them. Before the first reset after power-up the ready and valid
+outputs are undefined, and the first reset discards any transfer that they
+showed.
 
 While ``rst_core_n`` holds the core in reset, ``vtx_ready``, ``tri_ready``,
 ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are low. A core reset
 alone abandons any burst in flight, so the fabric port must be reset with
 ``rst_core_n``. The register port still answers: ``STATUS`` reads state IDLE
 with bit 7 set, the counters read 0, and START and FLUSH are ignored without
-REJECT. DONE and ERROR are cleared.
+REJECT. DONE, ERROR, CODE and REJECT are cleared.
 
 While ``rst_reg_n`` holds the register port in reset, ``s_axil_awready``,
 ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid``

@@ -72,14 +72,15 @@ triangles in arrival order. Each emit picks one entry:
    matches no entry.
 
 The builder emits when it holds W triangles. It also emits with fewer while it
-drains, which it does from FLUSH until it is empty, and from the cycle in
-which the triangle stream has been idle for ``DRAIN_IDLE`` cycles until a
-triangle is accepted again. It also emits with fewer while the intake holds a
-triangle back behind a slot write (see the interface manual, slot reuse),
-so that the held write is released. The edge is cleared at START, at reset, and
-when a vertex write for a slot equal to ``e0`` or ``e1`` enters the window,
-because the edge is matched by slot number and would otherwise join the next
-triangle to the slot's old vertex.
+drains, which it does from FLUSH until it is empty, and from the second cycle
+after ``DRAIN_IDLE`` consecutive cycles in which the builder has taken no
+triangle, offered or not, until it takes one again. It also emits with fewer
+while a held slot write keeps a triangle waiting at the intake or keeps the
+vertex intake full, up to the cycle in which the write enters the window, so
+that the held write is released (interface manual, section Slot reuse). The
+edge is cleared at START, at reset, and when a vertex write for a slot equal
+to ``e0`` or ``e1`` enters the window, because the edge is matched by slot
+number and would otherwise join the next triangle to the slot's old vertex.
 
 Reference codes
 ~~~~~~~~~~~~~~~
@@ -126,10 +127,11 @@ with perm ``0b010`` (newest at position 2, the others in order), which gives
 the edge ``(slot1, slot2)``.
 
 A block must decode on its own, because a tile lists blocks separately. The
-first triangle of every block is therefore coded as a full triangle with three
-new vertices, whatever the builder emitted. When the builder emitted a strip
-step, the perm of that full code gives the builder's new edge, so the next
-strip step decodes against the same edge.
+first triangle of every block is therefore coded as a full triangle against
+the emptied FIFO, with three new vertices unless two of its slots are equal,
+whatever the builder emitted. When the builder emitted a strip step, the perm
+of that full code gives the builder's new edge, so the next strip step decodes
+against the same edge.
 
 A triangle with repeated slots is never a strip step. It is coded as a full
 triangle, and a repeated reference hits the push of its first occurrence.
@@ -320,11 +322,13 @@ the same cycle, and the write buffer (three entries) drains it into whichever
 bank the read leaves free. A culler that allocates slots in order alternates
 the banks and keeps the full rate at every W and every distance between write
 and read. Slots all of one parity put every read and write in one single-port
-bank, which halves the rate. A restart needs three window reads
-and costs up to two more cycles, as does a read that meets a write of the same
-bank when the write buffer is full. The intake's triangle skid buffer holds two
-triangles beyond what its registered ready needs, so an occasional restart
-along a strip is absorbed there and does not reach the triangle port. W changes the strip length, not the rate.
+bank, which halves the rate. A restart needs three window reads and costs up
+to two more cycles, as does a read that meets a write of the same bank when
+the write buffer is full. The intake's triangle skid buffer holds two
+triangles beyond what its registered ready needs. It absorbs a restart's two
+cycles only when idle cycles at the triangle port have emptied it, so along a
+strip offered at one triangle a clock each restart's two cycles reach the
+port. W changes the strip length, not the rate.
 
 Write-out of a 64-triangle strip block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
