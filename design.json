@@ -70,7 +70,8 @@
       "+test=commands",
       "+test=resets",
       "+test=review",
-      "+test=regs"
+      "+test=regs",
+      "+test=strip"
     ]
   },
   "spec": "doc/specification.rst",

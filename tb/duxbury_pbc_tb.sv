@@ -173,6 +173,132 @@ class pbc_mesh_gen;
     end
   endfunction
 
+  // strip over slots taken in order, each vertex offered lead triangles before its first use, with a restart
+  // of three new slots every period triangles and, once every group_every triangles, 16 slots written even
+  // offsets first
+  function void gen_lead_strip(int n, int period, int group_every, int lead, bit wide, int box_mode);
+    int use_of [$];
+    int last_use [$];
+    int order [$];
+    int pos_of [$];
+    int tv [$];
+    bit [31:0] tbox [$];
+    int e0;
+    int e1;
+    int nv;
+    int v0;
+    int v;
+    int k0;
+    int dep;
+    int blk;
+    int j;
+    bit [7:0] slot0;
+    bit [7:0] slot;
+    bit [31:0] x;
+    longint unsigned vbase;
+    longint unsigned tbase;
+    vtx_item_t vi;
+    tri_item_t ti;
+    slot0 = next_slot;
+    vbase = gen_vtx_n;
+    tbase = gen_tri_n;
+
+    // triangles over vertex numbers in order of first use
+    nv = 0;
+    for (int k = 0; k < n; k++) begin
+      if (k == 0 || (period > 0 && k % period == 0)) begin
+        for (int i = 0; i < 3; i++) begin
+          use_of.push_back(k);
+          last_use.push_back(k);
+        end
+        tv.push_back(nv);
+        tv.push_back(nv + 1);
+        tv.push_back(nv + 2);
+        e0 = nv + 1;
+        e1 = nv + 2;
+        nv += 3;
+      end else begin
+        use_of.push_back(k);
+        last_use.push_back(k);
+        tv.push_back(e0);
+        tv.push_back(e1);
+        tv.push_back(nv);
+        last_use[e0] = k;
+        last_use[e1] = k;
+        e0 = e1;
+        e1 = nv;
+        nv++;
+      end
+      // one tile a triangle, in a 4 x 4 area or in a 4 x 7 rectangle that moves every 64 triangles
+      if (box_mode == 0) begin
+        tbox.push_back(make_box(2 + k % 4, 3 + (k / 4) % 4, 2 + k % 4, 3 + (k / 4) % 4));
+      end else begin
+        blk = k / 64;
+        j = k % 64;
+        tbox.push_back(make_box(4 * (blk % 8) + j % 4, 7 * ((blk / 8) % 4) + (j / 4) % 7,
+          4 * (blk % 8) + j % 4, 7 * ((blk / 8) % 4) + (j / 4) % 7));
+      end
+    end
+
+    // write order
+    for (int p = 0; p < nv; p++) order.push_back(p);
+    if (group_every > 0) begin
+      for (k0 = group_every / 2; k0 < n; k0 += group_every) begin
+        v0 = tv[3 * k0 + 2];
+        if (v0 + 16 > nv) break;
+        for (int i = 0; i < 8; i++) begin
+          order[v0 + i] = v0 + 2 * i;
+          order[v0 + 8 + i] = v0 + 2 * i + 1;
+        end
+      end
+    end
+    for (int p = 0; p < nv; p++) pos_of.push_back(0);
+    for (int p = 0; p < nv; p++) pos_of[order[p]] = p;
+
+    // vertices: the write time goes with the position, the slot with the vertex
+    for (int p = 0; p < nv; p++) begin
+      v = order[p];
+      slot = 8'(slot0 + v);
+      dep = use_of[p] - lead;
+      if (dep < 0) dep = 0;
+      vi.dep = tbase + longint'(dep);
+      if (v >= 256) begin
+        if (tbase + last_use[v - 256] + 1 > vi.dep) vi.dep = tbase + last_use[v - 256] + 1;
+      end else if (slot_tri_dep[slot] > vi.dep) begin
+        vi.dep = slot_tri_dep[slot];
+      end
+      // wide places every other vertex 2^30 away, which needs 32 bits
+      x = wide ? ((v % 2) ? 32'h4000_0000 : 32'h0) + 32'(v % 64) : 32'((v % 32) * 3);
+      vi.slot = slot;
+      vi.rec = {32'(v) ^ 32'h5A00_0000, 32'(500 + v % 8), 32'((v % 2) * 40), x};
+      vq.push_back(vi);
+    end
+
+    // triangles wait for their vertices' transfers
+    for (int k = 0; k < n; k++) begin
+      dep = pos_of[tv[3 * k]];
+      if (pos_of[tv[3 * k + 1]] > dep) dep = pos_of[tv[3 * k + 1]];
+      if (pos_of[tv[3 * k + 2]] > dep) dep = pos_of[tv[3 * k + 2]];
+      ti.s0 = 8'(slot0 + tv[3 * k]);
+      ti.s1 = 8'(slot0 + tv[3 * k + 1]);
+      ti.s2 = 8'(slot0 + tv[3 * k + 2]);
+      ti.bbox = tbox[k];
+      ti.dep = vbase + longint'(dep) + 1;
+      tq.push_back(ti);
+    end
+
+    // generator state for what follows
+    for (int p = 0; p < nv; p++) begin
+      slot = 8'(slot0 + p);
+      slot_vtx_idx[slot] = vbase + pos_of[p];
+      slot_tri_dep[slot] = tbase + last_use[p] + 1;
+      gen_slot_ok[slot] = 1;
+    end
+    gen_vtx_n += nv;
+    gen_tri_n += n;
+    next_slot = 8'(slot0 + nv);
+  endfunction
+
   function bit [31:0] random_box(int cx, int cy, int tiles_x);
     int kind;
     int x0;
@@ -564,6 +690,7 @@ module duxbury_pbc_tb;
   int vtx_gap_pct;
   int tri_gap_pct;
   bit culler_drop = 0;
+  longint unsigned vtx_hold_cycles;
 
   // fabric model
   bit [255:0] mem_data [bit [34:0]];
@@ -792,6 +919,7 @@ module duxbury_pbc_tb;
     ref_tri_t r;
     vtx_hold = vtx_valid && !vtx_ready;
     tri_hold = tri_valid && !tri_ready;
+    if (vtx_hold && rst_core_n) vtx_hold_cycles++;
 
     if (tri_valid && tri_ready) begin
       r.r0 = ref_window[tri_slot0];
@@ -2084,6 +2212,91 @@ module duxbury_pbc_tb;
     reg_expect(RESTARTS_ADDR, 1 + n_restart, "RESTARTS of the workload");
   endtask
 
+  // rates along a strip at one triangle a clock
+  function automatic real period_extra(longint unsigned first, int period, int periods);
+    longint unsigned span;
+    if (first + period * (periods + 1) >= tri_cycles.size()) return 99.0;
+    span = tri_cycles[first + period * (periods + 1)] - tri_cycles[first + period];
+    return real'(longint'(span) - longint'(period * periods)) / real'(periods);
+  endfunction
+
+  task automatic test_strip();
+    cfg_t c;
+    longint unsigned first;
+    longint unsigned holds;
+    int period;
+    int periods;
+    real x;
+    real y;
+    real r;
+    int bad;
+    box_t fp;
+    c = default_cfg();
+    apply_cfg(c);
+    fabric_fast();
+    period = 108;
+    periods = 16;
+
+    // a restart every period, 16 periods of 108 meet every block phase
+    frame_start();
+    g.next_slot = 0;
+    first = tri_done;
+    holds = vtx_hold_cycles;
+    g.gen_lead_strip(period * (periods + 1) + 24, period, 0, 8, 0, 0);
+    wait_culler(40000);
+    x = period_extra(first, period, periods);
+    report_stalls("restart strip stalls", first + period, period * periods, 1);
+    $display("restart strip: %0d vertex port wait cycles", vtx_hold_cycles - holds);
+    frame_finish();
+    reg_expect(RESTARTS_ADDR, periods + 2, "RESTARTS of the restart strip");
+    $display("FIGURE strip_restart_extra_cycles %0.4f", x);
+    if (x > 2.0) fail($sformatf("a restart inside a strip costs %0.4f cycles, the bound is 2", x));
+
+    // bank conflicts once a period
+    // 8 slots of one parity are written in a row, then 8 of the other, while the coder reads one new vertex a
+    // clock from alternating banks. A bank drains only while the read uses the other one, so at most 4 of a
+    // run drain and the three-entry buffer overflows. Each run thus forces one conflict, two a period.
+    frame_start();
+    g.next_slot = 0;
+    first = tri_done;
+    holds = vtx_hold_cycles;
+    g.gen_lead_strip(period * (periods + 1) + 24, 0, period, 16, 0, 0);
+    wait_culler(40000);
+    y = period_extra(first, period, periods) / 2.0;
+    report_stalls("conflict strip stalls", first + period, period * periods, 1);
+    $display("conflict strip: %0d vertex port wait cycles", vtx_hold_cycles - holds);
+    frame_finish();
+    reg_expect(RESTARTS_ADDR, 1, "RESTARTS of the conflict strip");
+    $display("FIGURE strip_conflict_extra_cycles %0.4f", y);
+    if (y > 2.0) fail($sformatf("a window bank conflict inside a strip costs %0.4f cycles, the bound is 2", y));
+
+    // write-out envelope: 50 blocks of 64 triangles at 32 bits, 28 tile entries each
+    c.block_base = 40'h00_1000_0000;
+    apply_cfg(c);
+    frame_start();
+    g.next_slot = 0;
+    first = tri_done;
+    g.gen_lead_strip(3200, 0, 0, 8, 1, 1);
+    wait_culler(40000);
+    r = rate(first + 64, 64 * 48);
+    report_stalls("envelope strip stalls", first + 64, 64 * 48, 1);
+    frame_finish();
+    bad = 0;
+    foreach (dblocks[i]) begin
+      fp = clip_box(dblocks[i].fp, 32, 32);
+      if (dblocks[i].ntri != 64 || dblocks[i].width != 32 || dblocks[i].size != 36 || box_area(fp) != 28) begin
+        bad++;
+        if (bad <= 4) fail($sformatf("envelope block %0d: %0d triangles, width %0d, %0d beats, footprint %h", i,
+          dblocks[i].ntri, dblocks[i].width, dblocks[i].size, dblocks[i].fp));
+      end
+    end
+    if (dblocks.size() != 50 || exp_entries != 28 * 50 || exp_links != 0) begin
+      fail($sformatf("envelope frame: %0d blocks, %0d entries, %0d links, expected 50, 1400 and 0", dblocks.size(), exp_entries, exp_links));
+    end
+    $display("FIGURE envelope32_cycles_per_triangle %0.4f", r);
+    if (r > 1.0) fail($sformatf("32-bit blocks with 28 entries at %0.4f cycles a triangle, the rate is 1.0", r));
+  endtask
+
   // image comparison against the model's cases
   task automatic run_case(input string name);
     int fd;
@@ -3253,7 +3466,8 @@ module duxbury_pbc_tb;
   endtask
 
   // one process per test
-  string test_names [9] = '{"workload", "image", "random", "errors", "footprint", "commands", "resets", "review", "regs"};
+  string test_names [10] = '{"workload", "image", "random", "errors", "footprint", "commands", "resets", "review", "regs",
+    "strip"};
   bit test_go = 0;
   bit test_over = 0;
   bit known;
@@ -3331,6 +3545,14 @@ module duxbury_pbc_tb;
     end
   end
 
+  initial begin
+    wait (test_go);
+    if (test_name == "strip") begin
+      test_strip();
+      test_over = 1;
+    end
+  end
+
   // main
   initial begin
     test_go = 0;
@@ -3374,6 +3596,7 @@ module duxbury_pbc_tb;
     vtx_gap_pct = 0;
     tri_gap_pct = 0;
     culler_drop = 0;
+    vtx_hold_cycles = 0;
     g.gen_serial = 0;
     g.gen_vtx_n = 0;
     g.gen_tri_n = 0;
