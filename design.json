@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=review",
       "+test=regs",
-      "+test=strip"
+      "+test=strip",
+      "+test=fabric"
     ]
   },
   "spec": "doc/specification.rst",

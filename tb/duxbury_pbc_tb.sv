@@ -585,7 +585,8 @@ module duxbury_pbc_tb;
     tri_slot1 = tri_slot1_q;
     tri_slot2 = tri_slot2_q;
     tri_bbox = tri_bbox_q;
-    m_axi_awready = m_axi_awready_q;
+    // the WVALID-first slave answers the address in the cycle in which it sees data
+    m_axi_awready = (aw_ready_mode == 3) ? m_axi_wvalid : m_axi_awready_q;
     m_axi_wready = m_axi_wready_q;
     m_axi_bvalid = m_axi_bvalid_q;
     m_axi_bresp = m_axi_bresp_q;
@@ -661,6 +662,12 @@ module duxbury_pbc_tb;
     bit [1:0] resp;
   } b_t;
 
+  typedef struct {
+    bit [255:0] data;
+    bit [31:0] strb;
+    bit last;
+  } w_t;
+
   // bench state
   real period_ns;
   string test_name;
@@ -697,6 +704,11 @@ module duxbury_pbc_tb;
   bit [31:0] mem_mask [bit [34:0]];
   aw_t aw_q [$];
   b_t b_q [$];
+  w_t w_q [$];
+  int w_q_bursts;
+  int w_idle;
+  bit w_hang;
+  bit w_hang_recover;
   int aw_ready_mode;
   int aw_ready_pct;
   int aw_ready_delay;
@@ -725,6 +737,8 @@ module duxbury_pbc_tb;
   bit check_w_bubbles;
   int w_bubbles;
   longint unsigned entry_first_cycle [int];
+  bit [255:0] order_data [bit [34:0]];
+  bit [31:0] order_mask [bit [34:0]];
 
   // register port
   bit [31:0] shadow [bit [11:0]];
@@ -1089,6 +1103,9 @@ module duxbury_pbc_tb;
     if (!rst_core_n || !checks_on) begin
       aw_q.delete();
       b_q.delete();
+      w_q.delete();
+      w_q_bursts = 0;
+      w_idle = 0;
       m_axi_bvalid_q <= 0;
       m_axi_bresp_q <= 0;
       m_axi_awready_q <= checks_on ? 1'b0 : rnd(RNG_AXI);
@@ -1148,35 +1165,58 @@ module duxbury_pbc_tb;
         w_bubbles++;
       end
       if (m_axi_wvalid && m_axi_wready) begin
-        if (aw_q.size() == 0) begin
-          fail("W beat beyond the lengths of the issued bursts");
-        end else begin
-          a = aw_q[0];
-          beat_addr = {a.addr[39:5], 5'b0} + 40'(32 * a.done);
-          if (m_axi_wlast != (a.done == a.len)) begin
-            fail($sformatf("wlast %0d on beat %0d of a burst of %0d", m_axi_wlast, a.done, a.len + 1));
-          end
-          if (a.done == 0 && a.addr[4] && m_axi_wstrb[15:0] != 0) begin
-            fail("strobes below the start address of an unaligned burst");
-          end
-          mem_write(beat_addr, m_axi_wdata, m_axi_wstrb);
-          aw_q[0].done = a.done + 1;
-          w_in_burst = (a.done != a.len);
-          if (a.done == a.len) begin
-            void'(aw_q.pop_front());
-            b.due = cycle + urange(RNG_AXI, b_delay_min, b_delay_max);
-            b.resp = (burst_count == err_burst) ? err_resp : 2'b00;
-            if (frame_active && in_range({a.addr[39:5], 5'b0}, frame_cfg.dump_base, 256 * 32)) begin
-              if (dump_burst_count == err_dump_burst) b.resp = err_resp;
-              dump_burst_count++;
-            end
-            burst_count++;
-            b_q.push_back(b);
-          end
-        end
+        w_t beat;
+        beat.data = m_axi_wdata;
+        beat.strb = m_axi_wstrb;
+        beat.last = m_axi_wlast;
+        w_q.push_back(beat);
+        if (m_axi_wlast) w_q_bursts++;
+        w_in_burst = !m_axi_wlast;
         w_waited = 0;
-      end else if (m_axi_wvalid) begin
-        w_waited++;
+        w_idle = 0;
+      end else begin
+        if (m_axi_wvalid) w_waited++;
+        if (m_axi_awvalid || m_axi_wvalid || aw_q.size() > 0) w_idle++;
+        else w_idle = 0;
+      end
+
+      // beats meet their burst's address, which may come after them
+      while (aw_q.size() > 0 && w_q.size() > 0) begin
+        w_t beat;
+        beat = w_q.pop_front();
+        if (beat.last) w_q_bursts--;
+        a = aw_q[0];
+        beat_addr = {a.addr[39:5], 5'b0} + 40'(32 * a.done);
+        if (beat.last != (a.done == a.len)) begin
+          fail($sformatf("wlast %0d on beat %0d of a burst of %0d", beat.last, a.done, a.len + 1));
+        end
+        if (a.done == 0 && a.addr[4] && beat.strb[15:0] != 0) begin
+          fail("strobes below the start address of an unaligned burst");
+        end
+        mem_write(beat_addr, beat.data, beat.strb);
+        aw_q[0].done = a.done + 1;
+        if (a.done == a.len) begin
+          void'(aw_q.pop_front());
+          b.due = cycle + urange(RNG_AXI, b_delay_min, b_delay_max);
+          b.resp = (burst_count == err_burst) ? err_resp : 2'b00;
+          if (frame_active && in_range({a.addr[39:5], 5'b0}, frame_cfg.dump_base, 256 * 32)) begin
+            if (dump_burst_count == err_dump_burst) b.resp = err_resp;
+            dump_burst_count++;
+          end
+          burst_count++;
+          b_q.push_back(b);
+        end
+      end
+
+      // a write that makes no progress on W is a hang
+      if (w_idle == 20000) begin
+        fail($sformatf("no W transfer for 20000 cycles with a write pending: awvalid %0d wvalid %0d, %0d addresses and %0d beats held",
+          m_axi_awvalid, m_axi_wvalid, aw_q.size(), w_q.size()));
+        w_hang = 1;
+        if (!w_hang_recover) begin
+          $display("BENCH FAIL");
+          $finish;
+        end
       end
 
       // response channel
@@ -1201,7 +1241,11 @@ module duxbury_pbc_tb;
         end
       end
 
-      m_axi_awready_q <= ready_next(aw_ready_mode, aw_ready_pct, aw_ready_delay, aw_waited, m_axi_awvalid && !m_axi_awready);
+      if (aw_ready_mode == 4) begin
+        m_axi_awready_q <= (w_q_bursts > 0);
+      end else begin
+        m_axi_awready_q <= ready_next(aw_ready_mode, aw_ready_pct, aw_ready_delay, aw_waited, m_axi_awvalid && !m_axi_awready);
+      end
       m_axi_wready_q <= ready_next(w_ready_mode, w_ready_pct, w_ready_delay, w_waited, m_axi_wvalid && !m_axi_wready);
 
       prev_awvalid = m_axi_awvalid;
@@ -2092,6 +2136,7 @@ module duxbury_pbc_tb;
       fail($sformatf("frame ended with STATUS %h", st));
     end
     if (aw_q.size() != 0 || b_q.size() != 0) fail("DONE before every burst had its response");
+    if (w_q.size() != 0) fail($sformatf("DONE with %0d W beats that no burst address claimed", w_q.size()));
     check_frame(frame_cfg, 1);
     reg_write(STATUS_ADDR, 32'h70);
     frame_active = 0;
@@ -2105,6 +2150,7 @@ module duxbury_pbc_tb;
     end
     wait_core(4);
     if (aw_q.size() != 0 || b_q.size() != 0) fail("ERROR before every issued burst was completed and answered");
+    if (w_q.size() != 0) fail($sformatf("ERROR with %0d W beats that no burst address claimed", w_q.size()));
     frame_active = 0;
     reg_write(STATUS_ADDR, 32'h70);
     reg_expect(STATUS_ADDR, 32'h0, "STATUS after clearing the error");
@@ -2156,6 +2202,12 @@ module duxbury_pbc_tb;
     b_delay_max = b_delay_min + urange(RNG_GEN, 0, 40);
     err_burst = -1;
     err_dump_burst = -1;
+
+    // slaves that take data before the address
+    if (chance(RNG_GEN, 25)) begin
+      aw_ready_mode = urange(RNG_GEN, 3, 4);
+      w_ready_mode = 0;
+    end
   endfunction
 
   function automatic real rate(longint unsigned first, longint unsigned count);
@@ -2295,6 +2347,78 @@ module duxbury_pbc_tb;
     end
     $display("FIGURE envelope32_cycles_per_triangle %0.4f", r);
     if (r > 1.0) fail($sformatf("32-bit blocks with 28 entries at %0.4f cycles a triangle, the rate is 1.0", r));
+  endtask
+
+  // write slaves that take data before the address
+  task automatic fabric_order_frame(input string what, input bit compare);
+    bit [31:0] st;
+    longint unsigned start;
+    int mism;
+    frame_start();
+    g.next_slot = 0;
+    g.gen_lead_strip(300, 108, 0, 8, 0, 0);
+    start = cycle;
+    while ((g.vq.size() > 0 || g.tq.size() > 0) && !w_hang && cycle - start < 100000) wait_core(16);
+    st = 0;
+    if (!w_hang) begin
+      reg_write(CTRL_ADDR, 32'h2);
+      while (!w_hang && cycle - start < 100000) begin
+        reg_read(STATUS_ADDR, st);
+        if (st[4] || st[5]) break;
+        wait_core(16);
+      end
+    end
+
+    // a hang leaves the core to a reset
+    if (w_hang || !st[4]) begin
+      fail($sformatf("%s: frame did not complete, STATUS %h", what, st));
+      core_reset_pulse(40);
+      after_core_reset();
+      w_hang = 0;
+      reg_write(STATUS_ADDR, 32'h70);
+      return;
+    end
+    if (st[5] || st[2:0] != STATE_IDLE) fail($sformatf("%s: frame ended with STATUS %h", what, st));
+    if (aw_q.size() != 0 || b_q.size() != 0 || w_q.size() != 0) fail($sformatf("%s: DONE with writes still open", what));
+    check_frame(frame_cfg, 1);
+    reg_write(STATUS_ADDR, 32'h70);
+    frame_active = 0;
+    if (!compare) return;
+    mism = 0;
+    foreach (mem_mask[key]) begin
+      if (!order_mask.exists(key) || order_mask[key] != mem_mask[key] || order_data[key] != mem_data[key]) mism++;
+    end
+    if (mism > 0 || mem_mask.num() != order_mask.num()) begin
+      fail($sformatf("%s: %0d of %0d beats differ from the image written through an ordinary fabric (%0d beats)", what,
+        mism, mem_mask.num(), order_mask.num()));
+    end else begin
+      $display("%s: image matches the ordinary fabric's, %0d beats", what, mem_mask.num());
+    end
+  endtask
+
+  task automatic test_fabric();
+    cfg_t c;
+    c = default_cfg();
+    apply_cfg(c);
+    w_hang_recover = 1;
+
+    fabric_fast();
+    fabric_order_frame("ordinary fabric", 0);
+    order_data = mem_data;
+    order_mask = mem_mask;
+
+    // awready follows wvalid, wready always high
+    fabric_fast();
+    aw_ready_mode = 3;
+    fabric_order_frame("WVALID-first slave", 1);
+
+    // all beats of a burst taken before its address
+    fabric_fast();
+    aw_ready_mode = 4;
+    fabric_order_frame("beats-first slave", 1);
+
+    fabric_fast();
+    w_hang_recover = 0;
   endtask
 
   // image comparison against the model's cases
@@ -3466,8 +3590,8 @@ module duxbury_pbc_tb;
   endtask
 
   // one process per test
-  string test_names [10] = '{"workload", "image", "random", "errors", "footprint", "commands", "resets", "review", "regs",
-    "strip"};
+  string test_names [11] = '{"workload", "image", "random", "errors", "footprint", "commands", "resets", "review", "regs",
+    "strip", "fabric"};
   bit test_go = 0;
   bit test_over = 0;
   bit known;
@@ -3553,6 +3677,14 @@ module duxbury_pbc_tb;
     end
   end
 
+  initial begin
+    wait (test_go);
+    if (test_name == "fabric") begin
+      test_fabric();
+      test_over = 1;
+    end
+  end
+
   // main
   initial begin
     test_go = 0;
@@ -3597,6 +3729,8 @@ module duxbury_pbc_tb;
     tri_gap_pct = 0;
     culler_drop = 0;
     vtx_hold_cycles = 0;
+    w_hang = 0;
+    w_hang_recover = 0;
     g.gen_serial = 0;
     g.gen_vtx_n = 0;
     g.gen_tri_n = 0;
