@@ -72,7 +72,7 @@
       "+test=review",
       "+test=regs",
       "+test=strip",
-      "+test=fabric"
+      "+test=conflict"
     ]
   },
   "spec": "doc/specification.rst",

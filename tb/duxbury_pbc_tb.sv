@@ -2279,7 +2279,6 @@ module duxbury_pbc_tb;
     int period;
     int periods;
     real x;
-    real y;
     real r;
     int bad;
     box_t fp;
@@ -2303,24 +2302,6 @@ module duxbury_pbc_tb;
     reg_expect(RESTARTS_ADDR, periods + 2, "RESTARTS of the restart strip");
     $display("FIGURE strip_restart_extra_cycles %0.4f", x);
     if (x > 2.0) fail($sformatf("a restart inside a strip costs %0.4f cycles, the bound is 2", x));
-
-    // bank conflicts once a period
-    // 8 slots of one parity are written in a row, then 8 of the other, while the coder reads one new vertex a
-    // clock from alternating banks. A bank drains only while the read uses the other one, so at most 4 of a
-    // run drain and the three-entry buffer overflows. Each run thus forces one conflict, two a period.
-    frame_start();
-    g.next_slot = 0;
-    first = tri_done;
-    holds = vtx_hold_cycles;
-    g.gen_lead_strip(period * (periods + 1) + 24, 0, period, 16, 0, 0);
-    wait_culler(40000);
-    y = period_extra(first, period, periods) / 2.0;
-    report_stalls("conflict strip stalls", first + period, period * periods, 1);
-    $display("conflict strip: %0d vertex port wait cycles", vtx_hold_cycles - holds);
-    frame_finish();
-    reg_expect(RESTARTS_ADDR, 1, "RESTARTS of the conflict strip");
-    $display("FIGURE strip_conflict_extra_cycles %0.4f", y);
-    if (y > 2.0) fail($sformatf("a window bank conflict inside a strip costs %0.4f cycles, the bound is 2", y));
 
     // write-out envelope: 50 blocks of 64 triangles at 32 bits, 28 tile entries each
     c.block_base = 40'h00_1000_0000;
@@ -2396,7 +2377,7 @@ module duxbury_pbc_tb;
     end
   endtask
 
-  task automatic test_fabric();
+  task automatic fabric_slaves();
     cfg_t c;
     c = default_cfg();
     apply_cfg(c);
@@ -2419,6 +2400,38 @@ module duxbury_pbc_tb;
 
     fabric_fast();
     w_hang_recover = 0;
+  endtask
+
+  task automatic test_conflict();
+    cfg_t c;
+    longint unsigned first;
+    longint unsigned holds;
+    int period;
+    int periods;
+    real y;
+    c = default_cfg();
+    apply_cfg(c);
+    fabric_fast();
+    period = 108;
+    periods = 16;
+
+    // bank conflicts once a period
+    // 8 slots of one parity are written in a row, then 8 of the other, while the coder reads one new vertex a
+    // clock from alternating banks. A bank drains only while the read uses the other one, so at most 4 of a
+    // run drain and the three-entry buffer overflows. Each run thus forces one conflict, two a period.
+    frame_start();
+    g.next_slot = 0;
+    first = tri_done;
+    holds = vtx_hold_cycles;
+    g.gen_lead_strip(period * (periods + 1) + 24, 0, period, 16, 0, 0);
+    wait_culler(40000);
+    y = period_extra(first, period, periods) / 2.0;
+    report_stalls("conflict strip stalls", first + period, period * periods, 1);
+    $display("conflict strip: %0d vertex port wait cycles", vtx_hold_cycles - holds);
+    frame_finish();
+    reg_expect(RESTARTS_ADDR, 1, "RESTARTS of the conflict strip");
+    $display("FIGURE strip_conflict_extra_cycles %0.4f", y);
+    if (y > 2.0) fail($sformatf("a window bank conflict inside a strip costs %0.4f cycles, the bound is 2", y));
   endtask
 
   // image comparison against the model's cases
@@ -2575,6 +2588,9 @@ module duxbury_pbc_tb;
     g.gen_serial = 1;
     foreach (names[i]) run_case(names[i]);
     g.gen_serial = 0;
+
+    // the same strip frame through slaves that take W before AW
+    fabric_slaves();
   endtask
 
   // random meshes and backpressure
@@ -3591,7 +3607,7 @@ module duxbury_pbc_tb;
 
   // one process per test
   string test_names [11] = '{"workload", "image", "random", "errors", "footprint", "commands", "resets", "review", "regs",
-    "strip", "fabric"};
+    "strip", "conflict"};
   bit test_go = 0;
   bit test_over = 0;
   bit known;
@@ -3679,8 +3695,8 @@ module duxbury_pbc_tb;
 
   initial begin
     wait (test_go);
-    if (test_name == "fabric") begin
-      test_fabric();
+    if (test_name == "conflict") begin
+      test_conflict();
       test_over = 1;
     end
   end
