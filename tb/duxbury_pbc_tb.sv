@@ -190,6 +190,7 @@ class pbc_mesh_gen;
     int v;
     int k0;
     int dep;
+    int lead_vertices;
     int blk;
     int j;
     bit [7:0] slot0;
@@ -275,10 +276,17 @@ class pbc_mesh_gen;
     end
 
     // triangles wait for their vertices' transfers
+    // the first also waits for every vertex offered at the start, so the vertex stream does lead by lead
+    // triangles; the two streams then move one transfer a clock each and would keep only the lead they started with
+    lead_vertices = 0;
+    for (int p = 0; p < nv; p++) begin
+      if (use_of[p] <= lead) lead_vertices++;
+    end
     for (int k = 0; k < n; k++) begin
       dep = pos_of[tv[3 * k]];
       if (pos_of[tv[3 * k + 1]] > dep) dep = pos_of[tv[3 * k + 1]];
       if (pos_of[tv[3 * k + 2]] > dep) dep = pos_of[tv[3 * k + 2]];
+      if (k == 0 && lead_vertices - 1 > dep) dep = lead_vertices - 1;
       ti.s0 = 8'(slot0 + tv[3 * k]);
       ti.s1 = 8'(slot0 + tv[3 * k + 1]);
       ti.s2 = 8'(slot0 + tv[3 * k + 2]);
