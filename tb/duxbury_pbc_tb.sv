@@ -705,7 +705,9 @@ module duxbury_pbc_tb;
   int vtx_gap_pct;
   int tri_gap_pct;
   bit culler_drop = 0;
-  longint unsigned vtx_hold_cycles;
+  longint unsigned vtx_held_at [$];
+  longint unsigned tri_held_at [$];
+  longint unsigned tri_waiting_at [$];
 
   // fabric model
   bit [255:0] mem_data [bit [34:0]];
@@ -941,7 +943,11 @@ module duxbury_pbc_tb;
     ref_tri_t r;
     vtx_hold = vtx_valid && !vtx_ready;
     tri_hold = tri_valid && !tri_ready;
-    if (vtx_hold && rst_core_n) vtx_hold_cycles++;
+    if (rst_core_n && frame_active) begin
+      if (vtx_hold) vtx_held_at.push_back(cycle);
+      if (tri_hold) tri_held_at.push_back(cycle);
+      if (!tri_valid && g.tq.size() > 0) tri_waiting_at.push_back(cycle);
+    end
 
     if (tri_valid && tri_ready) begin
       r.r0 = ref_window[tri_slot0];
@@ -2280,10 +2286,34 @@ module duxbury_pbc_tb;
     return real'(longint'(span) - longint'(period * periods)) / real'(periods);
   endfunction
 
+  function automatic int cycles_within(ref longint unsigned at [$], longint unsigned from, longint unsigned to);
+    int n;
+    n = 0;
+    foreach (at[i]) if (at[i] >= from && at[i] < to) n++;
+    return n;
+  endfunction
+
+  // where the lost cycles of a measured stretch went, seen at the culler ports
+  function automatic void report_ports(string what, longint unsigned first, int count);
+    longint unsigned from;
+    longint unsigned to;
+    if (first + count >= tri_cycles.size()) return;
+    from = tri_cycles[first];
+    to = tri_cycles[first + count];
+    $display("%s: %0d cycles for %0d triangles, a triangle waiting for its vertices in %0d, tri_ready low in %0d, vtx_ready low against a vertex in %0d",
+      what, to - from, count, cycles_within(tri_waiting_at, from, to), cycles_within(tri_held_at, from, to),
+      cycles_within(vtx_held_at, from, to));
+  endfunction
+
+  function automatic void clear_port_records();
+    vtx_held_at.delete();
+    tri_held_at.delete();
+    tri_waiting_at.delete();
+  endfunction
+
   task automatic test_strip();
     cfg_t c;
     longint unsigned first;
-    longint unsigned holds;
     int period;
     int periods;
     real x;
@@ -2300,12 +2330,12 @@ module duxbury_pbc_tb;
     frame_start();
     g.next_slot = 0;
     first = tri_done;
-    holds = vtx_hold_cycles;
+    clear_port_records();
     g.gen_lead_strip(period * (periods + 1) + 24, period, 0, 8, 0, 0);
     wait_culler(40000);
     x = period_extra(first, period, periods);
     report_stalls("restart strip stalls", first + period, period * periods, 1);
-    $display("restart strip: %0d vertex port wait cycles", vtx_hold_cycles - holds);
+    report_ports("restart strip", first + period, period * periods);
     frame_finish();
     reg_expect(RESTARTS_ADDR, periods + 2, "RESTARTS of the restart strip");
     $display("FIGURE strip_restart_extra_cycles %0.4f", x);
@@ -2410,12 +2440,44 @@ module duxbury_pbc_tb;
     w_hang_recover = 0;
   endtask
 
+  // bank conflicts of a write order against one read a clock from alternating banks
+  // A conflict is a cycle in which the three-entry buffer holds entries of the read's bank only, so nothing drains
+  // and the next write has to wait. It is counted when that write lies in from to to-1.
+  function automatic int forced_conflicts(ref bit banks [$], input int phase, input int from, input int to);
+    bit entry [$];
+    int next;
+    int n;
+    int t;
+    next = 0;
+    n = 0;
+    t = 0;
+    while (next < banks.size()) begin
+      foreach (entry[i]) begin
+        if (entry[i] != 1'((t + phase) % 2)) begin
+          entry.delete(i);
+          break;
+        end
+      end
+      if (entry.size() < 3) begin
+        entry.push_back(banks[next]);
+        next++;
+      end else if (next >= from && next < to) begin
+        n++;
+      end
+      t++;
+    end
+    return n;
+  endfunction
+
   task automatic test_conflict();
     cfg_t c;
     longint unsigned first;
-    longint unsigned holds;
+    bit banks [$];
     int period;
     int periods;
+    int conflicts;
+    int other;
+    real extra;
     real y;
     c = default_cfg();
     apply_cfg(c);
@@ -2423,21 +2485,33 @@ module duxbury_pbc_tb;
     period = 108;
     periods = 16;
 
-    // bank conflicts once a period
-    // 8 slots of one parity are written in a row, then 8 of the other, while the coder reads one new vertex a
-    // clock from alternating banks. A bank drains only while the read uses the other one, so at most 4 of a
-    // run drain and the three-entry buffer overflows. Each run thus forces one conflict, two a period.
+    // bank conflicts
+    // Once a period 8 slots of one parity are written in a row, then 8 of the other, while the coder reads one
+    // new vertex a clock from alternating banks. A bank drains only while the read uses the other one, so the
+    // buffer fills and meets reads of its bank several times in each run. The count comes from the bank rule run
+    // over this write order, in the read phase that gives fewer. A write held at the vertex port delays the
+    // triangle that names it, so the cost is taken at the triangle port whichever stream waits.
     frame_start();
     g.next_slot = 0;
     first = tri_done;
-    holds = vtx_hold_cycles;
+    clear_port_records();
     g.gen_lead_strip(period * (periods + 1) + 24, 0, period, 16, 0, 0);
+    foreach (g.vq[i]) banks.push_back(g.vq[i].slot[0]);
+    conflicts = forced_conflicts(banks, 0, period, period * (periods + 1));
+    other = forced_conflicts(banks, 1, period, period * (periods + 1));
+    if (other < conflicts) conflicts = other;
     wait_culler(40000);
-    y = period_extra(first, period, periods) / 2.0;
+    extra = period_extra(first, period, periods) * periods;
     report_stalls("conflict strip stalls", first + period, period * periods, 1);
-    $display("conflict strip: %0d vertex port wait cycles", vtx_hold_cycles - holds);
+    report_ports("conflict strip", first + period, period * periods);
     frame_finish();
     reg_expect(RESTARTS_ADDR, 1, "RESTARTS of the conflict strip");
+    $display("conflict strip: %0.0f cycles over the rate for %0d bank conflicts", extra, conflicts);
+    if (conflicts < periods) begin
+      fail($sformatf("conflict strip: the write order forces %0d bank conflicts, at least one a period expected", conflicts));
+      conflicts = periods;
+    end
+    y = extra / real'(conflicts);
     $display("FIGURE strip_conflict_extra_cycles %0.4f", y);
     if (y > 2.0) fail($sformatf("a window bank conflict inside a strip costs %0.4f cycles, the bound is 2", y));
   endtask
@@ -3752,7 +3826,6 @@ module duxbury_pbc_tb;
     vtx_gap_pct = 0;
     tri_gap_pct = 0;
     culler_drop = 0;
-    vtx_hold_cycles = 0;
     w_hang = 0;
     w_hang_recover = 0;
     g.gen_serial = 0;
