@@ -2317,9 +2317,6 @@ module duxbury_pbc_tb;
     int period;
     int periods;
     real x;
-    real r;
-    int bad;
-    box_t fp;
     c = default_cfg();
     apply_cfg(c);
     fabric_fast();
@@ -2340,10 +2337,19 @@ module duxbury_pbc_tb;
     reg_expect(RESTARTS_ADDR, periods + 2, "RESTARTS of the restart strip");
     $display("FIGURE strip_restart_extra_cycles %0.4f", x);
     if (x > 2.0) fail($sformatf("a restart inside a strip costs %0.4f cycles, the bound is 2", x));
+  endtask
 
-    // write-out envelope: 50 blocks of 64 triangles at 32 bits, 28 tile entries each
+  // write-out envelope: 50 blocks of 64 triangles at 32 bits, 28 tile entries each
+  task automatic envelope_32();
+    cfg_t c;
+    longint unsigned first;
+    real r;
+    int bad;
+    box_t fp;
+    c = default_cfg();
     c.block_base = 40'h00_1000_0000;
     apply_cfg(c);
+    fabric_fast();
     frame_start();
     g.next_slot = 0;
     first = tri_done;
@@ -3373,6 +3379,9 @@ module duxbury_pbc_tb;
     frame_finish();
     c.drain_idle = 64;
     apply_cfg(c);
+
+    // 32-bit blocks at the edge of the write-out envelope
+    envelope_32();
   endtask
 
   // register port
