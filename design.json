@@ -70,7 +70,9 @@
       "+test=commands",
       "+test=resets",
       "+test=review",
-      "+test=regs"
+      "+test=regs",
+      "+test=strip",
+      "+test=conflict"
     ]
   },
   "spec": "doc/specification.rst",

@@ -173,6 +173,140 @@ class pbc_mesh_gen;
     end
   endfunction
 
+  // strip over slots taken in order, each vertex offered lead triangles before its first use, with a restart
+  // of three new slots every period triangles and, once every group_every triangles, 16 slots written even
+  // offsets first
+  function void gen_lead_strip(int n, int period, int group_every, int lead, bit wide, int box_mode);
+    int use_of [$];
+    int last_use [$];
+    int order [$];
+    int pos_of [$];
+    int tv [$];
+    bit [31:0] tbox [$];
+    int e0;
+    int e1;
+    int nv;
+    int v0;
+    int v;
+    int k0;
+    int dep;
+    int lead_vertices;
+    int blk;
+    int j;
+    bit [7:0] slot0;
+    bit [7:0] slot;
+    bit [31:0] x;
+    longint unsigned vbase;
+    longint unsigned tbase;
+    vtx_item_t vi;
+    tri_item_t ti;
+    slot0 = next_slot;
+    vbase = gen_vtx_n;
+    tbase = gen_tri_n;
+
+    // triangles over vertex numbers in order of first use
+    nv = 0;
+    for (int k = 0; k < n; k++) begin
+      if (k == 0 || (period > 0 && k % period == 0)) begin
+        for (int i = 0; i < 3; i++) begin
+          use_of.push_back(k);
+          last_use.push_back(k);
+        end
+        tv.push_back(nv);
+        tv.push_back(nv + 1);
+        tv.push_back(nv + 2);
+        e0 = nv + 1;
+        e1 = nv + 2;
+        nv += 3;
+      end else begin
+        use_of.push_back(k);
+        last_use.push_back(k);
+        tv.push_back(e0);
+        tv.push_back(e1);
+        tv.push_back(nv);
+        last_use[e0] = k;
+        last_use[e1] = k;
+        e0 = e1;
+        e1 = nv;
+        nv++;
+      end
+      // one tile a triangle, in a 4 x 4 area or in a 4 x 7 rectangle that moves every 64 triangles
+      if (box_mode == 0) begin
+        tbox.push_back(make_box(2 + k % 4, 3 + (k / 4) % 4, 2 + k % 4, 3 + (k / 4) % 4));
+      end else begin
+        blk = k / 64;
+        j = k % 64;
+        tbox.push_back(make_box(4 * (blk % 8) + j % 4, 7 * ((blk / 8) % 4) + (j / 4) % 7,
+          4 * (blk % 8) + j % 4, 7 * ((blk / 8) % 4) + (j / 4) % 7));
+      end
+    end
+
+    // write order
+    for (int p = 0; p < nv; p++) order.push_back(p);
+    if (group_every > 0) begin
+      for (k0 = group_every / 2; k0 < n; k0 += group_every) begin
+        v0 = tv[3 * k0 + 2];
+        if (v0 + 16 > nv) break;
+        for (int i = 0; i < 8; i++) begin
+          order[v0 + i] = v0 + 2 * i;
+          order[v0 + 8 + i] = v0 + 2 * i + 1;
+        end
+      end
+    end
+    for (int p = 0; p < nv; p++) pos_of.push_back(0);
+    for (int p = 0; p < nv; p++) pos_of[order[p]] = p;
+
+    // vertices: the write time goes with the position, the slot with the vertex
+    for (int p = 0; p < nv; p++) begin
+      v = order[p];
+      slot = 8'(slot0 + v);
+      dep = use_of[p] - lead;
+      if (dep < 0) dep = 0;
+      vi.dep = tbase + longint'(dep);
+      if (v >= 256) begin
+        if (tbase + last_use[v - 256] + 1 > vi.dep) vi.dep = tbase + last_use[v - 256] + 1;
+      end else if (slot_tri_dep[slot] > vi.dep) begin
+        vi.dep = slot_tri_dep[slot];
+      end
+      // wide places every other vertex 2^30 away, which needs 32 bits
+      x = wide ? ((v % 2) ? 32'h4000_0000 : 32'h0) + 32'(v % 64) : 32'((v % 32) * 3);
+      vi.slot = slot;
+      vi.rec = {32'(v) ^ 32'h5A00_0000, 32'(500 + v % 8), 32'((v % 2) * 40), x};
+      vq.push_back(vi);
+    end
+
+    // triangles wait for their vertices' transfers
+    // the first also waits for every vertex offered at the start, so the vertex stream does lead by lead
+    // triangles; the two streams then move one transfer a clock each and would keep only the lead they started with
+    lead_vertices = 0;
+    for (int p = 0; p < nv; p++) begin
+      if (use_of[p] <= lead) lead_vertices++;
+    end
+    for (int k = 0; k < n; k++) begin
+      dep = pos_of[tv[3 * k]];
+      if (pos_of[tv[3 * k + 1]] > dep) dep = pos_of[tv[3 * k + 1]];
+      if (pos_of[tv[3 * k + 2]] > dep) dep = pos_of[tv[3 * k + 2]];
+      if (k == 0 && lead_vertices - 1 > dep) dep = lead_vertices - 1;
+      ti.s0 = 8'(slot0 + tv[3 * k]);
+      ti.s1 = 8'(slot0 + tv[3 * k + 1]);
+      ti.s2 = 8'(slot0 + tv[3 * k + 2]);
+      ti.bbox = tbox[k];
+      ti.dep = vbase + longint'(dep) + 1;
+      tq.push_back(ti);
+    end
+
+    // generator state for what follows
+    for (int p = 0; p < nv; p++) begin
+      slot = 8'(slot0 + p);
+      slot_vtx_idx[slot] = vbase + pos_of[p];
+      slot_tri_dep[slot] = tbase + last_use[p] + 1;
+      gen_slot_ok[slot] = 1;
+    end
+    gen_vtx_n += nv;
+    gen_tri_n += n;
+    next_slot = 8'(slot0 + nv);
+  endfunction
+
   function bit [31:0] random_box(int cx, int cy, int tiles_x);
     int kind;
     int x0;
@@ -459,7 +593,8 @@ module duxbury_pbc_tb;
     tri_slot1 = tri_slot1_q;
     tri_slot2 = tri_slot2_q;
     tri_bbox = tri_bbox_q;
-    m_axi_awready = m_axi_awready_q;
+    // the WVALID-first slave answers the address in the cycle in which it sees data
+    m_axi_awready = (aw_ready_mode == 3) ? m_axi_wvalid : m_axi_awready_q;
     m_axi_wready = m_axi_wready_q;
     m_axi_bvalid = m_axi_bvalid_q;
     m_axi_bresp = m_axi_bresp_q;
@@ -535,6 +670,12 @@ module duxbury_pbc_tb;
     bit [1:0] resp;
   } b_t;
 
+  typedef struct {
+    bit [255:0] data;
+    bit [31:0] strb;
+    bit last;
+  } w_t;
+
   // bench state
   real period_ns;
   string test_name;
@@ -564,12 +705,20 @@ module duxbury_pbc_tb;
   int vtx_gap_pct;
   int tri_gap_pct;
   bit culler_drop = 0;
+  longint unsigned vtx_held_at [$];
+  longint unsigned tri_held_at [$];
+  longint unsigned tri_waiting_at [$];
 
   // fabric model
   bit [255:0] mem_data [bit [34:0]];
   bit [31:0] mem_mask [bit [34:0]];
   aw_t aw_q [$];
   b_t b_q [$];
+  w_t w_q [$];
+  int w_q_bursts;
+  int w_idle;
+  bit w_hang;
+  bit w_hang_recover;
   int aw_ready_mode;
   int aw_ready_pct;
   int aw_ready_delay;
@@ -598,6 +747,8 @@ module duxbury_pbc_tb;
   bit check_w_bubbles;
   int w_bubbles;
   longint unsigned entry_first_cycle [int];
+  bit [255:0] order_data [bit [34:0]];
+  bit [31:0] order_mask [bit [34:0]];
 
   // register port
   bit [31:0] shadow [bit [11:0]];
@@ -792,6 +943,11 @@ module duxbury_pbc_tb;
     ref_tri_t r;
     vtx_hold = vtx_valid && !vtx_ready;
     tri_hold = tri_valid && !tri_ready;
+    if (rst_core_n && frame_active) begin
+      if (vtx_hold) vtx_held_at.push_back(cycle);
+      if (tri_hold) tri_held_at.push_back(cycle);
+      if (!tri_valid && g.tq.size() > 0) tri_waiting_at.push_back(cycle);
+    end
 
     if (tri_valid && tri_ready) begin
       r.r0 = ref_window[tri_slot0];
@@ -961,6 +1117,9 @@ module duxbury_pbc_tb;
     if (!rst_core_n || !checks_on) begin
       aw_q.delete();
       b_q.delete();
+      w_q.delete();
+      w_q_bursts = 0;
+      w_idle = 0;
       m_axi_bvalid_q <= 0;
       m_axi_bresp_q <= 0;
       m_axi_awready_q <= checks_on ? 1'b0 : rnd(RNG_AXI);
@@ -1020,35 +1179,58 @@ module duxbury_pbc_tb;
         w_bubbles++;
       end
       if (m_axi_wvalid && m_axi_wready) begin
-        if (aw_q.size() == 0) begin
-          fail("W beat beyond the lengths of the issued bursts");
-        end else begin
-          a = aw_q[0];
-          beat_addr = {a.addr[39:5], 5'b0} + 40'(32 * a.done);
-          if (m_axi_wlast != (a.done == a.len)) begin
-            fail($sformatf("wlast %0d on beat %0d of a burst of %0d", m_axi_wlast, a.done, a.len + 1));
-          end
-          if (a.done == 0 && a.addr[4] && m_axi_wstrb[15:0] != 0) begin
-            fail("strobes below the start address of an unaligned burst");
-          end
-          mem_write(beat_addr, m_axi_wdata, m_axi_wstrb);
-          aw_q[0].done = a.done + 1;
-          w_in_burst = (a.done != a.len);
-          if (a.done == a.len) begin
-            void'(aw_q.pop_front());
-            b.due = cycle + urange(RNG_AXI, b_delay_min, b_delay_max);
-            b.resp = (burst_count == err_burst) ? err_resp : 2'b00;
-            if (frame_active && in_range({a.addr[39:5], 5'b0}, frame_cfg.dump_base, 256 * 32)) begin
-              if (dump_burst_count == err_dump_burst) b.resp = err_resp;
-              dump_burst_count++;
-            end
-            burst_count++;
-            b_q.push_back(b);
-          end
-        end
+        w_t beat;
+        beat.data = m_axi_wdata;
+        beat.strb = m_axi_wstrb;
+        beat.last = m_axi_wlast;
+        w_q.push_back(beat);
+        if (m_axi_wlast) w_q_bursts++;
+        w_in_burst = !m_axi_wlast;
         w_waited = 0;
-      end else if (m_axi_wvalid) begin
-        w_waited++;
+        w_idle = 0;
+      end else begin
+        if (m_axi_wvalid) w_waited++;
+        if (m_axi_awvalid || m_axi_wvalid || aw_q.size() > 0) w_idle++;
+        else w_idle = 0;
+      end
+
+      // beats meet their burst's address, which may come after them
+      while (aw_q.size() > 0 && w_q.size() > 0) begin
+        w_t beat;
+        beat = w_q.pop_front();
+        if (beat.last) w_q_bursts--;
+        a = aw_q[0];
+        beat_addr = {a.addr[39:5], 5'b0} + 40'(32 * a.done);
+        if (beat.last != (a.done == a.len)) begin
+          fail($sformatf("wlast %0d on beat %0d of a burst of %0d", beat.last, a.done, a.len + 1));
+        end
+        if (a.done == 0 && a.addr[4] && beat.strb[15:0] != 0) begin
+          fail("strobes below the start address of an unaligned burst");
+        end
+        mem_write(beat_addr, beat.data, beat.strb);
+        aw_q[0].done = a.done + 1;
+        if (a.done == a.len) begin
+          void'(aw_q.pop_front());
+          b.due = cycle + urange(RNG_AXI, b_delay_min, b_delay_max);
+          b.resp = (burst_count == err_burst) ? err_resp : 2'b00;
+          if (frame_active && in_range({a.addr[39:5], 5'b0}, frame_cfg.dump_base, 256 * 32)) begin
+            if (dump_burst_count == err_dump_burst) b.resp = err_resp;
+            dump_burst_count++;
+          end
+          burst_count++;
+          b_q.push_back(b);
+        end
+      end
+
+      // a write that makes no progress on W is a hang
+      if (w_idle == 20000) begin
+        fail($sformatf("no W transfer for 20000 cycles with a write pending: awvalid %0d wvalid %0d, %0d addresses and %0d beats held",
+          m_axi_awvalid, m_axi_wvalid, aw_q.size(), w_q.size()));
+        w_hang = 1;
+        if (!w_hang_recover) begin
+          $display("BENCH FAIL");
+          $finish;
+        end
       end
 
       // response channel
@@ -1073,7 +1255,11 @@ module duxbury_pbc_tb;
         end
       end
 
-      m_axi_awready_q <= ready_next(aw_ready_mode, aw_ready_pct, aw_ready_delay, aw_waited, m_axi_awvalid && !m_axi_awready);
+      if (aw_ready_mode == 4) begin
+        m_axi_awready_q <= (w_q_bursts > 0);
+      end else begin
+        m_axi_awready_q <= ready_next(aw_ready_mode, aw_ready_pct, aw_ready_delay, aw_waited, m_axi_awvalid && !m_axi_awready);
+      end
       m_axi_wready_q <= ready_next(w_ready_mode, w_ready_pct, w_ready_delay, w_waited, m_axi_wvalid && !m_axi_wready);
 
       prev_awvalid = m_axi_awvalid;
@@ -1964,6 +2150,7 @@ module duxbury_pbc_tb;
       fail($sformatf("frame ended with STATUS %h", st));
     end
     if (aw_q.size() != 0 || b_q.size() != 0) fail("DONE before every burst had its response");
+    if (w_q.size() != 0) fail($sformatf("DONE with %0d W beats that no burst address claimed", w_q.size()));
     check_frame(frame_cfg, 1);
     reg_write(STATUS_ADDR, 32'h70);
     frame_active = 0;
@@ -1977,6 +2164,7 @@ module duxbury_pbc_tb;
     end
     wait_core(4);
     if (aw_q.size() != 0 || b_q.size() != 0) fail("ERROR before every issued burst was completed and answered");
+    if (w_q.size() != 0) fail($sformatf("ERROR with %0d W beats that no burst address claimed", w_q.size()));
     frame_active = 0;
     reg_write(STATUS_ADDR, 32'h70);
     reg_expect(STATUS_ADDR, 32'h0, "STATUS after clearing the error");
@@ -2028,6 +2216,12 @@ module duxbury_pbc_tb;
     b_delay_max = b_delay_min + urange(RNG_GEN, 0, 40);
     err_burst = -1;
     err_dump_burst = -1;
+
+    // slaves that take data before the address
+    if (chance(RNG_GEN, 25)) begin
+      aw_ready_mode = urange(RNG_GEN, 3, 4);
+      w_ready_mode = 0;
+    end
   endfunction
 
   function automatic real rate(longint unsigned first, longint unsigned count);
@@ -2082,6 +2276,250 @@ module duxbury_pbc_tb;
     $display("restart rate %0.4f against the goal 3.0: %s", restart_rate, (restart_rate <= 3.0) ? "met" : "missed");
     frame_finish();
     reg_expect(RESTARTS_ADDR, 1 + n_restart, "RESTARTS of the workload");
+  endtask
+
+  // rates along a strip at one triangle a clock
+  function automatic real period_extra(longint unsigned first, int period, int periods);
+    longint unsigned span;
+    if (first + period * (periods + 1) >= tri_cycles.size()) return 99.0;
+    span = tri_cycles[first + period * (periods + 1)] - tri_cycles[first + period];
+    return real'(longint'(span) - longint'(period * periods)) / real'(periods);
+  endfunction
+
+  function automatic int cycles_within(ref longint unsigned at [$], longint unsigned from, longint unsigned to);
+    int n;
+    n = 0;
+    foreach (at[i]) if (at[i] >= from && at[i] < to) n++;
+    return n;
+  endfunction
+
+  // where the lost cycles of a measured stretch went, seen at the culler ports
+  function automatic void report_ports(string what, longint unsigned first, int count);
+    longint unsigned from;
+    longint unsigned to;
+    if (first + count >= tri_cycles.size()) return;
+    from = tri_cycles[first];
+    to = tri_cycles[first + count];
+    $display("%s: %0d cycles for %0d triangles, a triangle waiting for its vertices in %0d, tri_ready low in %0d, vtx_ready low against a vertex in %0d",
+      what, to - from, count, cycles_within(tri_waiting_at, from, to), cycles_within(tri_held_at, from, to),
+      cycles_within(vtx_held_at, from, to));
+  endfunction
+
+  function automatic void clear_port_records();
+    vtx_held_at.delete();
+    tri_held_at.delete();
+    tri_waiting_at.delete();
+  endfunction
+
+  task automatic test_strip();
+    cfg_t c;
+    longint unsigned first;
+    int period;
+    int periods;
+    real x;
+    c = default_cfg();
+    apply_cfg(c);
+    fabric_fast();
+    period = 108;
+    periods = 16;
+
+    // a restart every period, 16 periods of 108 meet every block phase
+    frame_start();
+    g.next_slot = 0;
+    first = tri_done;
+    clear_port_records();
+    g.gen_lead_strip(period * (periods + 1) + 24, period, 0, 8, 0, 0);
+    wait_culler(40000);
+    x = period_extra(first, period, periods);
+    report_stalls("restart strip stalls", first + period, period * periods, 1);
+    report_ports("restart strip", first + period, period * periods);
+    frame_finish();
+    reg_expect(RESTARTS_ADDR, periods + 2, "RESTARTS of the restart strip");
+    $display("FIGURE strip_restart_extra_cycles %0.4f", x);
+    if (x > 2.0) fail($sformatf("a restart inside a strip costs %0.4f cycles, the bound is 2", x));
+  endtask
+
+  // write-out envelope: 50 blocks of 64 triangles at 32 bits, 28 tile entries each
+  task automatic envelope_32();
+    cfg_t c;
+    longint unsigned first;
+    real r;
+    int bad;
+    box_t fp;
+    c = default_cfg();
+    c.block_base = 40'h00_1000_0000;
+    apply_cfg(c);
+    fabric_fast();
+    frame_start();
+    g.next_slot = 0;
+    first = tri_done;
+    g.gen_lead_strip(3200, 0, 0, 8, 1, 1);
+    wait_culler(40000);
+    r = rate(first + 64, 64 * 48);
+    report_stalls("envelope strip stalls", first + 64, 64 * 48, 1);
+    frame_finish();
+    bad = 0;
+    foreach (dblocks[i]) begin
+      fp = clip_box(dblocks[i].fp, 32, 32);
+      if (dblocks[i].ntri != 64 || dblocks[i].width != 32 || dblocks[i].size != 36 || box_area(fp) != 28) begin
+        bad++;
+        if (bad <= 4) fail($sformatf("envelope block %0d: %0d triangles, width %0d, %0d beats, footprint %h", i,
+          dblocks[i].ntri, dblocks[i].width, dblocks[i].size, dblocks[i].fp));
+      end
+    end
+    if (dblocks.size() != 50 || exp_entries != 28 * 50 || exp_links != 0) begin
+      fail($sformatf("envelope frame: %0d blocks, %0d entries, %0d links, expected 50, 1400 and 0", dblocks.size(), exp_entries, exp_links));
+    end
+    $display("FIGURE envelope32_cycles_per_triangle %0.4f", r);
+    if (r > 1.0) fail($sformatf("32-bit blocks with 28 entries at %0.4f cycles a triangle, the rate is 1.0", r));
+  endtask
+
+  // write slaves that take data before the address
+  task automatic fabric_order_frame(input string what, input bit compare);
+    bit [31:0] st;
+    longint unsigned start;
+    int mism;
+    frame_start();
+    g.next_slot = 0;
+    g.gen_lead_strip(300, 108, 0, 8, 0, 0);
+    start = cycle;
+    while ((g.vq.size() > 0 || g.tq.size() > 0) && !w_hang && cycle - start < 100000) wait_core(16);
+    st = 0;
+    if (!w_hang) begin
+      reg_write(CTRL_ADDR, 32'h2);
+      while (!w_hang && cycle - start < 100000) begin
+        reg_read(STATUS_ADDR, st);
+        if (st[4] || st[5]) break;
+        wait_core(16);
+      end
+    end
+
+    // a hang leaves the core to a reset
+    if (w_hang || !st[4]) begin
+      fail($sformatf("%s: frame did not complete, STATUS %h", what, st));
+      core_reset_pulse(40);
+      after_core_reset();
+      w_hang = 0;
+      reg_write(STATUS_ADDR, 32'h70);
+      return;
+    end
+    if (st[5] || st[2:0] != STATE_IDLE) fail($sformatf("%s: frame ended with STATUS %h", what, st));
+    if (aw_q.size() != 0 || b_q.size() != 0 || w_q.size() != 0) fail($sformatf("%s: DONE with writes still open", what));
+    check_frame(frame_cfg, 1);
+    reg_write(STATUS_ADDR, 32'h70);
+    frame_active = 0;
+    if (!compare) return;
+    mism = 0;
+    foreach (mem_mask[key]) begin
+      if (!order_mask.exists(key) || order_mask[key] != mem_mask[key] || order_data[key] != mem_data[key]) mism++;
+    end
+    if (mism > 0 || mem_mask.num() != order_mask.num()) begin
+      fail($sformatf("%s: %0d of %0d beats differ from the image written through an ordinary fabric (%0d beats)", what,
+        mism, mem_mask.num(), order_mask.num()));
+    end else begin
+      $display("%s: image matches the ordinary fabric's, %0d beats", what, mem_mask.num());
+    end
+  endtask
+
+  task automatic fabric_slaves();
+    cfg_t c;
+    c = default_cfg();
+    apply_cfg(c);
+    w_hang_recover = 1;
+
+    fabric_fast();
+    fabric_order_frame("ordinary fabric", 0);
+    order_data = mem_data;
+    order_mask = mem_mask;
+
+    // awready follows wvalid, wready always high
+    fabric_fast();
+    aw_ready_mode = 3;
+    fabric_order_frame("WVALID-first slave", 1);
+
+    // all beats of a burst taken before its address
+    fabric_fast();
+    aw_ready_mode = 4;
+    fabric_order_frame("beats-first slave", 1);
+
+    fabric_fast();
+    w_hang_recover = 0;
+  endtask
+
+  // bank conflicts of a write order against one read a clock from alternating banks
+  // A conflict is a cycle in which the three-entry buffer holds entries of the read's bank only, so nothing drains
+  // and the next write has to wait. It is counted when that write lies in from to to-1.
+  function automatic int forced_conflicts(ref bit banks [$], input int phase, input int from, input int to);
+    bit entry [$];
+    int next;
+    int n;
+    int t;
+    next = 0;
+    n = 0;
+    t = 0;
+    while (next < banks.size()) begin
+      foreach (entry[i]) begin
+        if (entry[i] != 1'((t + phase) % 2)) begin
+          entry.delete(i);
+          break;
+        end
+      end
+      if (entry.size() < 3) begin
+        entry.push_back(banks[next]);
+        next++;
+      end else if (next >= from && next < to) begin
+        n++;
+      end
+      t++;
+    end
+    return n;
+  endfunction
+
+  task automatic test_conflict();
+    cfg_t c;
+    longint unsigned first;
+    bit banks [$];
+    int period;
+    int periods;
+    int conflicts;
+    int other;
+    real extra;
+    real y;
+    c = default_cfg();
+    apply_cfg(c);
+    fabric_fast();
+    period = 108;
+    periods = 16;
+
+    // bank conflicts
+    // Once a period 8 slots of one parity are written in a row, then 8 of the other, while the coder reads one
+    // new vertex a clock from alternating banks. A bank drains only while the read uses the other one, so the
+    // buffer fills and meets reads of its bank several times in each run. The count comes from the bank rule run
+    // over this write order, in the read phase that gives fewer. A write held at the vertex port delays the
+    // triangle that names it, so the cost is taken at the triangle port whichever stream waits.
+    frame_start();
+    g.next_slot = 0;
+    first = tri_done;
+    clear_port_records();
+    g.gen_lead_strip(period * (periods + 1) + 24, 0, period, 16, 0, 0);
+    foreach (g.vq[i]) banks.push_back(g.vq[i].slot[0]);
+    conflicts = forced_conflicts(banks, 0, period, period * (periods + 1));
+    other = forced_conflicts(banks, 1, period, period * (periods + 1));
+    if (other < conflicts) conflicts = other;
+    wait_culler(40000);
+    extra = period_extra(first, period, periods) * periods;
+    report_stalls("conflict strip stalls", first + period, period * periods, 1);
+    report_ports("conflict strip", first + period, period * periods);
+    frame_finish();
+    reg_expect(RESTARTS_ADDR, 1, "RESTARTS of the conflict strip");
+    $display("conflict strip: %0.0f cycles over the rate for %0d bank conflicts", extra, conflicts);
+    if (conflicts < periods) begin
+      fail($sformatf("conflict strip: the write order forces %0d bank conflicts, at least one a period expected", conflicts));
+      conflicts = periods;
+    end
+    y = extra / real'(conflicts);
+    $display("FIGURE strip_conflict_extra_cycles %0.4f", y);
+    if (y > 2.0) fail($sformatf("a window bank conflict inside a strip costs %0.4f cycles, the bound is 2", y));
   endtask
 
   // image comparison against the model's cases
@@ -2238,6 +2676,9 @@ module duxbury_pbc_tb;
     g.gen_serial = 1;
     foreach (names[i]) run_case(names[i]);
     g.gen_serial = 0;
+
+    // the same strip frame through slaves that take W before AW
+    fabric_slaves();
   endtask
 
   // random meshes and backpressure
@@ -2938,6 +3379,9 @@ module duxbury_pbc_tb;
     frame_finish();
     c.drain_idle = 64;
     apply_cfg(c);
+
+    // 32-bit blocks at the edge of the write-out envelope
+    envelope_32();
   endtask
 
   // register port
@@ -3253,7 +3697,8 @@ module duxbury_pbc_tb;
   endtask
 
   // one process per test
-  string test_names [9] = '{"workload", "image", "random", "errors", "footprint", "commands", "resets", "review", "regs"};
+  string test_names [11] = '{"workload", "image", "random", "errors", "footprint", "commands", "resets", "review", "regs",
+    "strip", "conflict"};
   bit test_go = 0;
   bit test_over = 0;
   bit known;
@@ -3331,6 +3776,22 @@ module duxbury_pbc_tb;
     end
   end
 
+  initial begin
+    wait (test_go);
+    if (test_name == "strip") begin
+      test_strip();
+      test_over = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "conflict") begin
+      test_conflict();
+      test_over = 1;
+    end
+  end
+
   // main
   initial begin
     test_go = 0;
@@ -3374,6 +3835,8 @@ module duxbury_pbc_tb;
     vtx_gap_pct = 0;
     tri_gap_pct = 0;
     culler_drop = 0;
+    w_hang = 0;
+    w_hang_recover = 0;
     g.gen_serial = 0;
     g.gen_vtx_n = 0;
     g.gen_tri_n = 0;
