@@ -19,7 +19,7 @@ module pbc_axi_master_tb;
   int               s_seq [3];
   int               s_burst_len [3];
 
-  logic awvalid, awready = 1'b0, wvalid, wready = 1'b0, wlast, bvalid = 1'b0, bready;
+  logic awvalid, awready, awready_q = 1'b0, wvalid, wready, wready_q = 1'b0, wlast, bvalid = 1'b0, bready;
   logic [3:0]   awid, awcache, awqos;
   logic [39:0]  awaddr;
   logic [7:0]   awlen;
@@ -29,9 +29,8 @@ module pbc_axi_master_tb;
   logic [31:0]  wstrb;
   logic axi_idle, err_bresp, ev_beat;
   logic abort = 1'b0;
-  int   aw_after_abort = 0;
-  int   empty_beats = 0;
-  bit   aborted = 0;
+  logic abort_d = 1'b0;
+  bit   sources_on = 1;
 
   pbc_axi_master u_axi (
     .clk (clk), .rst (rst), .test_en (1'b0), .frame_abort (abort),
@@ -52,26 +51,72 @@ module pbc_axi_master_tb;
     .axi_idle (axi_idle), .err_bresp (err_bresp), .ev_beat (ev_beat)
   );
 
-  int phase = 0;
+  // fabric orderings
+  typedef enum int {
+    QUIET,
+    RANDOM,
+    W_FIRST,
+    SATURATE,
+    ABORT,
+    ALL_BEATS_FIRST,
+    AW_FIRST,
+    GAPS
+  } phase_t;
+
+  phase_t phase = QUIET;
   int errors = 0;
   int cycle = 0;
+  int phase_cycle = 0;
   int beats = 0;
   int idle_cycles = 0;
-  int ready_cycles = 0;
   int b_pending = 0;
   int expect_seq [3];
+  int aw_count = 0;
+  int b_count = 0;
+  int w_bursts = 0;
+  int w_index = 0;
+  int max_outstanding = 0;
+  int max_w_ahead = 0;
   longint aw_addr_q [$];
   int aw_len_q [$];
-  int w_index = 0;
+  int w_src_q [$];
+  int w_seq_q [$];
+  logic [31:0] w_strb_q [$];
+  logic w_last_q [$];
+  logic aw_wait = 1'b0;
+  logic w_wait = 1'b0;
+  logic [39:0] aw_addr_held;
+  logic [7:0] aw_len_held;
+  logic [255:0] w_data_held;
+  logic [31:0] w_strb_held;
+  logic w_last_held;
+  int aw_cut = 0;
+  int w_cut = 0;
+  int resume_seq [3];
+
+  // the slave that waits for WVALID drives AWREADY from it
+  assign awready = (phase == W_FIRST) ? wvalid : awready_q;
+  assign wready = wready_q;
 
   // source model: dense bursts, the tile source sends single half-strobed beats
+  // GAPS: two-beat block bursts and single tile beats, each source idle for a cycle after a burst
+  // An abort ends the bursts in progress, the sequence numbers carry on.
   always @(posedge clk) begin
-    if (rst || abort || aborted) begin
+    abort_d <= abort;
+    if (rst) begin
       s_valid <= 3'b000;
       for (int i = 0; i < 3; i++) begin
         s_beat[i] <= 0;
         s_seq[i] <= 0;
         s_burst_len[i] <= 0;
+      end
+    end else if (abort) begin
+      s_valid <= 3'b000;
+      for (int i = 0; i < 3; i++) begin
+        s_beat[i] <= 0;
+        s_burst_len[i] <= 0;
+        resume_seq[i] = s_seq[i] + ((s_valid[i] && s_ready[i]) ? 1 : 0);
+        s_seq[i] <= resume_seq[i];
       end
     end else begin
       for (int i = 0; i < 3; i++) begin
@@ -79,14 +124,17 @@ module pbc_axi_master_tb;
           automatic int len = s_burst_len[i];
           automatic int beat = s_beat[i];
           automatic int seq = s_seq[i];
+          automatic bit ended = s_valid[i] && s_ready[i] && s_last[i];
           if (s_valid[i] && s_ready[i]) begin
             seq++;
             beat = (beat == len) ? 0 : beat + 1;
           end
           if (beat == 0) begin
-            len = (i == 0) ? $urandom % 4 : (i == 1) ? 0 : (($urandom % 8 == 0) ? 15 : 0);
+            if (phase == GAPS) len = (i == 0) ? 1 : 0;
+            else len = (i == 0) ? $urandom % 4 : (i == 1) ? 0 : (($urandom % 8 == 0) ? 15 : 0);
           end
-          s_valid[i] <= (phase != 0 || beat != 0) && (phase == 3 || beat != 0 || $urandom % 8 != 0);
+          if (phase == GAPS) s_valid[i] <= beat != 0 || (i != 1 && !ended);
+          else s_valid[i] <= ((phase != QUIET && sources_on) || beat != 0) && (phase == SATURATE || beat != 0 || $urandom % 8 != 0);
           s_burst_len[i] <= len;
           s_beat[i] <= beat;
           s_seq[i] <= seq;
@@ -101,104 +149,202 @@ module pbc_axi_master_tb;
     end
   end
 
-  // fabric model and scoreboard
+  // fabric model and scoreboard, beats matched to addresses in order whichever comes first
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    phase_cycle <= phase_cycle + 1;
     if (!rst) begin
+      if (aw_wait && (!awvalid || awaddr != aw_addr_held || awlen != aw_len_held)) begin
+        $display("ERROR AW changed before its handshake");
+        errors++;
+      end
+      if (w_wait && (!wvalid || wdata != w_data_held || wstrb != w_strb_held || wlast != w_last_held)) begin
+        $display("ERROR W changed before its handshake");
+        errors++;
+      end
+      aw_wait = awvalid && !awready;
+      w_wait = wvalid && !wready;
+      aw_addr_held = awaddr;
+      aw_len_held = awlen;
+      w_data_held = wdata;
+      w_strb_held = wstrb;
+      w_last_held = wlast;
+
+      // bursts started on either channel by the cycle after the abort
+      if (abort_d) begin
+        aw_cut = aw_count + (awvalid ? 1 : 0);
+        w_cut = w_bursts + ((wvalid || w_index != 0) ? 1 : 0);
+      end
       if (awvalid && awready) begin
-        if (aborted) aw_after_abort++;
+        aw_count++;
         aw_addr_q.push_back(awaddr);
         aw_len_q.push_back(awlen);
       end
       if (wvalid && wready) begin
-        automatic int src = wdata[255:248];
-        automatic int seq = wdata[31:0];
         beats++;
-        if (wstrb == 0) empty_beats++;
-        if (aw_addr_q.size() == 0) begin
-          $display("ERROR W beat without address");
-          errors++;
+        w_src_q.push_back(wdata[255:248]);
+        w_seq_q.push_back(wdata[31:0]);
+        w_strb_q.push_back(wstrb);
+        w_last_q.push_back(wlast);
+        if (wlast) begin
+          w_bursts++;
+          w_index = 0;
         end else begin
-          if (wstrb != 0 && ((aw_addr_q[0] >> 5) + w_index) != {src[1:0], 33'(seq)}) begin
+          w_index++;
+        end
+      end
+      while (aw_len_q.size() != 0 && w_src_q.size() > aw_len_q[0]) begin
+        for (int k = 0; k <= aw_len_q[0]; k++) begin
+          automatic int src = w_src_q.pop_front();
+          automatic int seq = w_seq_q.pop_front();
+          automatic logic [31:0] strb = w_strb_q.pop_front();
+          automatic logic last = w_last_q.pop_front();
+          if (strb != 0 && ((aw_addr_q[0] >> 5) + k) != {src[1:0], 33'(seq)}) begin
             $display("ERROR beat of source %0d seq %0d at wrong address %h", src, seq, aw_addr_q[0]);
             errors++;
           end
-          if (wlast != (w_index == aw_len_q[0])) begin
+          if (last != (k == aw_len_q[0])) begin
             $display("ERROR wlast");
             errors++;
           end
-          if (w_index == aw_len_q[0]) begin
-            w_index = 0;
-            void'(aw_addr_q.pop_front());
-            void'(aw_len_q.pop_front());
-            b_pending++;
-          end else begin
-            w_index++;
+          // beats dropped by an abort leave a gap up to where the source resumed
+          if (strb != 0 && seq != expect_seq[src] && seq != resume_seq[src]) begin
+            $display("ERROR source %0d beat %0d out of order, expected %0d", src, seq, expect_seq[src]);
+            errors++;
           end
+          if (strb != 0) expect_seq[src] = seq + 1;
         end
-        if (wstrb != 0 && seq != expect_seq[src]) begin
-          $display("ERROR source %0d beat %0d out of order, expected %0d", src, seq, expect_seq[src]);
-          errors++;
-        end
-        if (wstrb != 0) expect_seq[src] = seq + 1;
+        void'(aw_addr_q.pop_front());
+        void'(aw_len_q.pop_front());
+        b_pending++;
       end
-      if (phase == 3 && cycle > 400) begin
-        if (wready) ready_cycles++;
+      if ((phase == SATURATE || phase == GAPS) && phase_cycle > 100) begin
         if (!wvalid) idle_cycles++;
       end
-      if (bvalid && bready) b_pending--;
-      bvalid <= (b_pending - ((bvalid && bready) ? 1 : 0)) > 0 && (phase == 3 || $urandom % 2 == 0);
+      if (bvalid && bready) begin
+        b_pending--;
+        b_count++;
+      end
+      if (aw_count - b_count > max_outstanding) max_outstanding = aw_count - b_count;
+      if (w_bursts - aw_count > max_w_ahead) max_w_ahead = w_bursts - aw_count;
+      bvalid <= (b_pending - ((bvalid && bready) ? 1 : 0)) > 0 && (phase == SATURATE || phase == GAPS || $urandom % 2 == 0);
       case (phase)
-        1, 4: begin
-          awready <= $urandom % 100 < 60;
-          wready <= $urandom % 100 < 60;
+        RANDOM, ABORT: begin
+          awready_q <= $urandom % 100 < 60;
+          wready_q <= $urandom % 100 < 60;
         end
-        3: begin
-          awready <= 1'b1;
-          wready <= $urandom % 100 < 70;
+        SATURATE: begin
+          awready_q <= 1'b1;
+          wready_q <= $urandom % 100 < 70;
+        end
+        ALL_BEATS_FIRST: begin
+          awready_q <= w_bursts > aw_count && $urandom % 100 < 70;
+          wready_q <= $urandom % 100 < 80;
+        end
+        AW_FIRST: begin
+          awready_q <= $urandom % 100 < 70;
+          wready_q <= aw_count > w_bursts && $urandom % 100 < 80;
         end
         default: begin
-          awready <= 1'b1;
-          wready <= 1'b1;
+          awready_q <= 1'b1;
+          wready_q <= 1'b1;
         end
       endcase
     end
   end
 
+  // every address matched with its beats, every response returned, the master idle
+  task automatic drain(input string name);
+    phase <= QUIET;
+    repeat (300) @(posedge clk);
+    if (aw_addr_q.size() != 0 || w_src_q.size() != 0 || b_pending != 0 || !axi_idle) begin
+      $display("ERROR %s: %0d addresses and %0d beats unmatched, %0d responses open, idle %0d",
+               name, aw_addr_q.size(), w_src_q.size(), b_pending, axi_idle);
+      errors++;
+    end
+  endtask
+
+  task automatic run(input phase_t p, input int cycles);
+    phase <= p;
+    phase_cycle <= 0;
+    beats = 0;
+    idle_cycles = 0;
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic abort_now(input string name);
+    int aw_before;
+    int w_before;
+    repeat (300 + $urandom % 50) @(posedge clk);
+    abort <= 1'b1;
+    sources_on = 0;
+    @(posedge clk);
+    abort <= 1'b0;
+    repeat (2) @(posedge clk);
+    aw_before = aw_cut;
+    w_before = w_cut;
+    drain(name);
+    $display("PHASE %s: %0d and %0d bursts started on AW and W by the abort, %0d and %0d at the end",
+             name, aw_before, w_before, aw_count, w_bursts);
+    if (aw_count != w_bursts || aw_count != ((aw_before > w_before) ? aw_before : w_before)) errors++;
+    sources_on = 1;
+  endtask
+
   initial begin
-    for (int i = 0; i < 3; i++) expect_seq[i] = 0;
+    for (int i = 0; i < 3; i++) begin
+      expect_seq[i] = 0;
+      resume_seq[i] = -1;
+    end
     repeat (20) @(posedge clk);
     if (awvalid || wvalid || bready) begin
       $display("ERROR outputs active in reset");
       errors++;
     end
     rst <= 1'b0;
-    phase <= 1;
-    repeat (3000) @(posedge clk);
+
+    run(RANDOM, 3000);
     $display("PHASE random readies: %0d beats in 3000 cycles", beats);
-    beats = 0;
-    phase <= 3;
-    repeat (3000) @(posedge clk);
-    $display("PHASE wready random, awready high, sources saturating: %0d beats, %0d cycles with wvalid low after cycle 400",
+    drain("random readies");
+
+    run(W_FIRST, 2000);
+    $display("PHASE AWREADY only with WVALID: %0d beats in 2000 cycles", beats);
+    if (beats < 1000) errors++;
+    drain("AWREADY only with WVALID");
+
+    // the data of a burst must not wait for the address of the one before
+    max_w_ahead = 0;
+    run(ALL_BEATS_FIRST, 2000);
+    $display("PHASE AWREADY only once all beats are taken: %0d beats in 2000 cycles, W up to %0d bursts ahead of AW",
+             beats, max_w_ahead);
+    if (beats < 1200 || max_w_ahead < 2) errors++;
+    drain("AWREADY only once all beats are taken");
+
+    run(AW_FIRST, 2000);
+    $display("PHASE WREADY only with an address held: %0d beats in 2000 cycles", beats);
+    if (beats < 500) errors++;
+    drain("WREADY only with an address held");
+
+    run(SATURATE, 3000);
+    $display("PHASE wready random, awready high, sources saturating: %0d beats, %0d cycles with wvalid low after 100",
              beats, idle_cycles);
     if (idle_cycles != 0) errors++;
-    phase <= 0;
-    beats = 0;
-    repeat (200) @(posedge clk);
-    if (!axi_idle) begin
-      $display("ERROR not idle at the end");
-      errors++;
-    end
-    phase <= 4;
-    repeat (700 + $urandom % 50) @(posedge clk);
-    abort <= 1'b1;
-    @(posedge clk);
-    abort <= 1'b0;
-    aborted = 1;
-    repeat (600) @(posedge clk);
-    $display("PHASE abort: %0d AW handshakes after the abort, %0d beats with empty strobes, %0d bursts without all beats, idle %0d, %0d responses open",
-             aw_after_abort, empty_beats, aw_addr_q.size(), axi_idle, b_pending);
-    if (aw_after_abort > 1 || aw_addr_q.size() != 0 || !axi_idle || b_pending != 0) errors++;
+    drain("saturating");
+
+    run(GAPS, 3000);
+    $display("PHASE sources idle a cycle after each burst, fabric ready: %0d beats in 3000 cycles, %0d cycles with wvalid low after 100",
+             beats, idle_cycles);
+    if (idle_cycles != 0) errors++;
+    drain("gaps");
+
+    $display("PHASE most addresses without a response: %0d", max_outstanding);
+    if (max_outstanding > 32) errors++;
+
+    run(ABORT, 0);
+    abort_now("abort, random readies");
+
+    run(ALL_BEATS_FIRST, 0);
+    abort_now("abort, AWREADY only once all beats are taken");
+
     if (errors == 0) $display("TB PASS");
     else $display("TB FAIL %0d errors", errors);
     $finish;
