@@ -273,6 +273,12 @@ byte strobes honoured           a tile entry is one 16-byte beat with half
                                 the 32-byte beat must stay unchanged
 INCR bursts of 32-byte beats    ``m_axi_awsize`` is 5, ``m_axi_awlen`` 0 to 15
 bufferable, modifiable          ``m_axi_awcache`` is ``0b0011``
+write data before its address   a burst's beats are offered without waiting
+                                for ``m_axi_awready``, up to five bursts ahead
+                                of their addresses, as AXI4 allows. A fabric
+                                that holds ``m_axi_wready`` low until it has
+                                the address, or ``m_axi_awready`` low until it
+                                has the data, is served as well
 ==============================  ===============================================
 
 DONE is set only after every write of the frame has its response, so a

@@ -148,10 +148,11 @@ FLUSH      entered by FLUSH from RUN. ``tri_ready`` is low from the cycle
            block closes and is written, the tail pointers are dumped, and
            every write's response is awaited. DONE is then set and the
            state returns to IDLE.
-STOP       entered from RUN or FLUSH on an error. No new address is
-           issued; bursts already issued are completed; every response
-           is awaited. The pipeline's contents are dropped. ERROR is then
-           set with its code and the state returns to IDLE.
+STOP       entered from RUN or FLUSH on an error. No new burst is
+           started. A burst already started on either channel is
+           completed on both, and every response is awaited. The
+           pipeline's contents are dropped. ERROR is then set with its
+           code and the state returns to IDLE.
 =========  ===========================================================
 
 START outside IDLE and FLUSH outside RUN are ignored and set
@@ -174,8 +175,9 @@ code  cause
 
 A block that does not fit is not written. The first error is kept. After an
 error the frame's image is not defined beyond this: every write still falls
-in the block region, the chunk pool or the dump area, and every issued burst
-is completed (with WSTRB zero for beats whose data was dropped).
+in the block region, the chunk pool or the dump area, and every burst started
+on either channel is completed (with WSTRB zero for beats whose data was
+dropped).
 
 Registers
 ---------

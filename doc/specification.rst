@@ -451,4 +451,9 @@ commit       change                                           reason
 9bcbc1a      write master drives ``m_axi_awaddr[3:0]`` as 0   sign-off's random comparison of
              and holds bits 39 to 4 only                      the final netlist with the RTL
                                                               (four unmatched registers)
+8581726      write master issues W without waiting for        unit bench: a slave that raises
+             ``m_axi_awready``, and each source has a skid    AWREADY only with WVALID got no
+             register behind its registered ready (1,704 to   beat, and sources idle a cycle
+             2,700 flops and 1,021 to 1,385 um2 with the      after each burst left W idle in
+             unit synthesized alone)                          725 of 2,900 cycles
 ===========  ===============================================  ================================
