@@ -93,6 +93,10 @@ module pbc_block_assembler
   logic [10:0] code_base;
   logic       close_token;
   logic       close_token_buf;
+  logic [1:0] spill;
+  logic [1:0] spill_kept;
+  logic       spill_grown;
+  logic [1:0] spill_next;
 
   // next control state
   logic       cur_buf_n;
@@ -107,7 +111,6 @@ module pbc_block_assembler
   logic       next_open;
   logic       next_close;
   logic       next_content;
-  logic       next_vertex;
   logic       ready_d;
 
   // stage 1
@@ -148,6 +151,8 @@ module pbc_block_assembler
   logic [REC_W-1:0]      record0 [2];
   logic [REC_W-1:0]      record1 [2];
   logic [REC_W-1:0]      record2 [2];
+  logic [REC_W-1:0]      record3 [2];
+  logic [REC_W-1:0]      record4 [2];
   logic [BOX_W-1:0]      box_q [2][BLOCK_TRIS];
   logic [31:0]           code_word [2];
   logic [5:0]            full_words [2];
@@ -172,14 +177,20 @@ module pbc_block_assembler
   logic                  iwrite;
   logic [31:0]           iwrite_data;
   logic                  vread_buf_q;
+  logic                  vertex_read_header;
+  logic                  vread_header_q;
+  logic                  vread_odd_q;
+  logic [REC_W-1:0]      vread_header;
   logic                  iread_buf_q;
   logic                  iread_tail_q;
 
-  // A sealed buffer is still being read by the vertex section. It takes no close, and no
-  // records beyond the first item of its next block, until those reads are done.
+  // A sealed buffer is still being read by the vertex section. It takes no close, and beyond
+  // the first item of its next block only records that go to the header flops, until those
+  // reads are done.
   function automatic logic place_ok(input logic open, input logic close, input logic has_content,
-                                    input logic has_vertex, input logic buf_sel, input logic used,
-                                    input logic [1:0] busy, input logic [1:0] seal);
+                                    input logic [1:0] to_memory, input logic buf_sel,
+                                    input logic used, input logic [1:0] busy,
+                                    input logic [1:0] seal);
     logic first;
     logic tgt;
     logic tgt_used;
@@ -189,7 +200,7 @@ module pbc_block_assembler
     tgt_used = ~first & used;
     after = close & (tgt_used | has_content);
     return (~(has_content & ~tgt_used) | ~busy[tgt]) & ~(first & after) & ~(first & seal[buf_sel])
-         & ~(tgt_used & has_vertex & seal[tgt]) & ~(after & seal[tgt]);
+         & ~(tgt_used & to_memory[tgt] & seal[tgt]) & ~(after & seal[tgt]);
   endfunction
 
   // the argument is delta bits 31:7
@@ -232,6 +243,18 @@ module pbc_block_assembler
     end
   end
 
+  // items that would write a buffer's memory when appended to its block
+  for (genvar b = 0; b < 2; b++) begin : g_spill
+    assign spill[b] = (in_vtx_count != 2'd0)
+                    & ({1'b0, vtx_count[b]} + {7'd0, in_vtx_count} > 9'(HEADER_RECORDS));
+    assign spill_kept[b] = (asm_vtx_count != 2'd0)
+                         & ({1'b0, vtx_count[b]} + {7'd0, asm_vtx_count} > 9'(HEADER_RECORDS));
+  end
+
+  assign spill_grown = (asm_vtx_count != 2'd0)
+                     & ({1'b0, vtx_base} + {7'd0, in_vtx_count} + {7'd0, asm_vtx_count}
+                        > 9'(HEADER_RECORDS));
+
   // placement
   assign content = in_tri_end | (in_vtx_count != 2'd0) | (in_code_len != '0);
   assign close_first = in_valid & in_open & open_used & ~sealed[cur_buf];
@@ -239,8 +262,8 @@ module pbc_block_assembler
   assign target_used = ~close_first & open_used;
   assign need_free = content & ~target_used;
   assign close_after = in_close & (target_used | content);
-  assign place = in_valid & place_ok(in_open, in_close, content, in_vtx_count != 2'd0, cur_buf,
-                                     open_used, in_use, sealed);
+  assign place = in_valid & place_ok(in_open, in_close, content, spill, cur_buf, open_used, in_use,
+                                     sealed);
   assign vtx_base = target_used ? vtx_count[target] : 8'd0;
   assign tri_base = target_used ? tri_count[target] : 7'd0;
   assign code_base = target_used ? code_bits[target] : 11'd0;
@@ -314,8 +337,12 @@ module pbc_block_assembler
   assign next_close = (in_valid & ~place) ? in_close : asm_close;
   assign next_content = (in_valid & ~place) ? content
                       : (asm_tri_end | (asm_vtx_count != 2'd0) | (asm_code_len != '0));
-  assign next_vertex = (in_valid & ~place) ? (in_vtx_count != 2'd0) : (asm_vtx_count != 2'd0);
-  assign ready_d = ~in_valid_n | place_ok(next_open, next_close, next_content, next_vertex,
+  for (genvar b = 0; b < 2; b++) begin : g_spill_next
+    assign spill_next[b] = (in_valid & ~place) ? spill[b]
+                         : ((in_valid & content & (target == b)) ? spill_grown : spill_kept[b]);
+  end
+
+  assign ready_d = ~in_valid_n | place_ok(next_open, next_close, next_content, spill_next,
                                           cur_buf_n, open_used_n, in_use_n, sealed_n);
 
   always_ff @(posedge clk) begin
@@ -361,9 +388,9 @@ module pbc_block_assembler
     end
   end
 
-  // vertex records 0 to 2 in header flops
+  // vertex records 0 to 4 in header flops
   for (genvar b = 0; b < 2; b++) begin : g_header
-    for (genvar r = 0; r < 3; r++) begin : g_record
+    for (genvar r = 0; r < HEADER_RECORDS; r++) begin : g_record
       logic rec_en;
       logic rec_clk;
       logic [1:0] lane;
@@ -389,8 +416,12 @@ module pbc_block_assembler
         assign record0[b] = rec_q;
       end else if (r == 1) begin : g_r1
         assign record1[b] = rec_q;
-      end else begin : g_r2
+      end else if (r == 2) begin : g_r2
         assign record2[b] = rec_q;
+      end else if (r == 3) begin : g_r3
+        assign record3[b] = rec_q;
+      end else begin : g_r4
+        assign record4[b] = rec_q;
       end
     end
   end
@@ -423,9 +454,10 @@ module pbc_block_assembler
     assign box_table[t] = box_buf ? box_q[1][t] : box_q[0][t];
   end
 
-  // vertex buffer writes, records 3 and up
+  // vertex buffer writes, records 5 and up
   assign vwrite_addr = vtx_base[6:0] + {5'd0, in_vtx_count} - 7'd1;
-  assign vwrite = place & (in_vtx_count != 2'd0) & (vtx_base + {6'd0, in_vtx_count} > 8'd3);
+  assign vwrite = place & (in_vtx_count != 2'd0)
+                & (vtx_base + {6'd0, in_vtx_count} > 8'(HEADER_RECORDS));
   assign vwrite_data = in_vtx[in_vtx_count - 2'd1];
 
   // stage 1 capture
@@ -567,9 +599,12 @@ module pbc_block_assembler
   end
 
   // memory ports
+  assign vertex_read_header = vertex_read_addr < 7'(HEADER_RECORDS);
+
   for (genvar b = 0; b < 2; b++) begin : g_mem
     assign vsram_we[b] = vwrite & (target == b);
-    assign vsram_ce[b] = vsram_we[b] | (vertex_read_en & (vertex_read_buf == b));
+    assign vsram_ce[b] = vsram_we[b]
+                       | (vertex_read_en & (vertex_read_buf == b) & ~vertex_read_header);
     assign vsram_addr[b] = vsram_we[b] ? vwrite_addr : vertex_read_addr;
     assign isram_we[b] = iwrite & (s1_buf == b);
     assign isram_ce[b] = isram_we[b] | (index_read_en & (index_read_buf == b));
@@ -607,6 +642,8 @@ module pbc_block_assembler
   always_ff @(posedge clk) begin
     if (vertex_read_en) begin
       vread_buf_q <= vertex_read_buf;
+      vread_header_q <= vertex_read_header;
+      vread_odd_q <= vertex_read_addr[0];
     end
     if (index_read_en) begin
       iread_buf_q <= index_read_buf;
@@ -614,7 +651,10 @@ module pbc_block_assembler
     end
   end
 
-  assign vertex_read_data = {vsram_rdata_hi[vread_buf_q], vsram_rdata_lo[vread_buf_q]};
+  // reads of records 3 and 4 return their header flops a cycle later, as the memory would
+  assign vread_header = vread_odd_q ? record3[vread_buf_q] : record4[vread_buf_q];
+  assign vertex_read_data = vread_header_q ? vread_header
+                          : {vsram_rdata_hi[vread_buf_q], vsram_rdata_lo[vread_buf_q]};
   assign index_read_data = iread_tail_q ? code_word[iread_buf_q] : isram_rdata[iread_buf_q];
 
   // closed block view

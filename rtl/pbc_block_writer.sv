@@ -423,10 +423,10 @@ module pbc_block_writer
   end
 
   // first token lanes
-  // Records 0 to 2 come from the header flops, which the assembler keeps until the write
-  // release and which are final once the block is sealed. Their deltas are registered from
-  // the buffer about to be dispatched, so the subtract stays out of the packer's cycle. Both
-  // buffers are subtracted and the result selected, which keeps the select tree off the adders.
+  // Records 0 to 4 sit in header flops, final once the block is sealed and kept until the
+  // write release and the take of the first token, which therefore waits for the reads of
+  // records 3 and 4. The lanes' deltas are registered from the buffer about to be dispatched,
+  // both buffers subtracted and the result selected, to keep the select tree off the adders.
   always_ff @(posedge clk) begin
     logic lane_buf;
     logic [REC_W-1:0] rec0 [2];
@@ -499,7 +499,7 @@ module pbc_block_writer
     sel_first = first_pending & ~head_old;
     rq_pop = 2'd0;
     if (sel_first) begin
-      sel_valid = blk_closed[first_buf] & ~(v_reading & (v_next == 8'd3));
+      sel_valid = blk_closed[first_buf] & ~(v_reading & (v_next < 8'(HEADER_RECORDS)));
       sel_last = first_count <= 8'd3;
       sel_buf = first_buf;
       sel_word = first_word;

@@ -39,6 +39,27 @@ def strip_block(rng, anchor, spread, boxes, first_open=1):
     return items
 
 
+def restart_strip(rng, triangles, restarts):
+    # one strip in 64-triangle blocks, each box one tile of a 4 x 4 area
+    items = []
+    anchor = [rng.getrandbits(32) for _ in range(3)]
+    bx, by = rng.randint(0, 28), rng.randint(0, 28)
+    for t in range(triangles):
+        first = t % 64 == 0
+        x, y = bx + rng.randint(0, 3), by + rng.randint(0, 3)
+        b = box(x, y, x, y)
+        if t == 0 or t in restarts:
+            for k in range(3):
+                items.append(item_word(1 if (first and k == 0) else 0, 0, [record(anchor, 1000, rng)],
+                                       rng.getrandbits(7), 7, 1 if k == 2 else 0, b))
+        elif first:
+            recs = [record(anchor, 1000, rng) for _ in range(3)]
+            items.append(item_word(1, 0, recs, rng.getrandbits(7), 7, 1, b))
+        else:
+            items.append(item_word(0, 0, [record(anchor, 1000, rng)], rng.getrandbits(5), 5, 1, b))
+    return items
+
+
 def gen(scenario, seed):
     rng = random.Random(seed)
     items = []
@@ -109,6 +130,14 @@ def gen(scenario, seed):
                     items.append(item_word(0, 0, [record(anchor, spread, rng)], rng.getrandbits(5), 5, 1, b))
                     verts += 1
             # next block opens with asm_open on its first item
+    elif scenario == "restart":
+        # a single restart in the middle of the strip
+        items = restart_strip(rng, 1600, {816})
+    elif scenario == "restart108":
+        items = restart_strip(rng, 1600, set(range(54, 1600, 108)))
+    elif scenario == "restart_pair":
+        # blocks with two restarts each, every one followed by a block without
+        items = restart_strip(rng, 1024, {t for t in range(1024) if t % 128 in (20, 40)})
     else:
         raise SystemExit("unknown scenario " + scenario)
     return items
