@@ -332,7 +332,7 @@ module pbc_block_writer
   assign v_credit = (rq_count + {2'd0, read_inflight}) < 3'(RQ_DEPTH);
   assign v_last_read = v_reading & v_credit & (v_next == v_count - 8'd1);
   assign v_free = (~v_reading | v_last_read) & ~first_pending;
-  assign v_dispatch = blk_sealed[v_sel] & v_free & (vertex_release_q == 2'b00);
+  assign v_dispatch = blk_sealed[v_sel] & v_free & ~vertex_release_q[v_sel];
   assign v_addr = v_reading ? v_next[6:0] : 7'd3;
   assign v_issue = v_credit & (v_reading | (v_dispatch & (blk_vtx_count[v_sel] > 8'd3)));
   assign v_last_issue = v_last_read

@@ -131,12 +131,18 @@ def gen(scenario, seed):
                     verts += 1
             # next block opens with asm_open on its first item
     elif scenario == "restart":
-        # a single restart in the middle of the strip
+        # a single restart in the middle of the strip, no stall
         items = restart_strip(rng, 1600, {816})
     elif scenario == "restart108":
+        # no stall
         items = restart_strip(rng, 1600, set(range(54, 1600, 108)))
+    elif scenario == "restart_falls":
+        # blocks of 2, 1, 1, 1 and 0 restarts in turn, no stall
+        counts = [2, 1, 1, 1, 0] * 4
+        items = restart_strip(rng, 64 * len(counts),
+                              {64 * n + 10 + 12 * k for n, r in enumerate(counts) for k in range(r)})
     elif scenario == "restart_pair":
-        # blocks with two restarts each, every one followed by a block without
+        # blocks of two restarts and none in turn, 2 stall cycles at each block after a pair
         items = restart_strip(rng, 1024, {t for t in range(1024) if t % 128 in (20, 40)})
     else:
         raise SystemExit("unknown scenario " + scenario)

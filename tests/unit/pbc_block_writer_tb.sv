@@ -312,6 +312,7 @@ module pbc_block_writer_tb;
   int  triangles = 0;
   int  abort_at;
   bit  abort_run;
+  int  max_stalls;
 
   // an abort drops the frame: no item is offered after it, and the log of the next frame starts empty
   task automatic run_items(input int stop_at);
@@ -405,6 +406,10 @@ module pbc_block_writer_tb;
       $display("ERRORS block region pulses %0d, chunk pool pulses %0d", region_errors, pool_errors);
     if (triangles != 0)
       $display("RATE %0.3f cycles a triangle", real'(item_end - item_begin) / real'(triangles));
+    if ($value$plusargs("max_stalls=%d", max_stalls) && stalls > max_stalls) begin
+      $display("ERROR %0d stalls against at most %0d", stalls, max_stalls);
+      errors++;
+    end
     if (errors == 0) $display("TB PASS (protocol checks)");
     else $display("TB FAIL %0d errors", errors);
     $finish;
