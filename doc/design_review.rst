@@ -51,8 +51,9 @@ Findings
      - medium
      - The write-out is budgeted in macro port cycles. The vertex section, the
        index section and the tile walk run in parallel into an output queue.
-       The first three records of a block are held in header flops, which
-       leaves one cycle for the hand-over between the buffers.
+       The first five records of a block are held in header flops, which
+       leaves one cycle for the hand-over between the buffers and two for
+       restarts.
      - ``+test=workload``
    * - R4
      - A strip along one tile row closes its blocks on the 32-tile footprint

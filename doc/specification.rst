@@ -272,8 +272,8 @@ unit                       job
 ``pbc_strip_builder``      W entries, edge match, oldest-first select
 ``pbc_ref_coder``          close decision, FIFO lookup and push, window reads,
                            codes
-``pbc_block_assembler``    two block buffers: vertex records 3 to 127 (two
-                           ``fakeram7_128x64`` each), records 0 to 2 in flops,
+``pbc_block_assembler``    two block buffers: vertex records 5 to 127 (two
+                           ``fakeram7_128x64`` each), records 0 to 4 in flops,
                            index words (one ``fakeram7_256x32`` each), 64 boxes in
                            flops, header fields and width
 ``pbc_block_writer``       header, vertex section at the block's width, index
@@ -322,7 +322,8 @@ the banks and keeps the full rate at every W and every distance between write
 and read. Slots all of one parity put every read and write in one single-port
 bank, which halves the rate. A restart needs three window reads
 and costs up to two more cycles, as does a read that meets a write of the same
-bank when the write buffer is full. The intake's triangle skid buffer holds two
+bank when the write buffer is full. Restarts beyond the bound given under
+Write-out of a 64-triangle strip block cost more. The intake's triangle skid buffer holds two
 triangles beyond what its registered ready needs, so an occasional restart
 along a strip is absorbed there and does not reach the triangle port. W changes the strip length, not the rate.
 
@@ -330,11 +331,30 @@ Write-out of a 64-triangle strip block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A block of 64 strip triangles has 66 vertices (three for its first triangle
-and one for each other). Its assembly takes 64 clocks. The first three records
-of a block are held in header flops, so the 63 others take one write each of
-the block's vertex buffer during assembly and one read each during write-out,
-which leaves one cycle for the hand-over between the two buffers. The index words go to their own memory and the boxes to flops, so
-the tile walk and the index section do not wait for the vertex section.
+and one for each other). Its assembly takes 64 clocks. Records 0 to 4 of a
+block are held in header flops, and the 61 others take one write each of the
+block's single-port vertex buffer during assembly. During write-out the writer
+reads records 3 to 65 one a clock, records 3 and 4 from their flops. The next
+block fills the other buffer meanwhile. The block after it may start in the
+first buffer with its first three items, whose records go to the header
+flops, and writes the vertex buffer from its fourth item (record 5) on, which
+must wait for the last read. The 63 reads therefore have the next block's 64
+clocks and two more, which leaves one cycle for the hand-over and two spare.
+The index words go to their own memory and the boxes to flops, so the tile
+walk and the index section do not wait for the vertex section.
+
+A restart after the first triangle of a block adds two vertices to the block
+and two clocks to its assembly. With ``R(n)`` such restarts in block ``n``, the
+spare cycles hold every read in time as long as
+
+    R(n) - R(n+1) <= 1  and  R(n) - R(n+2) <= 1
+
+for every block. A block's reads start only after those of the block before,
+so spare cycles used by one block are missing for the next. An isolated
+restart and restarts at any fixed period meet this bound, and each restart
+then costs its two cycles once. Beyond the bound, every read that does not fit
+stalls the assembler for a clock when the block after next begins, which
+costs the excess restarts their cycles a second time.
 
 At a width of 16 bits a vertex takes 80 bits, so 66 vertices take
 ceil(66 x 80 / 256) = 21 beats. The codes take 7 + 63 x 5 = 322 to
@@ -451,4 +471,9 @@ commit       change                                           reason
 9bcbc1a      write master drives ``m_axi_awaddr[3:0]`` as 0   sign-off's random comparison of
              and holds bits 39 to 4 only                      the final netlist with the RTL
                                                               (four unmatched registers)
+247973f      block records 3 and 4 in header flops, a sealed  a restart along a strip cost
+             buffer takes the next block's header records     four cycles instead of two
+eb341bd      a vertex release holds back only the dispatch    the writer stayed a cycle late
+             of its own buffer                                after a restart, so later
+                                                              restarts stalled again
 ===========  ===============================================  ================================
