@@ -453,6 +453,10 @@ within 8 to 16 (about 250 cells an entry) brings the count near the plan.
 W therefore stays at 12. Placement adds about 14,000 buffers for slew and
 fanout.
 
+Header records 3 and 4 (commit 247973f, after the freeze) add 514 flops and
+about 2,000 cells (270 um2) to the block assembler. The whole design then
+synthesises to 18,879 flops, 102,198 cells and 18,213 um2.
+
 RTL freeze
 ----------
 
