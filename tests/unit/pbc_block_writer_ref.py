@@ -141,6 +141,17 @@ def gen(scenario, seed):
         counts = [2, 1, 1, 1, 0] * 4
         items = restart_strip(rng, 64 * len(counts),
                               {64 * n + 10 + 12 * k for n, r in enumerate(counts) for k in range(r)})
+    elif scenario == "restart_bound":
+        # 30 blocks of 0 to 5 restarts anywhere, within the specification's bound, no stall
+        counts = [rng.randint(0, 4)]
+        while len(counts) < 30:
+            r = rng.randint(0, 5)
+            if counts[-1] - r <= 1 and (len(counts) < 2 or counts[-2] - r <= 1):
+                counts.append(r)
+        restarts = set()
+        for n, r in enumerate(counts):
+            restarts |= {64 * n + p for p in rng.sample(range(64), r)}
+        items = restart_strip(rng, 64 * len(counts), restarts)
     elif scenario == "restart_pair":
         # blocks of two restarts and none in turn, 2 stall cycles at each block after a pair
         items = restart_strip(rng, 1024, {t for t in range(1024) if t % 128 in (20, 40)})
