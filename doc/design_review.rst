@@ -379,3 +379,46 @@ the records *Closure pass 3* and *Closure pass 4*.
      - medium
      - Both ECO sessions mend pins over 76 ps.
      - sign-off's ``electrical`` check of ``clean_10``
+   * - C17
+     - A fabric slave that holds ``m_axi_awready`` low until it sees
+       ``m_axi_wvalid``, or until it holds all of a burst's beats: the write
+       master loaded a burst's beats only after its address handshake, so the
+       first burst waited forever and the frame never reached DONE.
+     - high
+     - A burst's beats are offered on W without waiting for the address, up
+       to five bursts ahead of their addresses, and an abort completes every
+       burst started on either channel on both.
+     - ``+test=image`` (a WVALID-first and a beats-first slave against an
+       ordinary fabric, same image), ``+test=random`` (the random fabric
+       draws both slaves), ``tests/unit/pbc_axi_master_tb.sv``
+   * - C18
+     - A restart along a strip offered at one triangle a clock: the block
+       holding it has 68 vertices, 65 of them in the buffer, and the writer's
+       65 reads overran the next block's 64-cycle assembly, so the restart
+       cost two more cycles at the second block after it (four in all).
+     - medium
+     - Records 0 to 4 of a block are held in header flops. A block pays
+       again only when it has two restarts more than the block after it, or
+       when restart counts fall by one over three blocks (specification,
+       section Write-out of a 64-triangle strip block).
+     - ``+test=strip`` (``strip_restart_extra_cycles``, a restart every 108
+       triangles), ``+test=conflict`` (``strip_conflict_extra_cycles``),
+       the unit bench's ``restart_bound`` and ``restart_pair`` scenarios
+   * - C19
+     - The 32-bit write-out envelope (36 beats and 28 tile entries a block):
+       the write master granted a source a cycle ahead from its valid of the
+       cycle before, and a granted source without a beat left W idle while
+       another had one.
+     - medium
+     - Each source has a skid register behind its registered ready and the
+       arbiter chooses among the beats present in the same cycle.
+     - ``+test=review`` (``envelope32_cycles_per_triangle``)
+   * - C20
+     - The committed hand-off constraints sourced the sign-off installation
+       and read an environment variable, so an integrator's timer could not
+       load them.
+     - medium
+     - The views stage writes the constraints of each mode with the port
+       delays as numbers from the final layout's mean clock arrivals and the
+       derates of each corner written out.
+     - ``make views`` of the run that signs off, loaded in plain OpenSTA
