@@ -74,6 +74,9 @@ module pbc_tile_writer
   logic [BOX_W-1:0] footprint;
   logic        walk_empty;
   logic        walk_end;
+  logic        walk_read;
+  logic        walk_released;
+  logic        release_go;
   logic [1:0]  release_q;
 
   // reads, one iterator and one tail queue a bank
@@ -201,10 +204,16 @@ module pbc_tile_writer
       walk_active <= 1'b0;
       pointer_ok <= 1'b0;
       setup <= 3'd0;
+      walk_released <= 1'b0;
       release_q <= 2'b00;
     end else begin
       setup <= {setup[1:0], walk_start};
-      release_q <= {walk_end & walk_sel, walk_end & ~walk_sel};
+      release_q <= {release_go & walk_sel, release_go & ~walk_sel};
+      if (walk_start) begin
+        walk_released <= 1'b0;
+      end else if (release_go) begin
+        walk_released <= 1'b1;
+      end
       if (walk_start) begin
         pointer_ok <= 1'b0;
       end else if (walk_active & blk_pointer_valid[walk_sel]) begin
@@ -465,10 +474,16 @@ module pbc_tile_writer
     end
   end
 
-  // walk end once the last tile has left the entry stage
-  assign walk_end = walk_active & ~walk_start & (setup == 3'd0)
-                  & ((walk_empty & ~setup[2]) | (~e0_valid & ~e1_valid & (~e2_valid | e2_done)))
-                  & (release_q == 2'b00) & (rv == 4'd0);
+  // buffer release and walk end
+  // The buffer is released once the last tile has taken its mask from the box table, not
+  // once its entry has gone to the output queue, so that a beat slot lost to the other
+  // sources on the W channel does not hold the assembler. The walk has its pointer by then,
+  // because the assembler also waits for the block writer, which releases only after the
+  // pointer is valid.
+  assign walk_read = walk_active & ~walk_start & (setup == 3'd0)
+                   & ((walk_empty & ~setup[2]) | (~e0_valid & ~e1_valid)) & (rv == 4'd0);
+  assign release_go = walk_read & ~walk_released;
+  assign walk_end = walk_read & (~e2_valid | e2_done) & (release_q == 2'b00);
 
   // dump, four tails a beat
   assign dump_issue = dumping & ((oq_count + {2'd0, dump_back}) < 3'(OQ_DEPTH));

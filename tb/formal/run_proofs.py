@@ -43,7 +43,7 @@ PROOFS = {
         "units": ["rtl/pbc_strip_builder.sv"],
     },
     "tile_walk_rows": {
-        "mutants": {102: ("rtl/pbc_tile_writer.sv", 235, "if (walk_start) begin")},
+        "mutants": {102: ("rtl/pbc_tile_writer.sv", 244, "if (walk_start) begin")},
         "check": "tile_walk_rows_check",
         "units": ["rtl/pbc_sram_256x34.sv", "rtl/pbc_tile_writer.sv"],
     },
@@ -53,7 +53,7 @@ PROOFS = {
         "units": ["rtl/pbc_block_writer.sv"],
     },
     "assembler_hold": {
-        "mutants": {102: ("rtl/pbc_tile_writer.sv", 235, "if (walk_start) begin"), 4: ("rtl/pbc_tile_writer.sv", 642, "tile_beat_last <= oq_last[oq_rd];")},
+        "mutants": {102: ("rtl/pbc_tile_writer.sv", 244, "if (walk_start) begin"), 4: ("rtl/pbc_tile_writer.sv", 657, "tile_beat_last <= oq_last[oq_rd];")},
         "check": "assembler_hold_check",
         "alone": True,
         "units": ["rtl/pbc_sram_128x64.sv", "rtl/pbc_sram_256x32.sv", "rtl/pbc_block_assembler.sv"],
@@ -67,18 +67,18 @@ PROOFS = {
                   "rtl/pbc_block_writer.sv"],
     },
     "writer_quiet": {
-        "mutants": {4: ("rtl/pbc_tile_writer.sv", 642, "tile_beat_last <= oq_last[oq_rd];")},
+        "mutants": {4: ("rtl/pbc_tile_writer.sv", 657, "tile_beat_last <= oq_last[oq_rd];")},
         "check": "writer_quiet_check",
         "alone": True,
         "units": ["rtl/pbc_block_writer.sv"],
     },
     "dump_beats": {
-        "mutants": {4: ("rtl/pbc_tile_writer.sv", 642, "tile_beat_last <= oq_last[oq_rd];")},
+        "mutants": {4: ("rtl/pbc_tile_writer.sv", 657, "tile_beat_last <= oq_last[oq_rd];")},
         "check": "dump_beats_check",
         "units": ["rtl/pbc_sram_256x34.sv", "rtl/pbc_tile_writer.sv"],
     },
     "dump_lock": {
-        "mutants": {4: ("rtl/pbc_tile_writer.sv", 642, "tile_beat_last <= oq_last[oq_rd];")},
+        "mutants": {4: ("rtl/pbc_tile_writer.sv", 657, "tile_beat_last <= oq_last[oq_rd];")},
         "check": "dump_lock_check",
         "units": ["rtl/pbc_axi_master.sv"],
     },

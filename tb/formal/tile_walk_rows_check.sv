@@ -80,12 +80,15 @@ module tile_walk_rows_check
 
     // the walk's own bookkeeping, which makes the above inductive
     if (reset_seen) begin
-      assert (~u_tile.walk_active | (u_tile.release_q == 2'b00));
-      assert (~(u_tile.setup[0] | u_tile.setup[1] | u_tile.setup[2]) | u_tile.walk_active);
-      assert (~u_tile.walk_active | u_tile.setup[0] | (fy_max_mutant == u_tile.fy_max));
-      assert (~u_tile.walk_active | u_tile.setup[0] | u_tile.walk_start | (u_tile.footprint[28:24] == u_tile.fy_max));
-      assert (~((u_tile.rv != 4'd0) | u_tile.e0_valid) | (u_tile.walk_active & ~u_tile.setup[0] & ~u_tile.setup[1]));
-      assert (~u_tile.walk_active | u_tile.setup[0] | (u_tile.blk_pending_tile[u_tile.walk_sel] & pending_q[u_tile.walk_sel] & ~flush_q));
+      assert (~u_tile.walk_active | u_tile.walk_released | (u_tile.release_q == 2'b00));
+      assert (~(u_tile.setup[0] | u_tile.setup[1] | u_tile.setup[2]) | (u_tile.walk_active & ~u_tile.walk_released));
+      assert (~u_tile.walk_active | u_tile.setup[0] | u_tile.walk_released | (fy_max_mutant == u_tile.fy_max));
+      assert (~u_tile.walk_active | u_tile.setup[0] | u_tile.walk_start | u_tile.walk_released
+              | (u_tile.footprint[28:24] == u_tile.fy_max));
+      assert (~((u_tile.rv != 4'd0) | u_tile.e0_valid)
+              | (u_tile.walk_active & ~u_tile.setup[0] & ~u_tile.setup[1] & ~u_tile.walk_released));
+      assert (~u_tile.walk_active | u_tile.setup[0] | u_tile.walk_released
+              | (u_tile.blk_pending_tile[u_tile.walk_sel] & pending_q[u_tile.walk_sel] & ~flush_q));
     end
   end
 
