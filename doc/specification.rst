@@ -485,4 +485,10 @@ commit       change                                           reason
 eb341bd      a vertex release holds back only the dispatch    the writer stayed a cycle late
              of its own buffer                                after a restart, so later
                                                               restarts stalled again
+514def7      tile list writer releases the block buffer once  32-bit envelope at 1.0036
+             the walk's last mask is built, ahead of the      cycles a triangle: a block whose
+             walk end                                         vertex section splits at 4 KB
+                                                              took a W slot from the tile
+                                                              entries, and the release waited
+                                                              for the last entry's queue room
 ===========  ===============================================  ================================
