@@ -80,6 +80,14 @@ def gen(scenario, seed):
             boxes = [box(bx + 2 * (t % 4), by + 2 * ((t // 4) % 2), bx + 2 * (t % 4) + 1,
                          by + 2 * ((t // 4) % 2) + 1) for t in range(64)]
             items += strip_block(rng, anchor, 10000, boxes)
+    elif scenario == "envelope32":
+        # 32-bit blocks of 28 entries at the edge of the write-out envelope, no stall
+        # The bench's block base puts every 4 KB line inside a vertex section at an even beat.
+        for _ in range(16):
+            anchor = [rng.getrandbits(32) for _ in range(3)]
+            bx, by = rng.randint(0, 28), rng.randint(0, 25)
+            boxes = [box(bx + t % 4, by + (t // 4) % 7, bx + t % 4, by + (t // 4) % 7) for t in range(64)]
+            items += strip_block(rng, anchor, 1 << 31, boxes)
     elif scenario == "walks":
         anchor = [rng.getrandbits(32) for _ in range(3)]
         column = [box(5, y, 5, y) for y in range(32)]
