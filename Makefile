@@ -25,7 +25,7 @@ GLOBAL_ROUTE_TCL := flow/route.tcl flow/route_repair.tcl flow/route_hold.tcl flo
 ROUTE_TCL := flow/detail_route.tcl
 ECO_TCL := flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_dr.tcl flow/drive.tcl
 FINISH_TCL := flow/finish.tcl
-VIEWS_TCL := flow/views.tcl
+VIEWS_TCL := flow/views.tcl flow/views_check.tcl
 
 export FLOW_HOME BUILD_DIR NUM_THREADS CLOCK_TREE
 export RTL_FILES SYNTH_UNITS

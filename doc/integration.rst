@@ -467,9 +467,10 @@ Hand-off views
 ``make views`` builds the views from the final routed database, and ``make
 signoff`` builds them on its way. The LEF, the timing models and the
 constraints are committed under ``views/``, and sign-off compares them with
-those just built. The views committed now were built from run ``clean_9``'s
-database (commit 9eef298), which did not pass sign-off, so they are not yet
-the views of a signed-off layout.
+those just built. The LEF and the models committed now were built from run
+``clean_9``'s database (commit 9eef298), which did not pass sign-off, so they
+are not yet the views of a signed-off layout. No constraints are committed
+yet, since no final layout has been built with the present constraint views.
 
 ======================================  =========  =====================================
 view                                    committed  content
@@ -480,8 +481,9 @@ view                                    committed  content
 ``duxbury_pbc_func_SS.lib``,            yes        timing models, one for each mode and
 ``_func_TT``, ``_func_FF``,                        corner
 ``_shift_SS``, ``_shift_FF``
-``duxbury_pbc_func.sdc``,               yes        the block's constraints of each mode,
-``duxbury_pbc_shift.sdc``                          as sign-off read them
+``duxbury_pbc_func_SS.sdc``,            yes        constraints, one file for each timing
+``_func_TT``, ``_func_FF``,                        model, with the port budgets and
+``_shift_SS``, ``_shift_FF``                       derates of its corner written out
 ``duxbury_pbc.v``                       no         final netlist with scan and clock
                                                    tree, without taps, decaps and fill
 ``duxbury_pbc_power.v``                 no         final netlist with supply pins and
@@ -524,6 +526,30 @@ more than 5 ps or 2%. On run ``clean_6``'s layout all five models passed. Of
 1,296 port checks in each ``func`` model and 1,288 in each ``shift`` model
 none was off, and the largest difference was 4.9 ps, at the hold check of
 ``s_axil_arvalid`` at SS.
+
+Each constraints file holds the sign-off constraints of its mode for one
+corner, in a form that a timer reads with nothing but the views. The clocks
+are propagated, and the derates of the corner, aging included, are written
+out. The port budgets count from the register whose clock arrival lies
+nearest the mean at the registers, as in sign-off, and the file gives them as
+delays from the clock edge at the block's pin. An input's maximum delay adds
+that register's late arrival to the budget and its minimum delay the early
+arrival. An output's maximum delay subtracts the early arrival and its
+minimum delay the late arrival. Comments name each clock's register and give
+its arrivals.
+
+A constraints file is read with the netlist, the parasitics of its corner and
+that corner's Liberty: the kit's cells of both threshold flavours (LVT and
+SLVT), the kit's regular-Vt INVBUF library for the inputs' driving cell
+``BUFx4_ASAP7_75t_R``, and the memories' own views. ``make views`` reads each
+file so in OpenSTA, with no environment variable set, and compares the setup
+and hold slack of every port with that of the sign-off constraints on the
+same layout. Inputs must agree within 0.01 ps. An output may show less slack
+than in sign-off, because sign-off counts an output's budget from the
+register's clock pin and so credits the part of the clock tree that the
+register shares with the launching register, which a delay figure cannot
+carry. The derates of the constraints apply to the netlist, and a top that
+times the block by its models must not add them.
 
 What was not analysed
 ---------------------

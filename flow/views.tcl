@@ -328,6 +328,140 @@ proc abstract_lef {raw out} {
   close $target
 }
 
+proc reached {pin edge} {
+  return [expr {[get_property $pin arrival_min_$edge] ne "INF" && [get_property $pin arrival_max_$edge] ne "-INF"}]
+}
+
+# the register clock pins of a clock, each with its active edge; the memories and the clock gates are no sinks of
+# the tree. A clock that reaches a register inverted stops the stage, as the rise at its pin would be half a
+# period late.
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach edge {rise fall} {
+    foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
+      set instance [get_cells -of_objects $pin]
+      if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} continue
+      set gate 0
+      foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+        if {[llength [get_property $output clocks]]} { set gate 1 }
+      }
+      if {$gate} continue
+      # a register that the clock does not reach in this mode has no arrival and is left out
+      if {![reached $pin $edge]} continue
+      if {[reached $pin rise] && [reached $pin fall] && [get_property $pin arrival_max_rise] >= [get_property $pin arrival_max_fall]} {
+        error "[get_full_name $pin] receives [get_name $clock] inverted"
+      }
+      dict set sinks [get_full_name $pin] [list $pin $edge]
+    }
+  }
+  return $sinks
+}
+
+# early and late arrival of a clock edge at a pin, from the clock's edge at its source, in ps
+proc edge_arrivals {pin clock edge} {
+  set offset [sta::time_sta_ui [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
+  return [list [expr {[get_property $pin arrival_min_$edge] - $offset}] [expr {[get_property $pin arrival_max_$edge] - $offset}]]
+}
+
+# the register that sign-off's port budgets count from: of the sinks, the one whose rising arrival, midway between
+# early and late, lies nearest the mean of all sinks' active edges (ties to the first name)
+proc reference_register {clock} {
+  set sinks [clock_sinks $clock]
+  if {![dict size $sinks]} { error "[get_name $clock] reaches no register" }
+  set total 0.0
+  dict for {name sink} $sinks {
+    lassign $sink pin edge
+    set total [expr {$total + [tcl::mathop::+ {*}[edge_arrivals $pin $clock $edge]] / 2.0}]
+  }
+  set mean [expr {$total / [dict size $sinks]}]
+  set ranked {}
+  dict for {name sink} $sinks {
+    if {![reached [lindex $sink 0] rise]} continue
+    set middle [expr {[tcl::mathop::+ {*}[edge_arrivals [lindex $sink 0] $clock rise]] / 2.0}]
+    lappend ranked [list [expr {abs($middle - $mean)}] $name [lindex $sink 0]]
+  }
+  if {![llength $ranked]} { error "[get_name $clock] reaches no register with a rising edge" }
+  set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  puts "[get_name $clock]: [dict size $sinks] registers, mean arrival [format %.3f $mean] ps, reference [lindex $chosen 1]"
+  return [lindex $chosen 2]
+}
+
+proc dedent {text} {
+  set lines [split [string trimright $text] \n]
+  while {[llength $lines] && [string trim [lindex $lines 0]] eq ""} { set lines [lrange $lines 1 end] }
+  set indent 1000
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    regexp {^ *} $line lead
+    set indent [expr {min($indent, [string length $lead])}]
+  }
+  return [lmap line $lines { string range $line $indent end }]
+}
+
+# the sign-off constraints of a mode for one corner, loadable without the sign-off installation: clocks
+# propagated, the port budgets counted from the reference registers' arrivals as numbers, and the aging of the
+# corner's role written out. Anything else that depends on the session stops the stage.
+proc handoff_constraints {source_file target header role corner references} {
+  set source [open $source_file r]
+  set lines [split [read $source] \n]
+  close $source
+  if {[lindex $lines end] eq ""} { set lines [lrange $lines 0 end-1] }
+
+  set out [list $header]
+  set budgets {}
+  set command ""
+  foreach line $lines {
+    if {$command eq "" && [regexp {^\s*(#.*)?$} $line]} {
+      lappend out $line
+      continue
+    }
+    append command $line \n
+    if {![info complete $command]} continue
+    set text [string trimright $command \n]
+    set command ""
+
+    if {[regexp {^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{(.*)\}$} $text -> body]} {
+      lappend out {*}[dedent $body]
+    } elseif {[regexp {^source \S*/sdc.tcl$} $text]} {
+    } elseif {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $text -> variable clock]} {
+      if {![dict exists $references $clock]} { error "no reference register for $clock" }
+      lassign [dict get $references $clock] pin early late
+      dict set budgets $variable [list $clock $early $late]
+      lappend out "# the budgets of $clock count from [get_full_name $pin], the register nearest its mean arrival,"
+      lappend out "# reached [format %.3f $early] ps early and [format %.3f $late] ps late"
+    } elseif {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) -(max|min) ([-0-9.]+) (\S.*)$} $text -> name variable side value rest]} {
+      if {![dict exists $budgets $variable]} { error "$variable is no clock reference: $text" }
+      lassign [dict get $budgets $variable] clock early late
+      # an input leaves the outside register late for setup and early for hold, an output is captured early for
+      # setup and late for hold
+      set input [expr {$name eq "set_input_delay"}]
+      if {$side eq "max"} {
+        set delay [expr {$input ? $value + $late : $value - $early}]
+      } else {
+        set delay [expr {$input ? $value + $early : $value - $late}]
+      }
+      lappend out "$name -clock $clock -$side [format %.3f $delay] $rest"
+    } elseif {[regexp {^switch -- \$::env\(SIGNOFF_ROLE\) } $text]} {
+      set branches [lindex $text 3]
+      if {![dict exists $branches $role]} { error "no branch for the $role role" }
+      set body [dedent [dict get $branches $role]]
+      if {[llength $body]} {
+        lappend out {*}$body
+      } else {
+        lappend out "# none at $corner"
+      }
+    } elseif {[regexp {::env|\{\*\}|at_mean_arrival|mean_clock_arrival|clock_tree_built|SIGNOFF_|^source } $text]} {
+      error "not carried into the hand-off constraints: $text"
+    } else {
+      lappend out $text
+    }
+  }
+
+  set target_file [open $target w]
+  puts $target_file [join $out \n]
+  close $target_file
+}
+
 switch -- $view_task {
   physical {
     load_stage $build/6_final.odb func 1
@@ -412,7 +546,54 @@ switch -- $view_task {
     file delete -force $work
   }
 
+  constraints {
+    set mode $::env(VIEW_MODE)
+    set corner $::env(VIEW_CORNER)
+    set name ${design}_${mode}_$corner
+
+    # parasitics ahead of the constraints, as sign-off reads them, so that the registers are ranked on them
+    set ::clock_tree_built 1
+    set ::corners [list $corner]
+    read_kit
+    read_db $build/6_final.odb
+    read_spef $build/6_final_$corner.spef
+    set ::view_derates {}
+    trace add execution set_timing_derate enter [list record_call view_derates]
+    read_constraints $mode
+    trace remove execution set_timing_derate enter [list record_call view_derates]
+
+    # sign-off ranks the registers before the constraints' derates are set, and then times the ports from the
+    # derated arrivals of the register it chose
+    unset_timing_derate
+    set chosen {}
+    foreach clock [all_clocks] { dict set chosen [get_name $clock] [reference_register $clock] }
+    foreach call $::view_derates { set_timing_derate {*}$call }
+    set references {}
+    dict for {clock pin} $chosen {
+      dict set references $clock [list $pin {*}[edge_arrivals $pin [get_clocks $clock] rise]]
+    }
+    puts "references: $references"
+
+    handoff_constraints $flow_dir/${design}_$mode.sdc $build/views/$name.sdc \
+      "# generated by flow/views.tcl from flow/${design}_$mode.sdc on the final layout with its $corner parasitics" \
+      [dict get $corner_role $corner] $corner $references
+
+    # each port's slack under the sign-off constraints, for the check of the hand-off constraints
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach pin [get_property $clock sources] { lappend clock_ports [get_full_name $pin] }
+    }
+    file mkdir $build/reports
+    set out [open $build/reports/${name}_ports.tsv w]
+    foreach port [concat [all_inputs] [all_outputs]] {
+      set port_name [get_full_name $port]
+      if {$port_name in $clock_ports} continue
+      puts $out "$port_name\t[get_property $port direction]\t[get_property $port slack_max]\t[get_property $port slack_min]"
+    }
+    close $out
+  }
+
   default {
-    error "VIEW_TASK $view_task is none of physical, extract, model"
+    error "VIEW_TASK $view_task is none of physical, extract, model, constraints"
   }
 }
