@@ -32,7 +32,7 @@ $(B)/views/$(DESIGN)_$(1)_$(2).sdc: $(B)/stamps/views.sig $(B)/views/$(DESIGN)_$
 	  CHECK_CELL_LIBRARIES=$(B)/lib CHECK_MEMORY_LIBRARIES="$(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(cell).lib)" \
 	  CHECK_EXPECTED=$(B)/reports/$(DESIGN)_$(1)_$(2)_ports.tsv \
 	  sta -no_init -no_splash -exit -threads $(NUM_THREADS) flow/views_check.tcl > $(B)/logs/7_constraints_check_$(1)_$(2).log 2>&1 || { tail -30 $(B)/logs/7_constraints_check_$(1)_$(2).log; exit 1; }
-	tail -2 $(B)/logs/7_constraints_check_$(1)_$(2).log
+	tail -3 $(B)/logs/7_constraints_check_$(1)_$(2).log
 endef
 $(foreach model,$(VIEW_MODELS),$(eval $(call view_constraints,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
 

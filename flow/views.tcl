@@ -432,14 +432,10 @@ proc handoff_constraints {source_file target header role corner references} {
     } elseif {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) -(max|min) ([-0-9.]+) (\S.*)$} $text -> name variable side value rest]} {
       if {![dict exists $budgets $variable]} { error "$variable is no clock reference: $text" }
       lassign [dict get $budgets $variable] clock early late
-      # an input leaves the outside register late for setup and early for hold, an output is captured early for
-      # setup and late for hold
-      set input [expr {$name eq "set_input_delay"}]
-      if {$side eq "max"} {
-        set delay [expr {$input ? $value + $late : $value - $early}]
-      } else {
-        set delay [expr {$input ? $value + $early : $value - $late}]
-      }
+      # the timer takes a reference pin's late arrival for a maximum delay and its early arrival for a minimum
+      # delay, for outputs as for inputs; the numbers keep the signed-off slacks
+      set arrival [expr {$side eq "max" ? $late : $early}]
+      set delay [expr {$name eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
       lappend out "$name -clock $clock -$side [format %.3f $delay] $rest"
     } elseif {[regexp {^switch -- \$::env\(SIGNOFF_ROLE\) } $text]} {
       set branches [lindex $text 3]

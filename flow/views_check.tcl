@@ -1,5 +1,5 @@
 # the hand-off constraints in OpenSTA with the views and the kit's Liberty alone, timed port by port against the
-# slacks of the sign-off constraints on the same layout and parasitics
+# slacks of the sign-off constraints on the same layout and parasitics, which they must repeat
 set corner $::env(CHECK_CORNER)
 set constraints $::env(CHECK_SDC)
 set netlist $::env(CHECK_NETLIST)
@@ -44,10 +44,7 @@ report_checks -path_delay min -group_path_count 3
 report_worst_slack -max
 report_worst_slack -min
 
-# inputs equal to the sign-off slack; outputs at most that, since a budget counted from a register's clock pin
-# takes the credit of the clock path it shares with the launching register, which a number can't carry
-set worst_output 0.0
-set worst_port ""
+set largest 0.0
 set compared 0
 set failures 0
 set source [open $expected r]
@@ -65,24 +62,20 @@ while {[gets $source line] >= 0} {
     }
     set difference [expr {$handoff - $signoff}]
     incr compared
-    if {$direction eq "input" && abs($difference) > 0.01} {
+    if {$direction eq "output" && (![info exists worst($check)] || $handoff < [lindex $worst($check) 0])} {
+      set worst($check) [list $handoff $name]
+    }
+    set largest [expr {max($largest, abs($difference))}]
+    if {abs($difference) > 0.01} {
       puts "FAIL: $name $check slack $handoff ps, signed off $signoff ps"
       incr failures
-    }
-    if {$direction eq "output"} {
-      if {$difference > 0.01} {
-        puts "FAIL: $name $check slack $handoff ps, signed off $signoff ps"
-        incr failures
-      }
-      if {$difference < $worst_output} {
-        set worst_output $difference
-        set worst_port "$name $check, $handoff ps against $signoff ps"
-      }
     }
   }
 }
 close $source
 
-puts "outputs at most [format %.3f [expr {-$worst_output}]] ps below the sign-off slack ($worst_port)"
-puts "$compared port slacks compared, $failures off"
+foreach check {setup hold} {
+  if {[info exists worst($check)]} { puts "worst output $check slack [format %.3f [lindex $worst($check) 0]] ps at [lindex $worst($check) 1]" }
+}
+puts "$compared port slacks compared, $failures off by more than 0.01 ps, largest difference [format %.3f $largest] ps"
 if {$failures || !$compared} { exit 1 }
