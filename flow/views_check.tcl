@@ -1,5 +1,3 @@
-# the hand-off constraints in OpenSTA with the views and the kit's Liberty alone, timed port by port against the
-# slacks of the sign-off constraints on the same layout and parasitics, which they must repeat
 set corner $::env(CHECK_CORNER)
 set constraints $::env(CHECK_SDC)
 set netlist $::env(CHECK_NETLIST)
@@ -44,6 +42,7 @@ report_checks -path_delay min -group_path_count 3
 report_worst_slack -max
 report_worst_slack -min
 
+# every port's slack as the sign-off constraints gave it on the same layout and parasitics
 set largest 0.0
 set compared 0
 set failures 0
