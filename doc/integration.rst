@@ -473,9 +473,10 @@ Hand-off views
 ``make views`` builds the views from the final routed database, and ``make
 signoff`` builds them on its way. The LEF, the timing models and the
 constraints are committed under ``views/``, and sign-off compares them with
-those just built. The views committed now were built from run ``clean_9``'s
-database (commit 9eef298), which did not pass sign-off, so they are not yet
-the views of a signed-off layout.
+those just built. The LEF and the models committed now were built from run
+``clean_9``'s database (commit 9eef298), which did not pass sign-off, so they
+are not yet the views of a signed-off layout. No constraints are committed
+yet, as no final layout has been built since they took their present form.
 
 ======================================  =========  =====================================
 view                                    committed  content
@@ -486,8 +487,9 @@ view                                    committed  content
 ``duxbury_pbc_func_SS.lib``,            yes        timing models, one for each mode and
 ``_func_TT``, ``_func_FF``,                        corner
 ``_shift_SS``, ``_shift_FF``
-``duxbury_pbc_func.sdc``,               yes        the block's constraints of each mode,
-``duxbury_pbc_shift.sdc``                          as sign-off read them
+``duxbury_pbc_func_SS.sdc``,            yes        constraints, one file for each timing
+``_func_TT``, ``_func_FF``,                        model, with the port budgets and
+``_shift_SS``, ``_shift_FF``                       derates of its corner written out
 ``duxbury_pbc.v``                       no         final netlist with scan and clock
                                                    tree, without taps, decaps and fill
 ``duxbury_pbc_power.v``                 no         final netlist with supply pins and
@@ -531,6 +533,28 @@ more than 5 ps or 2%. On run ``clean_6``'s layout all five models passed. Of
 none was off, and the largest difference was 4.9 ps, at the hold check of
 ``s_axil_arvalid`` at SS.
 
+Each constraints file holds the sign-off constraints of its mode for one
+corner, in a form that a timer reads with nothing but the views. The clocks
+are propagated, and the derates of the corner, aging included, are written
+out. The port budgets count from the register whose clock arrival lies
+nearest the mean at the registers, as in sign-off (section Port timing), and
+the file gives them as delays from the clock edge at the block's pin. Sign-off
+times a budget from that register's late arrival in setup and from its early
+arrival in hold, for inputs and outputs alike. The files therefore add the
+late arrival to the maximum delay of an input and the early arrival to its
+minimum delay, and subtract them from those of an output. Comments name each
+clock's register and give its two arrivals.
+
+A constraints file is read with the netlist, the parasitics of its corner and
+that corner's Liberty: the kit's cells of both threshold flavours (LVT and
+SLVT), the kit's regular-Vt INVBUF library for the inputs' driving cell
+``BUFx4_ASAP7_75t_R``, and the memories' own views. ``make views`` reads each
+file so in OpenSTA, with no environment variable set, and fails if reading
+prints a warning or if the setup or hold slack of any port differs by more
+than 0.01 ps from that of the sign-off constraints on the same layout. The
+derates of the constraints apply to the netlist, and a top that times the
+block by its models must not add them.
+
 What was not analysed
 ---------------------
 
@@ -553,6 +577,13 @@ temperature range                   The kit's corners end at 0 C and 100 C, so t
 RC corners                          One set of extraction rules serves SS, TT and FF.
 crosstalk                           No run has analysed it.
 antenna                             The kit has no antenna rules, so no check ran.
+shift paths behind clock gates      With ``test_mode`` at 1 the timer disables the
+                                    clock gates' rising ``CLK`` to ``GCLK`` arc, so
+                                    in ``shift`` mode the registers behind a gate get
+                                    no rising clock edge and their shift paths are
+                                    not timed. On a clock-tree database of the
+                                    present flow these were 7,588 ``clk_core`` and
+                                    190 ``clk_reg`` registers.
 capture cycle in test mode          No mode times ``test_mode`` at 1 with ``scan_en``
                                     at 0, and no test patterns or fault coverage
                                     exist.
