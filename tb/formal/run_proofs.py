@@ -30,20 +30,20 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 # tile_walk_rows, ref_coder_edge and dump_lock assume of the neighbouring units.
 PROOFS = {
     "ref_coder_edge": {
-        "mutants": {106: ("rtl/pbc_ref_coder.sv", 573, "assign edge1_load = f_adv & (f_step | (f_pos == 2'd2));")},
+        "mutants": {105: ("rtl/pbc_ref_coder.sv", 573, "assign edge1_load = f_adv & (f_step | (f_pos == 2'd2));")},
         "check": "ref_coder_edge_check",
         "gated": True,
         "units": ["rtl/pbc_span_limit.sv", "rtl/pbc_area_over.sv", "rtl/pbc_ref_coder.sv"],
     },
     "builder_stream": {
-        "mutants": {106: ("rtl/pbc_ref_coder.sv", 573, "assign edge1_load = f_adv & (f_step | (f_pos == 2'd2));")},
+        "mutants": {105: ("rtl/pbc_ref_coder.sv", 573, "assign edge1_load = f_adv & (f_step | (f_pos == 2'd2));")},
         "check": "builder_stream_check",
         "alone": True,
         "gated": True,
         "units": ["rtl/pbc_strip_builder.sv"],
     },
     "tile_walk_rows": {
-        "mutants": {102: ("rtl/pbc_tile_writer.sv", 244, "if (walk_start) begin")},
+        "mutants": {101: ("rtl/pbc_tile_writer.sv", 244, "if (walk_start) begin")},
         "check": "tile_walk_rows_check",
         "units": ["rtl/pbc_sram_256x34.sv", "rtl/pbc_tile_writer.sv"],
     },
@@ -53,13 +53,13 @@ PROOFS = {
         "units": ["rtl/pbc_block_writer.sv"],
     },
     "assembler_hold": {
-        "mutants": {102: ("rtl/pbc_tile_writer.sv", 244, "if (walk_start) begin"), 4: ("rtl/pbc_tile_writer.sv", 657, "tile_beat_last <= oq_last[oq_rd];")},
+        "mutants": {101: ("rtl/pbc_tile_writer.sv", 244, "if (walk_start) begin"), 4: ("rtl/pbc_tile_writer.sv", 657, "tile_beat_last <= oq_last[oq_rd];")},
         "check": "assembler_hold_check",
         "alone": True,
         "units": ["rtl/pbc_sram_128x64.sv", "rtl/pbc_sram_256x32.sv", "rtl/pbc_block_assembler.sv"],
     },
     "back_idle": {
-        "mutants": {103: ("rtl/pbc_block_writer.sv", 800, "writer_idle <= (alloc_stage == 5'd0) & ~(|blk_closed) & ~(|blk_sealed) & ~v_reading")},
+        "mutants": {102: ("rtl/pbc_block_writer.sv", 800, "writer_idle <= (alloc_stage == 5'd0) & ~(|blk_closed) & ~(|blk_sealed) & ~v_reading")},
         "check": "back_idle_check",
         "gated": True,
         "alone": True,
