@@ -215,7 +215,7 @@ coverage and mutants at 514def7,   coverage 99.7% of lines and 99.0% of branches
                                    4, 101, 102 and 105 (the control draw shifts by one with
                                    the tile writer's new release terms); 487 s
 proofs at 514def7, ``-j 3``        seven checks proved, ``back_idle`` among them in 165 s;
-                                   ``dump_beats`` timed out at 1,200 s and again at 900 s,
+                                   ``dump_beats`` timed out at 1,200 s, 900 s and 1,100 s,
                                    while the same check on 95a0670, run beside the second,
                                    was proved in 285 s; ``dump_lock`` does not elaborate,
                                    because its check reads the write master's ``transfer``,
