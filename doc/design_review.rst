@@ -127,9 +127,11 @@ Findings
        the coder's edge record enable.
      - low
      - None in the RTL. Each changes a register only in cycles where the
-       design does not read it, so no test can show it at the ports. All five
+       design does not read it, so no test can show it at the ports. Four
        are proved equivalent at their units, under stated guarantees of the
-       neighbouring units. The idle flag's proof needs two that rest on the
+       neighbouring units. Mutant 4 (the last flag of tail dump beats) is
+       open since the write master's skid registers, because a block writer
+       beat can wait in the master across the dump issue. The idle flag's proof needs two that rest on the
        frame controller's code and the specification's largest block, not on
        a proof: the abort one cycle after a region error, and a code stream
        under 2,048 bits.

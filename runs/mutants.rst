@@ -6,12 +6,15 @@ control logic. The draw follows from the text of each expression, so it is
 the same in every run of the frozen RTL. Run ``clean_6`` and the two runs
 below caught 28 of 30 (two were set aside as RAM-only and redrawn, and one the
 tool proved equivalent) and 17 of 20, against bars of 26 and 14. Five mutants
-survived. Each of them changes a register or an enable that the design reads
+survived. Four of them change a register or an enable that the design reads
 only in cycles where the mutant's value equals its own, so no input sequence
 can show it at the block's ports, and no test can catch it. The project's
-proofs below show this for every input sequence after a reset for all five,
+proofs below show this for every input sequence after a reset for those four,
 each under guarantees of the neighbouring units that are stated with it.
-Sign-off does not read the proofs, so its record keeps listing the five.
+Mutant 4 is open. Since the write master holds an accepted beat in a skid
+register, the proof of its argument fails, and the counterexample points to a
+change at the ports. Sign-off does not read the proofs, so its record keeps
+listing the five.
 
 Survivors
 ---------
@@ -22,8 +25,8 @@ mutant      change                           effect                             
 0 (all)     ``pbc_block_writer.sv:691``,     a header skip of block buffer 1     equivalent
             ``ptr_valid[1]`` stuck at 0 in   whose block does not fit is lost
             ``i_skip``
-4 (all)     ``pbc_tile_writer.sv:642``,      every tail dump beat ends its       equivalent
-            ``oq_last[oq_rd]`` stuck at 1    burst for the write master's
+4 (all)     ``pbc_tile_writer.sv:657``,      every tail dump beat ends its       open, a counterexample
+            ``oq_last[oq_rd]`` stuck at 1    burst for the write master's        at the write master
                                              arbiter
 102         ``pbc_tile_writer.sv:235``,      ``fy_max`` loads in every cycle     equivalent
 (control)   ``walk_start`` inverted for      but the walk start
@@ -64,6 +67,26 @@ beat of a burst ready behind each beat, so ``tile_beat_valid`` never falls
 inside a dump burst. With no other request and the dump's request high,
 releasing the grant after every beat grants the tile writer again in the same
 cycle, and the readies, the W beats and their timing are the design's.
+
+The argument holds only if no block writer beat is waiting inside the write
+master when the dump starts, and the master does not ensure that. A beat is
+accepted into the source's skid register whenever the register is free, also
+while the queues are full, so the block writer can hand over its last beat
+and go idle while that beat waits for the address or data queue. If the slave
+holds AWREADY or WREADY low through the eight idle cycles and the dump issue,
+and the waiting beat is the first of its burst (a one-beat block burst or an
+index write), the round robin can pick the dump's first beat before it. The
+design then keeps the waiting beat behind the whole dump burst, while the
+mutant releases the grant after the first dump beat and takes the waiting beat
+next, inside the dump's burst on the W channel. ``dump_lock`` finds this
+state under every guarantee that the neighbours give. A two-copy simulation
+of the write master alone (Icarus, a testbench outside the repository, each
+copy's sources answering its own readies) showed the change at the ports.
+With five index writes filling the queues, a one-beat block burst waiting,
+and a four-beat dump burst at 0x30000, the design writes the dump's four
+beats and then the block beat. The mutant writes the block beat as the dump
+burst's second beat and the dump's fourth beat as the block's burst. No run
+of the whole chip has shown the waiting beat.
 
 Mutant 102
 ~~~~~~~~~~
@@ -143,9 +166,8 @@ the two agree, which makes every output equal in every cycle. Where this needs
 behaviour of a neighbouring unit, the check assumes it, and a second check
 proves it on that unit. The script first checks that each mutated line still
 reads as in the draw. Units with clock gates that the checks read (the coder,
-the builder and the assembler's header records) are proved over both clock
-phases with the gates' latches. The write master's gates hold only its data
-queue, and ``dump_lock`` runs on one clock.
+the builder, the assembler's header records and the write master's skid
+registers) are proved over both clock phases with the gates' latches.
 
 ==================  =======  ===========================================  ======  ===========
 check               mutants  assumed of the neighbours                    result  without it
@@ -161,9 +183,11 @@ check               mutants  assumed of the neighbours                    result
 ``assembler_hold``  102, 4   (proves that on the assembler, and that a    proved
                              block waits for its write only while
                              closed)
-``dump_lock``       4        a tile beat holds until taken, the next      proved  fails
-                             beat of a burst follows at once, and no
-                             block writer beat during a dump burst
+``dump_lock``       4        a tile beat holds until taken, the next      fails   fails
+                             beat of a burst follows at once, no block
+                             writer beat from eight cycles before the
+                             dump until the next START or abort, and
+                             START only after ``axi_idle``
 ``dump_beats``      4        (proves the tile writer's part, with the     proved
                              dump issued only when the tile writer is
                              idle)
@@ -186,14 +210,31 @@ checks that assume nothing were shown to fail once each on a weakened claim:
 ``back_idle`` fails without the coder's guarantee, and with it stayed
 undecided.
 
+``dump_lock`` asserts that while the arbiter is locked on the tile writer,
+neither block writer source has a beat at the arbiter (in its skid register
+or arriving), and the tile writer has one. The write master's arbiter chooses
+among these beats in the same cycle, so the mutant, which unlocks after every
+dump beat, then picks the tile writer again. The checks were rerun at
+d889852, after the write master's rewrite, and only ``dump_lock`` changed.
+Its second claim is proved. The first fails in 3 s under ``abc pdr``, and
+``smtbmc`` finds the waiting block beat of section Mutant 4 in 15 cycles.
+With a further assumption that the block writer's skid registers are empty
+when the dump's first beat is offered, both claims are proved. That
+assumption is a property of the write master itself, which it does not
+have, so the check keeps the neighbours' guarantees alone and fails. The
+earlier form of the second claim, ``tile_beat_valid`` while locked, fails,
+because the dump burst's last beat can wait in the skid register with the
+tile writer's port empty.
+
 Two steps rest on the frame controller and the front of the pipeline rather
 than on a proof: the error pulse meets RUN or FLUSH, or an abort in the same
-cycle (mutant 0), and no item reaches the assembler in FLUSH after the close
-item, so the block writer stays idle through the dump (mutant 4). Both follow
-from the frame controller's code, in which an error in RUN or FLUSH always
-aborts and the dump waits for eight idle cycles of the whole back end after
-the front has been idle for eight, and from ``tri_ready`` being low outside
-RUN.
+cycle (mutant 0), and no item reaches the assembler after the close item in
+FLUSH until the next START, so the block writer stays idle from the dump on
+(mutant 4). Both follow from the frame controller's code, in which an error
+in RUN or FLUSH always aborts, the dump waits for eight idle cycles of the
+whole back end after the front has been idle for eight, and IDLE is entered
+only after eight cycles of ``axi_idle``, and from ``tri_ready`` being low
+outside RUN.
 
 Runs
 ----
@@ -210,6 +251,9 @@ run                                result
 proofs, ``-j 2``                   eight checks proved, ``back_idle`` undecided; the
                                    ``--without-neighbours`` runs of the five checks that
                                    assume a neighbour all fail
+proofs at d889852, ``-j 2``        seven checks proved, ``back_idle`` among them;
+                                   ``dump_lock`` fails; ``dump_beats`` had not finished
+                                   after 30 minutes; ``--without-neighbours`` not run
 =================================  ==========================================================
 
 The proofs take 2 to 60 seconds each, except ``dump_beats``. That one was

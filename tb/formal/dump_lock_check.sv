@@ -58,17 +58,21 @@ module dump_lock_check
 
   pbc_axi_master u_axi (.*, .test_en(1'b0));
 
-  // tile writer and frame control
+  // tile writer, block writer and frame control
   // A beat offered is held until taken, and the beat after a taken one that is not the last
   // of its burst is offered in the next cycle (dump_beats). Only tail dump bursts have more
-  // than one beat, and while one runs neither block writer port offers a beat, since the dump
-  // waits for the block writer to be idle. START comes only in IDLE.
+  // than one beat. The dump is issued after eight cycles in which the block writer is idle, and
+  // from then on neither block writer port offers a beat until the next START or abort
+  // (writer_quiet). START comes only in IDLE, which the frame controller enters after eight
+  // cycles of axi_idle.
   logic reset_seen;
   logic flush;
   logic offered_q;
   logic last_q;
   logic follow_q;
   logic in_burst;
+  logic dump_seen;
+  logic [3:0] quiet_count;
 
   assign flush = rst | frame_start | frame_abort;
 
@@ -81,6 +85,16 @@ module dump_lock_check
       in_burst <= 1'b0;
     end else if (tile_beat_valid & tile_beat_ready) begin
       in_burst <= 1'b1;
+    end
+    if (flush) begin
+      dump_seen <= 1'b0;
+    end else if (tile_beat_valid & ~tile_beat_last) begin
+      dump_seen <= 1'b1;
+    end
+    if (rst | block_beat_valid | index_beat_valid) begin
+      quiet_count <= 4'd0;
+    end else if (quiet_count != 4'd8) begin
+      quiet_count <= quiet_count + 4'd1;
     end
   end
 
@@ -95,19 +109,20 @@ module dump_lock_check
       assume (tile_beat_valid);
     end
     if (frame_start) begin
-      assume (~in_burst & ~tile_beat_valid);
+      assume (~in_burst & ~tile_beat_valid & axi_idle);
     end
-    if (NEIGHBOURS & (in_burst | (tile_beat_valid & ~tile_beat_last))) begin
+    if (NEIGHBOURS & tile_beat_valid & ~tile_beat_last) begin
+      assume (quiet_count == 4'd8);
+    end
+    if (NEIGHBOURS & (dump_seen | (tile_beat_valid & ~tile_beat_last))) begin
       assume (~block_beat_valid & ~index_beat_valid);
     end
 
-    // the mutant releases the grant after every tile beat, and the arbiter then picks the
-    // tile writer again
-    if (reset_seen & ((u_axi.grant == 2'd2) & u_axi.locked | u_axi.transfer[2] & ~tile_beat_last)) begin
-      assert (~block_beat_valid & ~index_beat_valid);
-    end
+    // the mutant unlocks the arbiter after every tile beat, and the arbiter then picks the
+    // tile writer again only while no other head is waiting
     if (reset_seen & (u_axi.grant == 2'd2) & u_axi.locked) begin
-      assert (tile_beat_valid);
+      assert (~u_axi.head_valid[0] & ~u_axi.head_valid[1]);
+      assert (u_axi.head_valid[2]);
     end
   end
 

@@ -22,9 +22,8 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 
 # the mutants of sign-off's draw that a check serves, each with the RTL line that it changes, and
 # the units that the check needs.
-# A check marked gated is proved over both clock phases, with the clock gates' latches. The write
-# master's gates hold only its data queue, which drives nothing but m_axi_wdata and m_axi_wstrb, so
-# dump_lock, which judges handshakes alone, is proved with those registers loading every cycle.
+# A check marked gated is proved over both clock phases, with the clock gates' latches. dump_lock
+# reads the write master's skid registers, whose last flag sets the arbiter's lock.
 # The assembler's gates hold the header records and the boxes, which assembler_hold does not read.
 # assembler_hold, builder_stream, writer_quiet and dump_beats prove the guarantees that
 # tile_walk_rows, ref_coder_edge and dump_lock assume of the neighbouring units.
@@ -80,7 +79,10 @@ PROOFS = {
     "dump_lock": {
         "mutants": {4: ("rtl/pbc_tile_writer.sv", 657, "tile_beat_last <= oq_last[oq_rd];")},
         "check": "dump_lock_check",
+        "gated": True,
         "units": ["rtl/pbc_axi_master.sv"],
+        "open": "a block writer beat held in its skid register from before the dump is taken inside "
+                "the dump's first burst by the mutant",
     },
 }
 
@@ -175,6 +177,8 @@ def main():
             verdict = "proved" if ok else "NOT PROVED"
         mutants = ", ".join(str(m) for m in PROOFS[name]["mutants"])
         print(f"{name} (mutant {mutants}): {verdict}")
+        if not args.without_neighbours and not ok and "open" in PROOFS[name]:
+            print(f"  listed miss, counterexample known: {PROOFS[name]['open']}")
         for line in lines:
             print("  " + line.strip())
     sys.exit(0 if all(ok for _, ok, _ in results) else 1)
