@@ -1,0 +1,93 @@
+Closure pass 5
+==============
+
+This pass changed the RTL for four faults found against the requirements and
+the AXI protocol, added the bench runs that show each of them, and ran a clean
+``make route`` and ``make signoff`` of the result (run ``clean_12``). The
+layout of ``clean_10`` was not signed off and its build folder was lost with
+its machine, so nothing carries over from it but the flow.
+
+RTL changes and their tests
+---------------------------
+
+Each change has a row in the specification, section RTL freeze. The bench
+runs were written from the specification and the interface manual and were
+seen to fail on the RTL of commit 8674b79 before the change.
+
+=====================================  ============================  ==========================
+case                                   before (8674b79)              after (d889852)
+=====================================  ============================  ==========================
+WVALID-first slave (``+test=image``)   hang: ``awvalid 1 wvalid 0``  same image as an ordinary
+                                       for 20,000 cycles             fabric
+beats-first slave (``+test=image``,    hang                          same image
+``+test=random``)
+restart every 108 triangles            3.3750 extra cycles a         2.0000
+(``strip_restart_extra_cycles``)       restart
+bank conflict inside a strip           1.1354 a conflict             1.1354
+(``strip_conflict_extra_cycles``)
+32-bit envelope, 36 beats and 28       1.0049 cycles a triangle      1.0000
+entries (``envelope32_...``)
+footprint-bound strip                  1.4641                        1.4234
+=====================================  ============================  ==========================
+
+The write master (commit 8581726) loaded a burst's beats only after its
+address handshake, so a slave that waits for WVALID before AWREADY, which AXI
+allows, hung the first burst. It now offers the beats on W at once, up to
+five bursts ahead of their addresses, and an abort completes every burst
+started on either channel on both. The same commit gives each source a skid
+register behind its registered ready, so that the arbiter picks among the
+beats present in the same cycle instead of granting a source a cycle ahead.
+
+A block holding a restart has 68 vertices. With records 0 to 2 in flops the
+block writer's 65 reads overran the next block's 64-cycle assembly, and the
+restart was paid a second time two blocks later. Records 0 to 4 are now in
+flops (commit 247973f), and a vertex release holds back only its own
+buffer's dispatch (eb341bd). The bound that remains is in the specification
+(section Write-out of a 64-triangle strip block).
+
+At the 32-bit envelope the last loss was in the tile list writer: at a block
+whose vertex section splits at a 4 KB line the W order changes, the last
+tile entry waited three cycles for queue room, and the buffer release that
+waited for it came one cycle late. The buffer is now released once the
+walk's last mask is built (commit 514def7).
+
+The bank conflict figure was first printed as 3.5 by a count of two
+conflicts a period; the specification's bank rule over the bench's write
+order forces six, and the design holds the vertex port, never a coder read,
+about 7.1 cycles a period for them (1.1354 a conflict).
+
+Sign-off's function checks on commit 8d5f4b8 (``.ci/run`` from a fresh clone
+with no HOME, 4 threads, 9 min 57 s): bench 16 of 16, coverage pass,
+mutants pass with the same five survivors under the new draw's numbers
+(0, 4, 101, 102, 105).
+
+Run ``clean_12``
+----------------
+
+``make route`` of commit d889852 from a fresh clone with an empty build
+folder at 14 threads (from 19:08), then ``make signoff`` in the same clone
+moved to commit 945e280, which changes only the views stage (hand-off
+constraints).
+
+Synthesis gives 103,607 cells and 18,569 um2 (commit 8674b79: 100,239 cells);
+the write master's skid registers and the two header records add about
+1,500 flops. The global route after repair holds 125,808 instances.
+
+The first global route ended its 20 extra rounds with 107 gcell overflows,
+all of them one or two tracks on the clock lines' wide-rule pieces (M6 35,
+M7 69, M2 3; ``clean_10``: none), with no rule dropped (no GRT-0273)::
+
+    M6              664436        229089           34.48%             1 /  0 / 35
+    M7              584323         28752            4.92%             0 /  2 / 69
+    Total          4699950       1682365           35.80%             2 /  2 / 107
+
+The slow-corner repair on the global routes ended at -39.1 ps, on a new
+path of the write master: ``m_axi_awready`` (625 ps of input budget, three
+hold buffers) through the address handshake's fan-out of 20 loads to the
+counter of how far W leads AW (``u_axi_master.lead[1]``)::
+
+    u_axi_master.lead[1]$_SDFF_PP0_/D (SDFHx2_ASAP7_75t_L) 1498.65 1537.79  -39.13 (VIOLATED)
+    u_axi_master.lead[0]$_SDFF_PP0_/D (SDFHx2_ASAP7_75t_L) 1484.86 1505.73  -20.87 (VIOLATED)
+    u_block_writer.tok_word[77]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_L) 1566.08 1569.68   -3.60 (VIOLATED)
+
+The detailed route started with these, since both are small and local.
