@@ -725,6 +725,13 @@ module duxbury_pbc_tb;
   int w_ready_mode;
   int w_ready_pct;
   int w_ready_delay;
+  int aw_transfers;
+  int w_transfers;
+  int hold_aw_after;
+  int hold_w_after;
+  int hold_cycles;
+  bit dump_started;
+  int writes_after_dump;
   int b_delay_min;
   int b_delay_max;
   int aw_waited;
@@ -1163,6 +1170,12 @@ module duxbury_pbc_tb;
         a.done = 0;
         aw_q.push_back(a);
         aw_waited = 0;
+        aw_transfers++;
+        if (in_range({m_axi_awaddr[39:5], 5'b0}, frame_cfg.dump_base, 256 * 32)) begin
+          dump_started = 1;
+        end else if (dump_started) begin
+          writes_after_dump++;
+        end
       end else if (m_axi_awvalid) begin
         aw_waited++;
       end
@@ -1187,6 +1200,7 @@ module duxbury_pbc_tb;
         if (m_axi_wlast) w_q_bursts++;
         w_in_burst = !m_axi_wlast;
         w_waited = 0;
+        w_transfers++;
         w_idle = 0;
       end else begin
         if (m_axi_wvalid) w_waited++;
@@ -1261,6 +1275,15 @@ module duxbury_pbc_tb;
         m_axi_awready_q <= ready_next(aw_ready_mode, aw_ready_pct, aw_ready_delay, aw_waited, m_axi_awvalid && !m_axi_awready);
       end
       m_axi_wready_q <= ready_next(w_ready_mode, w_ready_pct, w_ready_delay, w_waited, m_axi_wvalid && !m_axi_wready);
+
+      // hold after a set number of transfers in the frame
+      // The hold counts from the first channel that stops, and both channels are released together.
+      if (hold_cycles > 0 && ((hold_aw_after >= 0 && aw_transfers >= hold_aw_after)
+                              || (hold_w_after >= 0 && w_transfers >= hold_w_after))) begin
+        hold_cycles--;
+        if (hold_aw_after >= 0 && aw_transfers >= hold_aw_after) m_axi_awready_q <= 0;
+        if (hold_w_after >= 0 && w_transfers >= hold_w_after) m_axi_wready_q <= 0;
+      end
 
       prev_awvalid = m_axi_awvalid;
       prev_awready = m_axi_awready;
@@ -2125,6 +2148,10 @@ module duxbury_pbc_tb;
     frame_beats = 0;
     burst_count = 0;
     dump_burst_count = 0;
+    aw_transfers = 0;
+    w_transfers = 0;
+    dump_started = 0;
+    writes_after_dump = 0;
     err_b_seen = 0;
     entry_first_cycle.delete();
     frame_active = 1;
@@ -2446,6 +2473,54 @@ module duxbury_pbc_tb;
     w_hang_recover = 0;
   endtask
 
+  // slaves that stop taking addresses, data or both near the end of the last block's writes
+  // The stop is placed by transfer count, one to nine bursts or beats before the tail dump, so that the
+  // block writer's last beat waits inside the write master while the dump's first burst is offered. A
+  // frame with the same triangles and no stop gives the counts. A frame reaches the case when a write
+  // outside the dump area is addressed after the dump's first burst.
+  task automatic held_frame(input int tail, input bit [31:0] box, input int aw_after, input int w_after);
+    fabric_fast();
+    hold_aw_after = aw_after;
+    hold_w_after = w_after;
+    hold_cycles = 300;
+    frame_start();
+    g.gen_strip(tail, 0, 0, 30, box, 0);
+    wait_culler(20000);
+    frame_finish();
+    hold_cycles = 0;
+    hold_aw_after = -1;
+    hold_w_after = -1;
+  endtask
+
+  task automatic fabric_hold_frames();
+    cfg_t c;
+    int tails [3] = '{31, 37, 43};
+    bit [31:0] box;
+    int bursts;
+    int beats;
+    int frames;
+    int reached;
+    c = default_cfg();
+    apply_cfg(c);
+    frames = 0;
+    reached = 0;
+    foreach (tails[t]) begin
+      box = make_box(t, 1, t + (t % 2), 1);
+      held_frame(tails[t], box, -1, -1);
+      bursts = burst_count - dump_burst_count;
+      beats = int'(frame_beats) - 256;
+      for (int d = 1; d <= 9; d++) begin
+        for (int mode = 0; mode < 3; mode++) begin
+          held_frame(tails[t], box, (mode != 1) ? bursts - d : -1, (mode != 0) ? beats - d : -1);
+          frames++;
+          if (writes_after_dump > 0) reached++;
+        end
+      end
+    end
+    $display("held fabric: %0d frames, %0d with a write held across the dump's first burst", frames, reached);
+    if (reached == 0) fail("held fabric: no frame kept a write waiting across the dump's first burst");
+  endtask
+
   // bank conflicts of a write order against one read a clock from alternating banks
   // A conflict is a cycle in which the three-entry buffer holds entries of the read's bank only, so nothing drains
   // and the next write has to wait. It is counted when that write lies in from to to-1.
@@ -2679,6 +2754,9 @@ module duxbury_pbc_tb;
 
     // the same strip frame through slaves that take W before AW
     fabric_slaves();
+
+    // slaves that stop just before the tail dump
+    fabric_hold_frames();
   endtask
 
   // random meshes and backpressure
@@ -3837,6 +3915,13 @@ module duxbury_pbc_tb;
     culler_drop = 0;
     w_hang = 0;
     w_hang_recover = 0;
+    aw_transfers = 0;
+    w_transfers = 0;
+    dump_started = 0;
+    writes_after_dump = 0;
+    hold_aw_after = -1;
+    hold_w_after = -1;
+    hold_cycles = 0;
     g.gen_serial = 0;
     g.gen_vtx_n = 0;
     g.gen_tri_n = 0;
