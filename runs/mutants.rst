@@ -6,15 +6,16 @@ control logic. The draw follows from the text of each expression, so it is
 the same in every run of the frozen RTL. Run ``clean_6`` and the two runs
 below caught 28 of 30 (two were set aside as RAM-only and redrawn, and one the
 tool proved equivalent) and 17 of 20, against bars of 26 and 14. Five mutants
-survived. Four of them change a register or an enable that the design reads
-only in cycles where the mutant's value equals its own, so no input sequence
-can show it at the block's ports, and no test can catch it. The project's
+survived those runs. Four of them change a register or an enable that the
+design reads only in cycles where the mutant's value equals its own, so no
+input sequence can show it at the block's ports, and no test can catch it. The project's
 proofs below show this for every input sequence after a reset for those four,
 each under guarantees of the neighbouring units that are stated with it.
-Mutant 4 is open. Since the write master holds an accepted beat in a skid
-register, the proof of its argument fails, and the counterexample points to a
-change at the ports. Sign-off does not read the proofs, so its record keeps
-listing the five.
+Mutant 4 does change the ports. Since the write master holds an accepted beat
+in a skid register, a block writer beat can wait across the start of the tail
+dump, and the image run's held-fabric frames now show this, so the bench
+catches mutant 4 (29 of 30 and 17 of 20 with those frames). Sign-off does not
+read the proofs, so its record lists the other four as survivors.
 
 Survivors
 ---------
@@ -25,9 +26,9 @@ mutant      change                           effect                             
 0 (all)     ``pbc_block_writer.sv:691``,     a header skip of block buffer 1     equivalent
             ``ptr_valid[1]`` stuck at 0 in   whose block does not fit is lost
             ``i_skip``
-4 (all)     ``pbc_tile_writer.sv:657``,      every tail dump beat ends its       open, a counterexample
-            ``oq_last[oq_rd]`` stuck at 1    burst for the write master's        at the write master
-                                             arbiter
+4 (all)     ``pbc_tile_writer.sv:657``,      every tail dump beat ends its       caught by the image
+            ``oq_last[oq_rd]`` stuck at 1    burst for the write master's        run's held-fabric
+                                             arbiter                             frames
 102         ``pbc_tile_writer.sv:235``,      ``fy_max`` loads in every cycle     equivalent
 (control)   ``walk_start`` inverted for      but the walk start
             ``fy_max``
@@ -85,8 +86,18 @@ copy's sources answering its own readies) showed the change at the ports.
 With five index writes filling the queues, a one-beat block burst waiting,
 and a four-beat dump burst at 0x30000, the design writes the dump's four
 beats and then the block beat. The mutant writes the block beat as the dump
-burst's second beat and the dump's fourth beat as the block's burst. No run
-of the whole chip has shown the waiting beat.
+burst's second beat and the dump's fourth beat as the block's burst.
+
+The image run's held-fabric frames reach this state at the chip's ports. Each
+frame is one strip block of 31, 37 or 43 triangles, whose vertex data end in a
+one-beat burst. The frame is first written through a ready fabric to count the
+bursts and beats ahead of the dump. It is then written 27 times with a slave
+that stops AWREADY, WREADY or both for 300 cycles once it has taken one to
+nine fewer transfers than that count. In 9 of the 81 frames, those stopped six
+transfers early, the last block burst is addressed after the dump's first
+burst, and the run fails if no frame gets there. With mutant 4 on, the image
+check fails in the first of these frames (bits after the last vertex are not
+zero, and tails are dumped with wrong chunks), and the run stops there.
 
 Mutant 102
 ~~~~~~~~~~
@@ -266,11 +277,15 @@ proofs at d889852, ``-j 2``        eight checks proved, ``dump_beats`` among the
 proofs at d889852, ``-j 2``        seven checks proved, ``back_idle`` among them;
                                    ``dump_lock`` fails; ``dump_beats`` had not finished
                                    after 30 minutes; ``--without-neighbours`` not run
+bench at 9e11071                   16 of 16 in 23 s with the build; the image run takes
+                                   1.3 s of simulation, 0.5 s before the held-fabric frames
+mutants at 9e11071, ``-j 4``       29 of 30 (one proved equivalent, two set aside) and 17
+                                   of 20; mutant 4 caught by ``test=image``; survivors 0,
+                                   101, 102 and 105; 304 s
 =================================  ==========================================================
 
 The proofs take 2 to 60 seconds each, except ``dump_beats``. That one was
 proved in 81 seconds once, and a second run on the same files, with the
 machine fully loaded, had not finished after 35 minutes, since ``abc pdr``
 times out its queries by the clock. The script runs ``back_idle`` only when it
-is named, and says so in every default run. The bench is unchanged,
-so its time and the CI's are too.
+is named, and says so in every default run.
