@@ -19,7 +19,7 @@ Content
 =========================  ====================================================
 item                       content
 =========================  ====================================================
-RTL                        frozen at commit 22f25da, with three changes since
+RTL                        frozen at commit 22f25da, with five changes since
                            (Duxbury-PBC specification, section RTL freeze)
 committed views            abstract LEF, timing models for ``func`` at SS, TT
                            and FF and for ``shift`` at SS and FF, and the
