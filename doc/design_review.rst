@@ -121,22 +121,24 @@ Findings
        *clean_6* (the fishbone, routed parasitics, SS): 27.0 to 29.0 ps at
        the 14 memory clock pins, each buffer 4.0 to 5.1 um from its pin.
    * - R11
-     - Five mutants of sign-off's fixed draw survive the bench: a header skip
+     - Five mutants of sign-off's fixed draw survived the bench: a header skip
        of a block that does not fit, the last flag of tail dump beats, the
        tile walk's row limit, four terms of the block writer's idle flag and
        the coder's edge record enable.
      - low
-     - None in the RTL. Each changes a register only in cycles where the
-       design does not read it, so no test can show it at the ports. Four
-       are proved equivalent at their units, under stated guarantees of the
-       neighbouring units. Mutant 4 (the last flag of tail dump beats) is
-       open since the write master's skid registers, because a block writer
-       beat can wait in the master across the dump issue. The idle flag's proof needs two that rest on the
-       frame controller's code and the specification's largest block, not on
-       a proof: the abort one cycle after a region error, and a code stream
-       under 2,048 bits.
-     - ``make proofs`` (record *Mutant survivors*), sign-off's mutants check
-       (28 of 30, 17 of 20)
+     - None in the RTL. Four of them change a register only in cycles where
+       the design does not read it, so no test can show them at the ports,
+       and they are proved equivalent at their units under stated guarantees
+       of the neighbouring units. The idle flag's proof needs two that rest
+       on the frame controller's code and the specification's largest block,
+       not on a proof: the abort one cycle after a region error, and a code
+       stream under 2,048 bits. The last flag of tail dump beats (mutant 4)
+       changes the image once a block beat waits in the write master's skid
+       register as the dump begins, which a slave that stops AW or W before
+       the dump brings about.
+     - ``make proofs`` (record *Mutant survivors*); ``+test=image`` (held
+       fabric frames) catches mutant 4; sign-off's mutants check (29 of 30,
+       17 of 20)
 
 Second review
 -------------
