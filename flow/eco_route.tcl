@@ -206,8 +206,9 @@ global_route -end_incremental -allow_congestion
 # routes none of the marked nets (on a small routed block, tests/eco_guides): a net that existed keeps the
 # guides of the first global route, and a net that the repairs made has none. In clean_10's second routed
 # ECO 61 of the 138 nets to reroute had a pin outside their old guides. A net without guides, or with a
-# pin outside them, gets guides over the gcells of its pins' bounding box on M1 to M4, the layers that a
-# short net takes; a box wider or taller than 20 um stops the stage.
+# pin outside them, gets guides over the gcells of its pins' bounding box on M1 to M4. In clean_12's routed
+# ECO 64 such nets spanned more than 20 um (up to 79 x 29 um), so the box is allowed up to 100 um, about a
+# quarter of the core's width; a wider or taller box stops the stage.
 set gcells [$block getGCellGrid]
 if {$gcells eq "NULL"} { error "eco route: the database has no gcell grid" }
 set grid_x [$gcells getGridX]
@@ -223,6 +224,7 @@ proc gcell_span {lines lo hi value} {
   return [list $start $end]
 }
 set tech [[ord::get_db] getTech]
+set box_span [expr {[info exists ::env(ECO_BOX_SPAN_UM)] ? $::env(ECO_BOX_SPAN_UM) : 100}]
 set box_layers [list M1 M2 M2 M1 M2 M3 M3 M2 M3 M4 M4 M3]
 set unguided {}
 set boxed {}
@@ -255,7 +257,7 @@ dict for {name net} $reroute {
   lassign [gcell_span $grid_x [$die xMin] [$die xMax] [tcl::mathfunc::max {*}$xs]] _ x1
   lassign [gcell_span $grid_y [$die yMin] [$die yMax] [tcl::mathfunc::min {*}$ys]] y0
   lassign [gcell_span $grid_y [$die yMin] [$die yMax] [tcl::mathfunc::max {*}$ys]] _ y1
-  if {$x1 - $x0 > 20 * $dbu || $y1 - $y0 > 20 * $dbu} { lappend unguided "$name (pins over [format %.1f [expr {($x1 - $x0) / double($dbu)}]] x [format %.1f [expr {($y1 - $y0) / double($dbu)}]] um)"; continue }
+  if {$x1 - $x0 > $box_span * $dbu || $y1 - $y0 > $box_span * $dbu} { lappend unguided "$name (pins over [format %.1f [expr {($x1 - $x0) / double($dbu)}]] x [format %.1f [expr {($y1 - $y0) / double($dbu)}]] um)"; continue }
   foreach {layer via} $box_layers {
     odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
   }
