@@ -208,7 +208,9 @@ global_route -end_incremental -allow_congestion
 # ECO 61 of the 138 nets to reroute had a pin outside their old guides. A net without guides, or with a
 # pin outside them, gets guides over the gcells of its pins' bounding box on M1 to M4. In clean_12's routed
 # ECO 64 such nets spanned more than 20 um (up to 79 x 29 um), so the box is allowed up to 100 um, about a
-# quarter of the core's width; a wider or taller box stops the stage.
+# quarter of the core's width; a wider or taller box stops the stage. A port's net gets the box on M5 as
+# well, the layer of the north and south pins (the west pins are on M4); in clean_12 nine port nets whose
+# input buffers took hold buffers had the port's pin outside their guides.
 set gcells [$block getGCellGrid]
 if {$gcells eq "NULL"} { error "eco route: the database has no gcell grid" }
 set grid_x [$gcells getGridX]
@@ -250,7 +252,6 @@ dict for {name net} $reroute {
     if {!$inside} { set covered 0; break }
   }
   if {$covered} continue
-  if {[llength [$net getBTerms]] > 0} { lappend unguided "$name (port, a pin outside its guides)"; continue }
   set xs [lmap p $points {lindex $p 0}]
   set ys [lmap p $points {lindex $p 1}]
   lassign [gcell_span $grid_x [$die xMin] [$die xMax] [tcl::mathfunc::min {*}$xs]] x0
@@ -258,7 +259,9 @@ dict for {name net} $reroute {
   lassign [gcell_span $grid_y [$die yMin] [$die yMax] [tcl::mathfunc::min {*}$ys]] y0
   lassign [gcell_span $grid_y [$die yMin] [$die yMax] [tcl::mathfunc::max {*}$ys]] _ y1
   if {$x1 - $x0 > $box_span * $dbu || $y1 - $y0 > $box_span * $dbu} { lappend unguided "$name (pins over [format %.1f [expr {($x1 - $x0) / double($dbu)}]] x [format %.1f [expr {($y1 - $y0) / double($dbu)}]] um)"; continue }
-  foreach {layer via} $box_layers {
+  set layers $box_layers
+  if {[llength [$net getBTerms]] > 0} { lappend layers M4 M5 M5 M4 }
+  foreach {layer via} $layers {
     odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
   }
   lappend boxed $name
