@@ -91,3 +91,32 @@ counter of how far W leads AW (``u_axi_master.lead[1]``)::
     u_block_writer.tok_word[77]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_L) 1566.08 1569.68   -3.60 (VIOLATED)
 
 The detailed route started with these, since both are small and local.
+
+The detailed route ended with no violation after 15 passes (21:11;
+``clean_10``: 46 passes)::
+
+    65674 14390 11237 1302 509 462 364 259 258 137 42 9 5 5 0
+
+The ECO's swaps took the slow corner from -77.2 ps on the routed parasitics
+to +12.6 ps (262 cells for setup, 153 for slew), and 53 delay buffers on the
+routed wires took hold at FF to +4.1 ps::
+
+    stage 5_2_eco_before: wns -77.2 ps, tns -642.7 ps, whs 26.1 ps
+    stage 5_2_eco_slow: wns 12.6 ps, tns 0.0 ps, whs 26.2 ps
+    eco hold: 53 delay buffers for hold on the routed wires, worst 4.1 ps
+    stage 5_2_eco_fast: wns 282.4 ps, tns 0.0 ps, whs 4.1 ps
+    stage 5_2_eco_route_before: wns -29.1 ps, tns -48.6 ps, whs 26.2 ps
+
+The routed ECO then stopped twice on its own guide check before it routed
+anything. The incremental global route, opened after the repairs, gives the
+nets to reroute no new guides (record *Closure pass 4*), and the ECO boxes
+a net whose pins its old guides do not cover. First 64 of 311 nets to
+reroute spanned more than the 20 um that the box was allowed (up to
+79.2 x 29.1 um, ``u_block_assembler.g_mem[1].u_vertex_hi.rdata[25]``); the
+box is now allowed up to 100 um (commit a4b1081, ``tests/eco_guides`` with
+a net over 20 um routed and the stop seen at a 20 um limit). Then nine port
+nets stopped it (``m_axi_awready``, ``tri_valid`` and others, whose input
+buffers took hold buffers); a port's net now gets the box on M5 as well,
+the layer of the north and south pins (commit 2a96976; the small block of
+``tests/eco_guides`` has no port, so this case is not tested there). Each
+attempt ran the ECO again from the routed database, about 20 minutes.
