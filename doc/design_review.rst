@@ -425,4 +425,6 @@ the records *Closure pass 3* and *Closure pass 4*.
      - The views stage writes the constraints of each mode with the port
        delays as numbers from the final layout's mean clock arrivals and the
        derates of each corner written out.
-     - ``make views`` of the run that signs off, loaded in plain OpenSTA
+     - the views stage's load check in plain OpenSTA (``flow/views_check.tcl``),
+       run on a clock-tree database only; no final layout of the present RTL
+       has been built

@@ -120,3 +120,26 @@ buffers took hold buffers); a port's net now gets the box on M5 as well,
 the layer of the north and south pins (commit 2a96976; the small block of
 ``tests/eco_guides`` has no port, so this case is not tested there). Each
 attempt ran the ECO again from the routed database, about 20 minutes.
+
+With both fixes the guide check passed (207 of 311 nets boxed) and the
+ECO's detailed route ran. Its first session stopped on one pin without an
+access point (DRT-1231), as in earlier runs, and the second did not
+converge. Its passes took six minutes each, mostly on one thread, and the
+count stood at 74 from the ninth pass on, stopped by hand at 22:39::
+
+    2740 383 308 152 105 102 93 87 74 74 74
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M6
+    CutSpcTbl            0      0      0      3      0      1      0
+    EOL                  3      0      0      0      1      0      0
+    Metal Spacing        3      0      0      0      0      0      0
+    Min Width            0      0      0      0      0      0      2
+    Rect Only            0      0      0      0      0      0      3
+    Short               27      1      9      0      3      0      0
+    eolKeepOut          12      0      0      0      6      0      0
+
+Most are shorts and end-of-line keep-outs on M2, the busiest layer (52% at
+the first global route), which the boxes of the rerouted nets offer with
+M1, M3 and M4 but no upper layer. The boxes stand in for the guides that
+the incremental global route does not give; the cause of that is still
+not known.
