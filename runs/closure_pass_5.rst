@@ -143,3 +143,46 @@ the first global route), which the boxes of the rerouted nets offer with
 M1, M3 and M4 but no upper layer. The boxes stand in for the guides that
 the incremental global route does not give; the cause of that is still
 not known.
+
+A trial in a copy of the build folder (``clean12c``, 8 threads, not
+committed) opened no incremental route and ran a full global route in the
+ECO session after the repairs instead. It gave the nets no better guides:
+96 of the 311 nets to reroute still had a pin outside their guides and were
+boxed. Its ECO detailed route converged further but not to the end, and it
+was stopped at 23:33 to land::
+
+    2392 271 197 109 96 79 78 78 40 40 40 38 38
+
+    Viol/Layer          M2     M3     M4     M6
+    Min Width            0      0      0      2
+    Rect Only            0      0      0      3
+    Short               27      4      2      0
+
+The five M6 markers (minimum width and rectangle-only) appear in both
+attempts; M6 carries the clock lines' wide rule, and which net they lie on
+was not read.
+
+What is open
+------------
+
+``clean_12`` did not reach sign-off, so no check of sign-off has measured
+the present RTL's layout. The next step is the guides of the routed ECO's
+nets: why neither the incremental nor a full global route in the ECO
+session covers the pins of a third to two thirds of them, and whether a
+box on M2 to M5 (or guides along the pins' path) lets the router finish.
+The worst path at the global route, ``m_axi_awready`` into the write
+master's lead counter (-39.1 ps before the ECO, +12.6 ps worst over the
+block after its swaps), should also lose its fan-out.
+
+=================  =========================  ====================  ===================
+stage              figure                     clean_10              clean_12
+=================  =========================  ====================  ===================
+first global       overflow (gcells)          0                     107 (M6, M7, M2)
+route
+detailed route     passes to 0 violations     46                    15
+ECO swaps          setup at SS                -20.2 -> +0.7 ps      -77.2 -> +12.6 ps
+ECO hold           hold at FF, buffers        +4.1 ps, 9            +4.1 ps, 53
+routed ECO         outcome                    stopped on its guide  stopped on its guide
+                                              check                 check twice, then
+                                                                    74 violations left
+=================  =========================  ====================  ===================

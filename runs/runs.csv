@@ -124,3 +124,5 @@ clean10_e,"as clean10_d, the line's cells fixed on their row piece (commit 5fc27
 gr_e2,"clean10_e's tree database, rule of single width and 2x spacing (trial copy, 1 thread)",global_route (first round),-61.3,-1285.8,-19.6,145,,,"M6 32, M7 98 over; the same drop on clknet_fb_clk_core_express_1; not taken"
 gr_e1,"clean10_e's tree database, M6 adjustment 0.15, others 0.25 (trial copy, 1 thread)",global_route (first round),-32.8,-681.9,4.5,0,,,"no overflow on any layer in the first round (3 min of routing); every express net kept the rule: clk_core's second piece y 42.2 to 47.9 um (11 um of M7), clk_reg's long pieces on y 59.9 to 62.1 um; taken (commit f2b99cb)"
 clean_10,"make route of f2b99cb in a fresh clone (14 threads; stages up to the tree from the trials in its build folder), then make signoff of e3cd631 in the same build folder",eco (stopped),0.7,,4.1,0,0,,"global route: no overflow, every express net with the wide rule; detailed route 0 violations after 46 passes (07:03 to 08:30); swaps: setup -20.2 -> +0.7 ps, hold at FF +4.1 ps with 9 delay buffers; routed ECO of f2b99cb left wires on its 138 rerouted nets alone (hold check stopped it at -11.1 ps); routed ECO of e3cd631 stopped on 61 nets with a pin outside their old guides; no sign-off"
+clean_12,"make route of d889852 in a fresh clone (14 threads), then make views of 24eff0f, a4b1081 and 2a96976 in the same build folder",eco (stopped),12.6,,4.1,107,74,,"first global route 107 overflows of one or two tracks on the wide-rule pieces; repair -39.1 ps (m_axi_awready to u_axi_master.lead); detailed route 0 violations after 15 passes; swaps -77.2 -> +12.6 ps, 53 hold buffers, FF +4.1 ps; routed ECO stopped on 64 nets over the 20 um box, then on 9 port nets, then its detailed route stood at 74 violations (M2 shorts) and was stopped; no sign-off"
+clean12c,"clean_12's build folder copied, routed ECO with a full global route in place of the incremental one (trial, 8 threads, not committed)",eco (stopped),,,,,38,,"96 of 311 nets still without guides over every pin and boxed; ECO detailed route 38 violations after 13 passes (27 M2 shorts, 5 on M6), stopped to land"
