@@ -118,22 +118,20 @@ $(B)/5_route.odb: $(B)/stamps/route.sig
 	$(OPENROAD) flow/detail_route.tcl > $(B)/logs/5_route.log 2>&1 || { tail -30 $(B)/logs/5_route.log; exit 1; }
 
 # the last setup and slew misses of the routed database: threshold swaps that keep every wire, hold checked
-# at the fast corner, then sizing and buffers on the nets that still fail, rerouted, extracted and checked again
+# at the fast corner, then sizing and buffers on the nets that still fail and delay buffers for hold, the
+# block routed again, extracted, and threshold swaps with their hold check on the new wires
 $(B)/5_2_eco.odb: $(B)/stamps/eco.sig
 	$(OPENROAD) flow/eco_extract.tcl > $(B)/logs/5_2_eco_extract.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(B)/logs/5_2_eco.log 2>&1 || { tail -30 $(B)/logs/5_2_eco.log; exit 1; }
 	$(OPENROAD) flow/eco_hold.tcl > $(B)/logs/5_2_eco_hold.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_hold.log; exit 1; }
 	$(OPENROAD) flow/eco_route.tcl > $(B)/logs/5_2_eco_route.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route.log; exit 1; }
 	@if [ -f $(B)/5_2_eco_route_pre.odb ]; then \
-	  for attempt in 1 2 3 4 5 6; do \
-	    $(OPENROAD) flow/eco_route_dr.tcl > $(B)/logs/5_2_eco_route_dr_$$attempt.log 2>&1; status=$$?; \
-	    if [ $$status -eq 0 ]; then break; fi; \
-	    if [ $$status -ne 3 ] || [ $$attempt -eq 6 ]; then tail -30 $(B)/logs/5_2_eco_route_dr_$$attempt.log; exit 1; fi; \
-	    echo "routed ECO: attempt $$attempt stopped on pins without an access point"; \
-	  done; \
+	  $(OPENROAD) flow/eco_route_dr.tcl > $(B)/logs/5_2_eco_route_dr.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_dr.log; exit 1; }; \
 	fi
 	ECO_PASS=route $(OPENROAD) flow/eco_extract.tcl > $(B)/logs/5_2_eco_route_extract.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_extract.log; exit 1; }
+	ECO_PASS=route $(OPENROAD) flow/eco.tcl > $(B)/logs/5_2_eco_route_swap.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_swap.log; exit 1; }
 	ECO_PASS=route $(OPENROAD) flow/eco_hold.tcl > $(B)/logs/5_2_eco_route_hold.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_hold.log; exit 1; }
+	tail -1 $(B)/logs/5_2_eco_route_hold.log
 
 $(B)/6_final.odb: $(B)/stamps/finish.sig
 	$(OPENROAD) flow/finish.tcl > $(B)/logs/6_finish.log 2>&1 || { tail -30 $(B)/logs/6_finish.log; exit 1; }
@@ -190,13 +188,14 @@ ci-function:
 ci-early: $(B)/3_1_global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(B)/3_1_global_place.odb -j 4 --out $(SIGNOFF_DIR)/early
 
-ci-checks: eco-guides-test
+ci-checks:
 	$(PYTHON) scripts/reset_xsim.py
 	$(PYTHON) scripts/scan_shift_sim.py tests/scan_shift/scan_shift_sample.v
 
-# the routed ECO's guide check on a small routed block: a new net without guides gets guides over its pins'
-# gcells and is routed, as does a net with a pin outside its old guides, and a net over 20 um that needs
-# such guides stops the check
+# the guide check of the incremental routed ECO (flow/eco_incremental, in the flow up to commit 82d593a,
+# not run by the flow or CI since) on a small routed block: a new net without guides gets guides over its
+# pins' gcells and is routed, as does a net with a pin outside its old guides, and a net over 20 um that
+# needs such guides stops the check
 eco-guides-test:
 	tests/eco_guides/run.sh $(B)/../eco_guides
 

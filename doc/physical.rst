@@ -580,19 +580,36 @@ threshold flavour. The two flavours share the footprint and the pin shapes,
 so no wire changes. A session at FF (``flow/eco_hold.tcl``) then returns to
 the low flavour every swapped cell with a pin under 2 ps of hold slack, with
 the test inputs free, and mends the hold misses left on the routed wires with
-delay buffers (``repair_timing -hold`` with a margin of 4 ps). The routed
-clock reaches the registers later than the global route's estimate (run
-``route_2``: latest register 380.0 ps at global route, 409.5 ps routed), so
-the paths from the north inputs into late registers lost the 10 ps margin
-of the global-route hold repair and came to -6.0 ps at FF. The parasitics are
-extracted in a session of their own, because the extractor rewrites the wires
-that it reads: saved after extraction, a routed database lost the router's
-patch shapes, and its GDS failed DRC. The routed ECO (``flow/eco_route.tcl``)
-then sizes and buffers what is left over the slew limit or under the setup
-target at SS, legalizes the new and resized cells and the delay buffers with
-every other cell locked, and reroutes only their nets, those whose pin access
-moved and those that the detailed router names for a pin without an access
-point (record *Routed ECO*).
+delay buffers (``repair_timing -hold`` with a margin of 8 ps). That session
+sees the fast corner alone, so the nets of the paths with less than 30 ps of
+setup slack at SS, listed by the swap session, are dont-touch for its repair,
+which then delays the short paths nearer their endpoints (run ``clean_12``,
+without the list: a delay buffer on ``m_axi_awready``'s net took the write
+master's lead counter from +23.6 to -29.1 ps at SS). The routed clock reaches
+the registers later than the global route's estimate (run ``route_2``: latest
+register 380.0 ps at global route, 409.5 ps routed), so the paths from the
+north inputs into late registers lost the 10 ps margin of the global-route
+hold repair and came to -6.0 ps at FF. The parasitics are extracted in a
+session of their own, because the extractor rewrites the wires that it reads:
+saved after extraction, a routed database lost the router's patch shapes, and
+its GDS failed DRC.
+
+The routed ECO (``flow/eco_route.tcl``) then sizes and buffers what is left
+over the slew limit or under the setup target at SS, legalizes the new and
+resized cells and the delay buffers with every other cell locked, and routes
+the whole block again: a global route and a detailed route in the settings of
+the first ones. The wires change a little everywhere, so the new route is
+extracted and timed again, and a last pass of threshold swaps for setup and
+slew at SS, with their hold check at FF, mends what it left without changing
+a wire; a hold miss left there is reported and goes to sign-off's hold check.
+The earlier routed ECO rerouted only the changed nets, with guides over their
+pins' gcells where the incremental global route gave none; its detailed route
+did not converge on run ``clean_12`` (74 violations, M2 shorts and line-end
+spacing inside those boxes). Its detailed route cleared the guides of every
+other net, so the router could not move their wires out of the way, which is
+the likely cause; that was not tried further. It stays in ``flow/eco_incremental`` with its guide test
+(``make eco-guides-test``), outside the flow and CI; it ran in the flow up to
+commit ``82d593a`` (record *Closure pass 5*).
 
 Scan
 ----

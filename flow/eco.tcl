@@ -1,5 +1,19 @@
 source [file dirname [info script]]/setup.tcl
-load_stage $build/5_route.odb func 1 SS
+
+# The session serves twice: on the routed database ahead of the routed ECO, and with ECO_PASS=route on the
+# database that the routed ECO routed again, where threshold swaps alone mend what the new wires left.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "swap"}]
+if {$pass eq "route"} {
+  load_stage $build/5_2_eco_route.odb func 1 SS
+  set spef $build/5_2_eco_after.spef
+  set stage 5_2_eco_route_slow
+  set swaps_file $build/5_2_eco_route_swaps.txt
+} else {
+  load_stage $build/5_route.odb func 1 SS
+  set spef $build/5_2_eco_before.spef
+  set stage 5_2_eco_slow
+  set swaps_file $build/5_2_eco_swaps.txt
+}
 
 # setup misses of the routed database, mended by swapping cells of the failing paths from the low to the
 # super-low threshold flavour. Both flavours share the footprint and the pin shapes, so every wire stays as
@@ -7,8 +21,8 @@ load_stage $build/5_route.odb func 1 SS
 # left to the routed ECO after the fast-corner check, which sizes and buffers the failing nets and reroutes
 # the nets it changes. Paths are mended to 3 ps, which sign-off's extraction of the same wires matched to
 # 0.1 ps in run final_2.
-read_spef $build/5_2_eco_before.spef
-report_stage 5_2_eco_before
+read_spef $spef
+report_stage [expr {$pass eq "route" ? "5_2_eco_route_after" : "5_2_eco_before"}]
 # The data transition limit is 80 ps; the ECO sessions mend pins over 76 ps, so that a pin just under the
 # limit here does not end over it after the routed ECO has changed its neighbours (run clean_9: wire10782/A
 # at 80.4 ps in sign-off's extraction of the final layout). Only these sessions hold the tighter limit.
@@ -89,9 +103,34 @@ hold_test_inputs
 puts "eco: $slew_swapped cells swapped for slew"
 
 # the fast-corner session checks hold at every cell that this session swapped
-set out [open $build/5_2_eco_swaps.txt w]
+set out [open $swaps_file w]
 foreach name $eco_swaps { puts $out $name }
 close $out
 
-save_stage 5_2_eco_slow
-report_stage 5_2_eco_slow
+# The nets of the paths with less than 30 ps of setup slack at SS, for the fast-corner session: its hold
+# repair sees the fast corner alone, and in run clean_12 it put a delay buffer on m_axi_awready's net,
+# which took the write master's lead counter from +23.6 to -29.1 ps at SS. Those nets are dont-touch for
+# its repair, which then delays the short paths nearer their endpoints.
+if {$pass ne "route"} {
+  set tight [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 30 -group_path_count 5000 -endpoint_path_count 4] {
+    if {$path eq "NULL"} continue
+    foreach point [get_property $path points] {
+      if {$point eq "NULL"} continue
+      set pin [get_property $point pin]
+      if {$pin eq "NULL"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || $net eq "NULL"} continue
+      # a port's net is known to the timer by the port's name
+      set db_net [sta::sta_to_db_net $net]
+      dict set tight [expr {$db_net ne "NULL" ? [$db_net getName] : [string map {\\ {}} [get_full_name $net]]}] 1
+    }
+  }
+  set out [open $build/5_2_eco_setup_tight.txt w]
+  foreach name [dict keys $tight] { puts $out $name }
+  close $out
+  puts "eco: [dict size $tight] nets on paths with less than 30 ps of setup slack at SS"
+}
+
+save_stage $stage
+report_stage $stage

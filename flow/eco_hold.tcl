@@ -1,42 +1,28 @@
 source [file dirname [info script]]/setup.tcl
 
-# the session serves twice: after the threshold swaps (it reverts swaps that cost hold), and with
-# ECO_PASS=route after the routed ECO, where it checks hold at the fast corner on the new parasitics
-# against the slack that the swaps left
+# The session serves twice: after the threshold swaps of the routed database, where it reverts swaps that
+# cost hold and adds delay buffers for the hold misses of the routed wires, and with ECO_PASS=route after
+# the routed ECO's new route and its threshold swaps, where it reverts those swaps that cost hold and
+# reports the hold slack that is left (no cell is added there, since every wire stays as routed).
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "swap"}]
 if {$pass eq "route"} {
-  if {![file exists $build/5_2_eco_route.odb]} {
-    file copy -force $build/5_2_eco_swapped.odb $build/5_2_eco.odb
-    puts "eco hold: the routed ECO changed nothing, the database of the swaps stands"
-    exit
-  }
-  load_stage $build/5_2_eco_route.odb func 1 FF
+  load_stage $build/5_2_eco_route_slow.odb func 1 FF
   read_spef $build/5_2_eco_after.spef
-  set f [open $build/5_2_eco_hold_slack.txt]
-  set before [string trim [read $f]]
-  close $f
-  free_test_inputs
-  set after [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
-  hold_test_inputs
-  puts "eco hold: worst hold slack at FF $after ps after the routed ECO, $before ps before it"
-  # the slack before counts no wire on the nets of the hold buffers; a loss stops the run only where it
-  # leaves hold unmet
-  if {$after < $before && $after < 0} { error "eco hold: the routed ECO took hold at FF from $before to $after ps" }
-  save_stage 5_2_eco
-  report_stage 5_2_eco_route_fast
-  exit
+  set swaps_file $build/5_2_eco_route_swaps.txt
+} else {
+  load_stage $build/5_2_eco_slow.odb func 1 FF
+  read_spef $build/5_2_eco_before.spef
+  set swaps_file $build/5_2_eco_swaps.txt
 }
-load_stage $build/5_2_eco_slow.odb func 1 FF
 
 # hold at the fast corner after the threshold swaps of the slow-corner session, on the same extracted
 # wires (the kit has one set of extraction rules). Every cell that the ECO swapped and that has a pin
 # whose hold slack is under 2 ps, with the test inputs free, goes back to the low flavour.
-read_spef $build/5_2_eco_before.spef
 free_test_inputs
 set margin 2.0
 # the swapped cells by name, matched against every cell, since a name with brackets is no pattern
 set listed [dict create]
-set f [open $build/5_2_eco_swaps.txt]
+set f [open $swaps_file]
 while {[gets $f name] >= 0} { dict set listed $name 1 }
 close $f
 set swapped {}
@@ -66,18 +52,45 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 puts "eco hold: $reverted cells back to the low threshold"
 
+if {$pass eq "route"} {
+  set worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  hold_test_inputs
+  save_stage 5_2_eco
+  report_stage 5_2_eco_route_fast
+  # no cell is added on the final wires: a miss here is left to sign-off's hold check, and said so
+  if {$worst < 0} {
+    puts "eco hold: HOLD UNMET at FF after the routed ECO, worst $worst ps (see reports/5_2_eco_route_fast.rpt)"
+  } else {
+    puts "eco hold: worst hold slack at FF $worst ps after the routed ECO"
+  }
+  exit
+}
+
 # Hold misses that the swaps did not make, at the fast corner on the routed wires: the routed clock reaches
 # the registers later than at global route (route_2: 380.0 ps there, 409.5 ps routed at SS), so paths from
 # the inputs into late registers lost what the global-route repair's 10 ps margin left them (route_2: -6.0 ps
-# on the north inputs). Delay buffers mend them here with a margin of 4 ps for the wire of their own nets,
-# which has no parasitics in this session; the routed ECO legalizes them and routes the nets they change.
+# on the north inputs). Delay buffers mend them here with a margin of 8 ps: their own nets have no
+# parasitics in this session, and the routed ECO routes the whole block again once they are legal, so
+# every wire changes a little (clean_12: 51 endpoints missed by up to 9.6 ps after the detailed route,
+# against the global route's 10 ps margin).
 set block [ord::get_db_block]
 set known [dict create]
 foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
-set hold_margin 4.0
+set hold_margin 8.0
+set tight {}
+set f [open $build/5_2_eco_setup_tight.txt]
+while {[gets $f name] >= 0} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco hold: net $name of the setup-critical list not found" }
+  if {![$net isDoNotTouch]} { lappend tight $net }
+}
+close $f
+foreach net $tight { $net setDoNotTouch 1 }
+puts "eco hold: [llength $tight] nets of paths with less than 30 ps of setup slack at SS are dont-touch for the hold repair"
 if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
   one_thread { repair_timing -hold -hold_margin $hold_margin -verbose }
 }
+foreach net $tight { $net setDoNotTouch 0 }
 set f [open $build/5_2_eco_hold_cells.txt w]
 set added 0
 foreach inst [$block getInsts] {

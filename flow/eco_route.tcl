@@ -33,7 +33,7 @@ foreach name $pins {
   if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco route: no net found for $name" }
   dict set targets [[$term getNet] getName] 1
 }
-# The nets in violations that the detailed route left (its last report) are rerouted as well.
+# Violations that the detailed route left (its last report) send the block to the new route as well.
 set drc_nets [dict create]
 set drc_count 0
 set f [open $build/reports/5_route_drc.rpt]
@@ -61,6 +61,7 @@ close $f
 set wns [sta::worst_slack_cmd max]
 puts "eco route: [llength $pins] pins over their slew limit on [dict size $targets] nets, setup wns [format %.1f [expr {$wns * 1e12}]] ps, [dict size $hold_cells] hold buffers to place and route"
 if {[dict size $targets] == 0 && $wns >= 0 && [dict size $hold_cells] == 0 && [dict size $drc_nets] == 0} {
+  save_stage 5_2_eco_route
   puts "eco route: nothing to mend, the database stays as routed"
   exit
 }
@@ -118,6 +119,7 @@ if {[dict size $changed] == 0 && [dict size $drc_nets] == 0} {
     puts "eco route: threshold swaps only, nothing to reroute"
     exit
   }
+  save_stage 5_2_eco_route
   puts "eco route: the repair changed no cell, nothing to reroute"
   exit
 }
@@ -134,154 +136,30 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Pin access runs again here and the detailed route uses its result. A new neighbour can change the access
-# points of a cell that kept its place, and the router, finding the routed wire of such a pin outside the
-# new access, stopped with DRT-1231 on an untouched pin in the first trial. The nets of pins whose
-# preferred access moved are rerouted with those of the changed cells.
-proc preferred_access {iterm} {
-  set points {}
-  foreach ap [$iterm getPrefAccessPoints] { lappend points [[$ap getLayer] getName] {*}[$ap getPoint] }
-  return $points
-}
-set access_before [dict create]
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
-    dict set access_before [$inst getName]/[[$iterm getMTerm] getName] [preferred_access $iterm]
-  }
-}
-pin_access
-set moved_access {}
-foreach inst [$block getInsts] {
-  if {[dict exists $changed [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set name [$inst getName]/[[$iterm getMTerm] getName]
-    if {[dict exists $access_before $name] && [dict get $access_before $name] ne [preferred_access $iterm]} { lappend moved_access $iterm }
-  }
-}
-puts "eco route: [llength $moved_access] pins of unchanged cells with a new preferred access point"
 
-# A pin of an unchanged cell whose routed net has no preferred access point after pin access is rerouted
-# as well (it cannot keep a wire that ends on no access point). Memories have no preferred access points
-# and are left out.
-foreach inst [$block getInsts] {
-  if {[dict exists $changed [$inst getName]] || [[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[llength [$iterm getPrefAccessPoints]] == 0} { lappend moved_access $iterm }
-  }
-}
-
-# the nets to reroute are connected again with the incremental global route open, which marks them for it;
-# their routed wires are removed. The route is opened here, after the repairs: opened before them (commit
-# 4f30e0a), it left the database of run clean_10's routed ECO with wires on the 138 rerouted nets alone,
-# every other wire gone (the ECO's hold check at FF stopped it at -11.1 ps on the parasitics of those 138
-# nets); on a small routed block the same order kept every wire, so the cause is not known.
-global_route -start_incremental
-set reroute [dict create]
-set iterms $moved_access
-dict for {name inst} $changed { lappend iterms {*}[$inst getITerms] }
-dict for {name net} $drc_nets { lappend iterms {*}[$net getITerms] }
-foreach iterm $iterms {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-  dict set reroute [$net getName] $net
-  $iterm disconnect
-  $iterm connect $net
-}
-set destroyed 0
-dict for {name net} $reroute {
+# The whole block is routed again from a new global route, in the settings of the first one
+# (flow/route.tcl), with every cell as the repairs left it. The incremental route of the changed nets
+# alone, with guides over their pins' gcells where the global route gave none (flow/eco_incremental,
+# last run in run clean_12 at commit 82d593a), did not converge: its detailed route stood at 74
+# violations in clean_12 and at 38 in a trial with a full global route, M2 shorts and line-end spacing
+# inside those boxes against wires of nets that had no guides to be moved in. A full route converged on
+# every placement so far (clean_12: no violation after 15 passes in about an hour at 14 threads). The
+# wires change a little everywhere, so the extraction after it is timed again: threshold swaps for setup
+# and slew at SS and the swaps' hold check at FF, which keep every wire.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr destroyed
+    incr removed
   }
+  $net clearGuides
 }
-puts "eco route: [dict size $reroute] nets to reroute, $destroyed routed wires removed"
-global_route -end_incremental -allow_congestion
-
-# In run clean_9 the new net of one repeater (net23920, four clock gate enables) got no guides here, so the
-# detailed route left it open, and only sign-off's LVS found it. In this order the incremental global route
-# routes none of the marked nets (on a small routed block, tests/eco_guides): a net that existed keeps the
-# guides of the first global route, and a net that the repairs made has none. In clean_10's second routed
-# ECO 61 of the 138 nets to reroute had a pin outside their old guides. A net without guides, or with a
-# pin outside them, gets guides over the gcells of its pins' bounding box on M1 to M4. In clean_12's routed
-# ECO 64 such nets spanned more than 20 um (up to 79 x 29 um), so the box is allowed up to 100 um, about a
-# quarter of the core's width; a wider or taller box stops the stage. A port's net gets the box on M5 as
-# well, the layer of the north and south pins (the west pins are on M4); in clean_12 nine port nets whose
-# input buffers took hold buffers had the port's pin outside their guides.
-set gcells [$block getGCellGrid]
-if {$gcells eq "NULL"} { error "eco route: the database has no gcell grid" }
-set grid_x [$gcells getGridX]
-set grid_y [$gcells getGridY]
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-proc gcell_span {lines lo hi value} {
-  set start $lo
-  set end $hi
-  foreach line $lines {
-    if {$line <= $value} { set start $line } elseif {$line < $end} { set end $line; break }
-  }
-  return [list $start $end]
-}
-set tech [[ord::get_db] getTech]
-set box_span [expr {[info exists ::env(ECO_BOX_SPAN_UM)] ? $::env(ECO_BOX_SPAN_UM) : 100}]
-set box_layers [list M1 M2 M2 M1 M2 M3 M3 M2 M3 M4 M4 M3]
-set unguided {}
-set boxed {}
-dict for {name net} $reroute {
-  set points {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set guides [$net getGuides]
-  set covered [expr {[llength $guides] > 0}]
-  foreach point $points {
-    lassign $point px py
-    set inside 0
-    foreach guide $guides {
-      set g [$guide getBox]
-      if {$px >= [$g xMin] && $px <= [$g xMax] && $py >= [$g yMin] && $py <= [$g yMax]} { set inside 1; break }
-    }
-    if {!$inside} { set covered 0; break }
-  }
-  if {$covered} continue
-  set xs [lmap p $points {lindex $p 0}]
-  set ys [lmap p $points {lindex $p 1}]
-  lassign [gcell_span $grid_x [$die xMin] [$die xMax] [tcl::mathfunc::min {*}$xs]] x0
-  lassign [gcell_span $grid_x [$die xMin] [$die xMax] [tcl::mathfunc::max {*}$xs]] _ x1
-  lassign [gcell_span $grid_y [$die yMin] [$die yMax] [tcl::mathfunc::min {*}$ys]] y0
-  lassign [gcell_span $grid_y [$die yMin] [$die yMax] [tcl::mathfunc::max {*}$ys]] _ y1
-  if {$x1 - $x0 > $box_span * $dbu || $y1 - $y0 > $box_span * $dbu} { lappend unguided "$name (pins over [format %.1f [expr {($x1 - $x0) / double($dbu)}]] x [format %.1f [expr {($y1 - $y0) / double($dbu)}]] um)"; continue }
-  set layers $box_layers
-  if {[llength [$net getBTerms]] > 0} { lappend layers M4 M5 M5 M4 }
-  foreach {layer via} $layers {
-    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
-  }
-  lappend boxed $name
-}
-if {[llength $boxed] > 0} { puts "eco route: [llength $boxed] nets to reroute without guides over every pin given guides over their pins' gcells on M1 to M4: [lrange $boxed 0 9]" }
-if {[llength $unguided] > 0} { error "eco route: [llength $unguided] nets to reroute without usable guides: [lrange $unguided 0 9]" }
-
-# The detailed route runs in sessions of its own (flow/eco_route_dr.tcl) on this database, which keeps the
-# guides of every net, with the list of the nets to reroute.
-set f [open $build/5_2_eco_route_nets.txt w]
-dict for {name net} $reroute { puts $f $name }
-close $f
-file delete -force $build/5_2_eco_route_pins.txt
-# every net that is not rerouted keeps its wire
-set lost {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $reroute [$net getName]]} continue
-  if {[$net getITermCount] + [$net getBTermCount] < 2 || [$net getWire] ne "NULL"} continue
-  lappend lost [$net getName]
-}
-if {[llength $lost] > 0} { error "eco route: [llength $lost] nets not to reroute have lost their wires: [lrange $lost 0 9]" }
+puts "eco route: $removed routed wires removed, the block is routed again"
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6 0.15
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt -verbose
 save_stage 5_2_eco_route_pre
-puts "eco route: [dict size $changed] cells changed, [dict size $reroute] nets to reroute"
+puts "eco route: [dict size $changed] cells changed, global route done"

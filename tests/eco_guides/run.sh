@@ -13,7 +13,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export OUT=${1:-$here/../../build/eco_guides}
-export ECO_ROUTE=$here/../../flow/eco_route.tcl
+export ECO_ROUTE=$here/../../flow/eco_incremental/eco_route.tcl
 mkdir -p "$OUT"
 gunzip -c "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz" > "$OUT/invbuf.lib" || exit 1
 openroad -no_init -exit "$here/block.tcl" > "$OUT/block.log" 2>&1 || { echo "FAIL: the small block did not route"; tail -5 "$OUT/block.log"; exit 1; }
