@@ -1,5 +1,5 @@
 # The incremental routed ECO, part of the flow up to commit 82d593a and not run by the flow or CI since
-# (doc/physical.rst, Routing): its detailed route did not converge on run clean_12. The guide check below
+# (physical plan, section Routing): its detailed route did not converge on run clean_12. The guide check below
 # is exercised by tests/eco_guides (make eco-guides-test). To run the stage, check out that commit.
 source [file dirname [info script]]/setup.tcl
 load_stage $build/5_2_eco_swapped.odb func 1 SS
