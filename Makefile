@@ -23,7 +23,7 @@ SHIFT_HOLD_TCL := flow/shift_hold.tcl
 SETUP_REPAIR_TCL := flow/setup_repair.tcl
 GLOBAL_ROUTE_TCL := flow/route.tcl flow/route_repair.tcl flow/route_hold.tcl flow/clock_tree.tcl flow/drive.tcl
 ROUTE_TCL := flow/detail_route.tcl
-ECO_TCL := flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_dr.tcl flow/drive.tcl
+ECO_TCL := flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_repair.tcl flow/eco_route_dr.tcl flow/drive.tcl
 FINISH_TCL := flow/finish.tcl
 VIEWS_TCL := flow/views.tcl flow/views_check.tcl
 
@@ -119,13 +119,15 @@ $(B)/5_route.odb: $(B)/stamps/route.sig
 
 # the last setup and slew misses of the routed database: threshold swaps that keep every wire, hold checked
 # at the fast corner, then sizing and buffers on the nets that still fail and delay buffers for hold, the
-# block routed again, extracted, and threshold swaps with their hold check on the new wires
+# block routed again with the global-route stage's slew repair on its new global routes, extracted, and
+# threshold swaps with their hold check on the new wires
 $(B)/5_2_eco.odb: $(B)/stamps/eco.sig
 	$(OPENROAD) flow/eco_extract.tcl > $(B)/logs/5_2_eco_extract.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(B)/logs/5_2_eco.log 2>&1 || { tail -30 $(B)/logs/5_2_eco.log; exit 1; }
 	$(OPENROAD) flow/eco_hold.tcl > $(B)/logs/5_2_eco_hold.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_hold.log; exit 1; }
 	$(OPENROAD) flow/eco_route.tcl > $(B)/logs/5_2_eco_route.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route.log; exit 1; }
-	@if [ -f $(B)/5_2_eco_route_pre.odb ]; then \
+	@if [ -f $(B)/5_2_eco_route_gr.odb ]; then \
+	  $(OPENROAD) flow/eco_route_repair.tcl > $(B)/logs/5_2_eco_route_repair.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_repair.log; exit 1; }; \
 	  $(OPENROAD) flow/eco_route_dr.tcl > $(B)/logs/5_2_eco_route_dr.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_dr.log; exit 1; }; \
 	fi
 	ECO_PASS=route $(OPENROAD) flow/eco_extract.tcl > $(B)/logs/5_2_eco_route_extract.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_extract.log; exit 1; }

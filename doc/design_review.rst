@@ -281,15 +281,16 @@ the records *Closure pass 3* and *Closure pass 4*.
      - The routed ECO could only swap thresholds; an ECO with new cells
        rerouted the whole block.
      - medium
-     - The ECO sizes and buffers the failing nets, legalizes only the changed
-       cells and reroutes only their nets and those whose pin access moved,
-       then checks hold at FF. Cells that change threshold flavour alone keep
-       their place and wires. Each detailed-route attempt is a session of its
-       own, and the nets of pins that the router names for a missing access
-       point (DRT-1231) are rerouted in the next attempt.
+     - The ECO sizes and buffers the failing nets and legalizes only the
+       changed cells. Since ``clean_12`` (finding C22) it then routes the
+       whole block again, repairs slew on the new global routes as the
+       global-route stage does, and ends with threshold swaps and their hold
+       check on the new wires. The earlier ECO, which rerouted only the
+       changed nets, is kept outside the flow in ``flow/eco_incremental``.
      - run ``eco_route_2`` on ``clean_6``'s routed database (0 routing
        violations); trials ``eco_hold_1`` to ``eco_hold_4`` on ``route_2``'s
-       (record *Routed ECO*)
+       (record *Routed ECO*); runs ``eco_13`` and ``eco_14`` on
+       ``clean_12``'s (record *Closure pass 6*)
    * - C9
      - Synthesis of one commit gave a different netlist in every clone.
      - low
@@ -333,8 +334,9 @@ the records *Closure pass 3* and *Closure pass 4*.
        global-route hold repair.
      - high
      - The fast-corner session of the ECO mends hold on the routed wires
-       with delay buffers, at a margin of 4 ps, and the routed ECO places
-       and routes them.
+       with delay buffers, at a margin of 8 ps since ``clean_12`` (4 ps
+       before), keeping off the nets of paths under 30 ps of setup slack at
+       SS (finding C21), and the routed ECO places and routes them.
      - trial ``eco_hold_1`` (31 buffers at 30 endpoints, -6.0 to +4.2 ps
        before the reroute), run ``clean_9`` (13 buffers, -2.4 to +4.9 ps
        routed; sign-off's hold +3.9 ps)
@@ -350,10 +352,12 @@ the records *Closure pass 3* and *Closure pass 4*.
        stage stops); a net not rerouted that has lost its wire, or a
        rerouted net without a wire, stops the stage. Opening the route
        before the repairs lost the full block's wires in ``clean_10`` and
-       is not used. Open: not yet run on the full block.
-     - ``make eco-guides-test`` (part of ``make ci``: new net routed, net
-       with a pin outside routed, stop on a net over 20 um); the two
-       stopped routed ECOs of ``clean_10`` (record *Closure pass 4*)
+       is not used. On the full block (``clean_12``) its detailed route did
+       not converge, and the flow no longer uses it (finding C22).
+     - ``make eco-guides-test`` (in ``make ci`` up to commit ``82d593a``,
+       not since: new net routed, net with a pin outside routed, stop on a
+       net over 20 um); the two stopped routed ECOs of ``clean_10`` (record
+       *Closure pass 4*); ``clean_12``'s (record *Closure pass 5*)
    * - C14
      - ``M6.W.3`` and ``M7.W.3`` in ``clean_9``: pieces under 0.641 um of the
        clock lines' wide rule at twice the minimum width, an even multiple,
@@ -426,5 +430,28 @@ the records *Closure pass 3* and *Closure pass 4*.
        delays as numbers from the final layout's mean clock arrivals and the
        derates of each corner written out.
      - the views stage's load check in plain OpenSTA (``flow/views_check.tcl``),
-       run on a clock-tree database only; no final layout of the present RTL
-       has been built
+       on the final layouts of runs ``eco_13`` and ``eco_14`` (record
+       *Closure pass 6*)
+   * - C21
+     - The ECO's hold repair at FF sees the fast corner alone: in
+       ``clean_12`` it put a delay buffer on ``m_axi_awready``'s net, which
+       took the write master's lead counter from +23.6 to -29.1 ps at SS.
+     - medium
+     - The swap session lists the nets of the paths with less than 30 ps of
+       setup slack at SS, and the hold repair keeps off them.
+     - run ``eco_13`` on ``clean_12``'s routed database: -7.3 ps before the
+       ECO's setup repair instead of -29.1 ps, 210 delay buffers at 8 ps
+       (record *Closure pass 6*)
+   * - C22
+     - The incremental routed ECO of ``clean_12``: its detailed route stood
+       at 74 violations (M2 shorts and line-end spacing inside the boxes
+       given to nets without guides over their pins) and was stopped. A new
+       full route of the block then took some nets round congested gcells
+       that no repair had seen: 156 pins over 80 ps at SS (run ``eco_13``).
+     - high
+     - The routed ECO routes the whole block again in the first route's
+       settings and runs the global-route stage's slew repair (drivers
+       stepped up, then buffers, 15% under the limit) on the new global
+       routes before the detailed route.
+     - runs ``eco_13`` (0 violations after 8 passes, 156 pins over 80 ps)
+       and ``eco_14`` (record *Closure pass 6*)

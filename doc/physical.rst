@@ -598,7 +598,11 @@ The routed ECO (``flow/eco_route.tcl``) then sizes and buffers what is left
 over the slew limit or under the setup target at SS, legalizes the new and
 resized cells and the delay buffers with every other cell locked, and routes
 the whole block again: a global route and a detailed route in the settings of
-the first ones. The wires change a little everywhere, so the new route is
+the first ones. Between them the repair of the global-route stage runs on the
+new global routes (``flow/eco_route_repair.tcl``): the new route takes some
+nets round congested gcells, and without that repair 156 pins came out over
+80 ps at SS (run ``eco_13``, an ``INVx1`` driving 11 um to its load over a
+route that went 30 um south and back). The wires change everywhere, so the new route is
 extracted and timed again, and a last pass of threshold swaps for setup and
 slew at SS, with their hold check at FF, mends what it left without changing
 a wire; a hold miss left there is reported and goes to sign-off's hold check.

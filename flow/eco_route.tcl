@@ -6,7 +6,7 @@ set_max_transition 76 [current_design]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M6 0.15
-file delete -force $build/5_2_eco_route.odb $build/5_2_eco_route_pre.odb
+file delete -force $build/5_2_eco_route.odb $build/5_2_eco_route_gr.odb $build/5_2_eco_route_pre.odb
 report_stage 5_2_eco_route_before
 
 # what the threshold swaps left: the pins over their transition limit at SS, with the test inputs free as
@@ -161,5 +161,9 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M6 0.15
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt -verbose
-save_stage 5_2_eco_route_pre
+
+# the repair of the new global routes runs in a session of its own (flow/eco_route_repair.tcl), as the
+# global-route stage's does: in this session repair_design stopped with EST-0104 (inconsistent parasitics
+# state) after the extracted parasitics read above
+save_stage 5_2_eco_route_gr
 puts "eco route: [dict size $changed] cells changed, global route done"
