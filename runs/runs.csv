@@ -126,3 +126,5 @@ gr_e1,"clean10_e's tree database, M6 adjustment 0.15, others 0.25 (trial copy, 1
 clean_10,"make route of f2b99cb in a fresh clone (14 threads; stages up to the tree from the trials in its build folder), then make signoff of e3cd631 in the same build folder",eco (stopped),0.7,,4.1,0,0,,"global route: no overflow, every express net with the wide rule; detailed route 0 violations after 46 passes (07:03 to 08:30); swaps: setup -20.2 -> +0.7 ps, hold at FF +4.1 ps with 9 delay buffers; routed ECO of f2b99cb left wires on its 138 rerouted nets alone (hold check stopped it at -11.1 ps); routed ECO of e3cd631 stopped on 61 nets with a pin outside their old guides; no sign-off"
 clean_12,"make route of d889852 in a fresh clone (14 threads), then make views of 24eff0f, a4b1081 and 2a96976 in the same build folder",eco (stopped),12.6,,4.1,107,74,,"first global route 107 overflows of one or two tracks on the wide-rule pieces; repair -39.1 ps (m_axi_awready to u_axi_master.lead); detailed route 0 violations after 15 passes; swaps -77.2 -> +12.6 ps, 53 hold buffers, FF +4.1 ps; routed ECO stopped on 64 nets over the 20 um box, then on 9 port nets, then its detailed route stood at 74 violations (M2 shorts) and was stopped; no sign-off"
 clean12c,"clean_12's build folder copied, routed ECO with a full global route in place of the incremental one (trial, 8 threads, not committed)",eco (stopped),,,,,38,,"96 of 311 nets still without guides over every pin and boxed; ECO detailed route 38 violations after 13 passes (27 M2 shorts, 5 on M6), stopped to land"
+eco_13,"clean_12's build folder copied, make eco, finish, views and signoff of ec44d46 (14 threads); routed ECO routes the whole block again",signoff,4.2,0.0,5.6,146,0,18048.9,"hold repair off 246 setup-critical nets (-7.3 ps before the ECO repair, clean_12 -29.1); new route 0 violations after 8 passes; SIGNOFF FAIL: stale pending rows (open net, M6.W.3, M7.W.3) and electrical 156 pins over 80 ps (detours of the new global route); power 96.0 mW"
+eco_14,"clean_12's build folder copied, eco_13's swap and hold sessions, routed ECO of 2358641 with the slew repair on the new global routes, then make finish, views and signoff (14 threads)",signoff,5.5,0.0,1.1,146,0,,"1,178 buffers from the slew repair on the new global routes; detailed route 0 violations after 17 passes; 23 pins over 80 ps at SS in the flow's timer (13 on clk_core's east branch line, 10 data); sign-off in closure_pass_6.rst"
