@@ -197,11 +197,13 @@ Closure findings
 
 The first routed layout with the fishbone (run ``clean_6``) left the classes
 C1 to C9 between it and sign-off; the later clean runs ``clean_9`` and
-``clean_10`` left C10 to C16. Each row gives the cause found, the fix the flow
-carries and the run that shows it. Rows C1 to C9 name trials on
+``clean_10`` left C10 to C16, and ``clean_12`` with the runs ``eco_13`` and
+``eco_14`` on its routed database left C21 and C22 (C17 to C20 are the
+RTL and hand-off findings of that pass). Each row gives the cause found, the
+fix the flow carries and the run that shows it. Rows C1 to C9 name trials on
 ``clean_6``'s netlist, through global route unless marked routed (records
 *Closure pass*, *Routed ECO*, *Repeatable synthesis*); the clean runs are in
-the records *Closure pass 3* and *Closure pass 4*.
+the records *Closure pass 3* to *Closure pass 6*.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +368,8 @@ the records *Closure pass 3* and *Closure pass 4*.
      - The rule is three times the minimum width, an odd multiple that the
        deck allows at any length, with twice the minimum spacing; the global
        route charges it two tracks and the detailed route takes five.
-     - sign-off's ``drc`` check of ``clean_10``
+     - sign-off's ``drc`` check of runs ``eco_13`` and ``eco_14`` (no marker
+       of M6.W.3 or M7.W.3; record *Closure pass 6*)
    * - C15
      - ``clk_reg``'s way back detoured to the south edge in ``clean_9``
        (121.3 ps at its end), and in the trials of ``clean_10`` the global
@@ -378,15 +381,18 @@ the records *Closure pass 3* and *Closure pass 4*.
        memories, whose M6 has free tracks, its cells fixed on their row
        pieces; the global route keeps 15% of M6 back instead of 25%.
      - the express nets' guides in trials ``clean10_a`` to ``clean10_e``,
-       ``gr_e1`` and ``gr_e2`` (record *Closure pass 4*), sign-off's
-       ``electrical`` check and the clock report of ``clean_10``
+       ``gr_e1`` and ``gr_e2`` (record *Closure pass 4*); sign-off's
+       ``electrical`` check and the clock report of ``eco_14``: no
+       ``clk_reg`` pin over the limit, insertion 376.2 ps; the worst clock
+       pins are now on ``clk_core``'s east branch line (106.1 ps, open)
    * - C16
      - ``wire10782/A`` at 80.4 ps in ``clean_9``: the ECO mended pins over
        80 ps, and one just under the limit ended over it after the routed
        ECO.
      - medium
      - Both ECO sessions mend pins over 76 ps.
-     - sign-off's ``electrical`` check of ``clean_10``
+     - sign-off's ``electrical`` check of ``eco_14``: 10 data pins over
+       80 ps after the ECO's new route (open, ``signoff/pending``)
    * - C17
      - A fabric slave that holds ``m_axi_awready`` low until it sees
        ``m_axi_wvalid``, or until it holds all of a burst's beats: the write
@@ -440,8 +446,9 @@ the records *Closure pass 3* and *Closure pass 4*.
      - The swap session lists the nets of the paths with less than 30 ps of
        setup slack at SS, and the hold repair keeps off them.
      - run ``eco_13`` on ``clean_12``'s routed database: -7.3 ps before the
-       ECO's setup repair instead of -29.1 ps, 210 delay buffers at 8 ps
-       (record *Closure pass 6*)
+       ECO's setup repair instead of -29.1 ps, 210 delay buffers at 8 ps;
+       sign-off's slack check of ``eco_14`` (setup +5.5 ps at SS, hold
+       +1.1 ps at FF; record *Closure pass 6*)
    * - C22
      - The incremental routed ECO of ``clean_12``: its detailed route stood
        at 74 violations (M2 shorts and line-end spacing inside the boxes
@@ -454,4 +461,6 @@ the records *Closure pass 3* and *Closure pass 4*.
        stepped up, then buffers, 15% under the limit) on the new global
        routes before the detailed route.
      - runs ``eco_13`` (0 violations after 8 passes, 156 pins over 80 ps)
-       and ``eco_14`` (record *Closure pass 6*)
+       and ``eco_14`` (0 violations after 17 passes, 23 pins over 80 ps, 13
+       of them on a clock line that the ECO does not repair; sign-off's
+       routing, LVS and DRC passed; record *Closure pass 6*)
