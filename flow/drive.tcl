@@ -66,3 +66,25 @@ proc upsize_slow_drivers {target} {
   puts "slow drivers: [dict size $drivers] nets over [format %.1f $target] ps, $mended mended by drive, [llength $left] left"
   return [dict size $drivers]
 }
+
+# new and resized cells are connected again with the incremental route open, so that it reroutes their nets
+proc reroute_changed {masters} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      $iterm disconnect
+      $iterm connect $net
+      incr touched
+    }
+  }
+  puts "pins of new and resized cells connected again: $touched"
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+}

@@ -13,26 +13,6 @@ source $flow_dir/drive.tcl
 # repair_design buffers and sizes, then the drivers of nets still over 68 ps step up in drive, with the
 # test inputs free and 15% under the limit, and the nets of the changed cells are routed again
 # incrementally after each round.
-proc reroute_changed {masters} {
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      $iterm disconnect
-      $iterm connect $net
-      incr touched
-    }
-  }
-  puts "eco route: pins of new and resized cells connected again: $touched"
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -allow_congestion
-}
 proc count_slew {limit} {
   set_max_transition $limit [current_design]
   set report [with_output_to_variable text { report_check_types -max_slew -violators }]

@@ -1,5 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 load_stage $build/5_1_1_hold_fast.odb func 1
+# slow drivers stepped up, and the incremental route of the changed cells' nets
+source $flow_dir/drive.tcl
 
 # slew, setup, then hold, at the slow corner with global-route parasitics. Slew had been repaired only
 # with placement estimates, and 13,721 pins were over 80 ps at global route in run final_2. Hold at the
@@ -46,27 +48,6 @@ free_test_inputs
 one_thread { repair_timing -hold -hold_margin 15 -verbose }
 hold_test_inputs
 
-# new and resized cells are connected again with the incremental route open, so that it reroutes their nets
-proc reroute_changed {masters} {
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      $iterm disconnect
-      $iterm connect $net
-      incr touched
-    }
-  }
-  puts "pins of new and resized cells connected again: $touched"
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -allow_congestion
-}
 reroute_changed $masters
 
 # a second slew round from the global routes of the first round's buffers and of the hold buffers
@@ -84,8 +65,6 @@ reroute_changed $masters
 # a net's wire, which can lie far under the global route: in run clean_6 an AO21x1 drove 11 fF of routed
 # wire to two loads 50 um apart at 146.5 ps after both slew rounds, and a second repair_design on those
 # parasitics found the net and left it; an AO21x2 of the super-low flavour gave 67.6 ps.
-source $flow_dir/drive.tcl
-
 estimate_parasitics -global_routing -spef_file $build/5_1_global_route_drive.spef
 read_spef $build/5_1_global_route_drive.spef
 set masters [dict create]
