@@ -85,7 +85,7 @@ detailed routing violations     none                 0                          
 grid, LVS, DRC, routing rules   pass                 pass                        met
 power, TT workload              measured             96.1 mW                     pass
 static IR drop                  2% on each rail      1.40%                       met
-timing models against layout    5 ps or 2%           not run on ``eco_14``       open
+timing models against layout    5 ps or 2%           none of 6,468 checks off    met
 committed views rebuilt         equal                equal (built by the same    open
                                                      run)
 sign-off                        SIGNOFF PASS         SIGNOFF OPEN                open
@@ -94,8 +94,9 @@ sign-off                        SIGNOFF PASS         SIGNOFF OPEN               
 The figures are sign-off's, except the instance count, the SLVT share, the
 chain balance and the clock tree figures, which are the project's checks on
 the final database, and the scan shift and four-state reset simulations of
-the final netlist. ``make model-check`` was not run on ``eco_14``'s views
-(run ``clean_6``'s passed all 6,464 checks). The committed views were built
+the final netlist, and the model check (``scripts/model_check.py``, as ``make
+model-check`` runs it) of the five timing models against the flat timing of
+the same layout. The committed views were built
 by ``eco_14`` itself, so sign-off compared them with themselves.
 
 Listed misses

@@ -125,6 +125,11 @@ plain OpenSTA with the views and matched sign-off's slack at every port
 (1,330 port slacks in each func file and 1,324 in each shift file, largest
 difference 0.002 ps).
 
+The model check (``scripts/model_check.py`` of ``make model-check``, 5 jobs
+of 2 threads, after the sign-off) timed each of the five models against the
+flat timing of the same layout: 1,296 port checks in each func model and
+1,290 in each shift model, none off by more than 5 ps or 2%.
+
 Not done in this pass: the clock line's repeater and a run from the clock
 tree stage; a clean ``make signoff`` from an empty build folder of the
 present flow (both runs began from ``clean_12``'s routed database).
