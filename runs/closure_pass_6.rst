@@ -107,7 +107,9 @@ that the run built, 04:02 to 04:25; check lines in
 OPEN**, 28 checks passed, open: ``electrical`` (23 pins over 80 ps at SS, 12
 at TT and FF, on its pending row). Slack 36 of 36: setup +5.5 ps at SS, hold
 +1.1 ps at FF (at a memory's write data pin). Routing, DRC (no marker in the
-judged rules on the drawn windows), LVS, parasitics, grid, IR drop (9.8 mV,
+judged rules on the 76 of the die's 378 windows that the deck drew; 44,326
+markers in 16 rules that sign-off does not judge), LVS, parasitics, grid,
+IR drop (9.8 mV,
 1.4%), power (96.1 mW), clocks, equivalence, RTL comparison, gate-level bench
 (24 of 24), bench (16 of 16), coverage, mutants, sdc and crossings passed.
 
