@@ -162,8 +162,8 @@ CLEAR. Vertices are accepted in every state, because the window is not part
 of a frame.
 
 START, FLUSH and a W1C of STATUS act within 16 ``clk_core`` cycles of the
-write's handshake. No address is issued later than 8 cycles after a SLVERR or
-DECERR response.
+write's handshake. No burst is started on either channel later than 8 cycles
+after a SLVERR or DECERR response.
 
 Errors, with their codes in ``STATUS.CODE``:
 

@@ -458,8 +458,9 @@ W therefore stays at 12. Placement adds about 14,000 buffers for slew and
 fanout.
 
 Header records 3 and 4 (commit 247973f, after the freeze) add 514 flops and
-about 2,000 cells (270 um2) to the block assembler. The whole design then
-synthesises to 18,879 flops, 102,198 cells and 18,213 um2.
+about 2,000 cells (270 um2) to the block assembler. The present design
+synthesises to 103,593 cells, and its final layout has 127,263 placed
+instances (run eco_14).
 
 RTL freeze
 ----------
