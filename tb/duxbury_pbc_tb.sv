@@ -177,6 +177,16 @@ class pbc_mesh_gen;
   // of three new slots every period triangles and, once every group_every triangles, 16 slots written even
   // offsets first
   function void gen_lead_strip(int n, int period, int group_every, int lead, bit wide, int box_mode);
+    int restart_at [$];
+    if (period > 0) begin
+      for (int k = period; k < n; k += period) restart_at.push_back(k);
+    end
+    gen_restart_strip(n, restart_at, group_every, lead, wide ? 32 : 8, box_mode);
+  endfunction
+
+  // the same strip with a restart at each triangle listed in restart_at (ascending), and positions that make
+  // every block of 64 triangles 8, 16 or 32 bits wide
+  function void gen_restart_strip(int n, int restart_at [$], int group_every, int lead, int width, int box_mode);
     int use_of [$];
     int last_use [$];
     int order [$];
@@ -193,6 +203,8 @@ class pbc_mesh_gen;
     int lead_vertices;
     int blk;
     int j;
+    int next_restart;
+    bit restart;
     bit [7:0] slot0;
     bit [7:0] slot;
     bit [31:0] x;
@@ -206,8 +218,14 @@ class pbc_mesh_gen;
 
     // triangles over vertex numbers in order of first use
     nv = 0;
+    next_restart = 0;
     for (int k = 0; k < n; k++) begin
-      if (k == 0 || (period > 0 && k % period == 0)) begin
+      restart = (k == 0);
+      while (next_restart < restart_at.size() && restart_at[next_restart] <= k) begin
+        if (restart_at[next_restart] == k) restart = 1;
+        next_restart++;
+      end
+      if (restart) begin
         for (int i = 0; i < 3; i++) begin
           use_of.push_back(k);
           last_use.push_back(k);
@@ -268,8 +286,14 @@ class pbc_mesh_gen;
       end else if (slot_tri_dep[slot] > vi.dep) begin
         vi.dep = slot_tri_dep[slot];
       end
-      // wide places every other vertex 2^30 away, which needs 32 bits
-      x = wide ? ((v % 2) ? 32'h4000_0000 : 32'h0) + 32'(v % 64) : 32'((v % 32) * 3);
+      // 32 bits: every other vertex 2^30 away; 16 bits: x steps by 4, past 8 bits within 33 vertices
+      if (width == 32) begin
+        x = ((v % 2) ? 32'h4000_0000 : 32'h0) + 32'(v % 64);
+      end else if (width == 16) begin
+        x = 32'(4 * v);
+      end else begin
+        x = 32'((v % 32) * 3);
+      end
       vi.slot = slot;
       vi.rec = {32'(v) ^ 32'h5A00_0000, 32'(500 + v % 8), 32'((v % 2) * 40), x};
       vq.push_back(vi);
@@ -2338,32 +2362,92 @@ module duxbury_pbc_tb;
     tri_waiting_at.delete();
   endfunction
 
-  task automatic test_strip();
-    cfg_t c;
+  // one strip frame from a core reset, offered at one triangle a clock
+  // The cost is every cycle in which tri_ready is low against an offered triangle, over the whole frame, for
+  // each restart with the first triangle counted as one.
+  task automatic restart_frame(input string what, input cfg_t c, input int n, input int restart_at [$], input int width,
+                               output real extra);
     longint unsigned first;
-    int period;
-    int periods;
-    real x;
-    c = default_cfg();
+    int held;
+    int restarts;
+    int short_blocks;
+    core_reset_pulse(16);
+    after_core_reset();
     apply_cfg(c);
     fabric_fast();
-    period = 108;
-    periods = 16;
-
-    // a restart every period, 16 periods of 108 meet every block phase
     frame_start();
     g.next_slot = 0;
     first = tri_done;
     clear_port_records();
-    g.gen_lead_strip(period * (periods + 1) + 24, period, 0, 8, 0, 0);
+    g.gen_restart_strip(n, restart_at, 0, 8, width, 0);
     wait_culler(40000);
-    x = period_extra(first, period, periods);
-    report_stalls("restart strip stalls", first + period, period * periods, 1);
-    report_ports("restart strip", first + period, period * periods);
+    held = tri_held_at.size();
+    report_stalls(what, first, n, 1);
+    report_ports(what, first, n - 1);
     frame_finish();
-    reg_expect(RESTARTS_ADDR, periods + 2, "RESTARTS of the restart strip");
-    $display("FIGURE strip_restart_extra_cycles %0.4f", x);
-    if (x > 2.0) fail($sformatf("a restart inside a strip costs %0.4f cycles, the bound is 2", x));
+
+    restarts = restart_at.size() + 1;
+    reg_expect(RESTARTS_ADDR, restarts, {"RESTARTS of ", what});
+    reg_expect(TRIANGLES_ADDR, n, {"TRIANGLES of ", what});
+    extra = real'(held) / real'(restarts);
+    $display("%s: %0d triangles, %0d restarts, tri_ready low against a triangle in %0d cycles, %0.4f a restart",
+      what, n, restarts, held, extra);
+
+    // every block but the last holds 64 triangles at the strip's width
+    short_blocks = 0;
+    foreach (dblocks[i]) begin
+      if (dblocks[i].ntri != 64) short_blocks++;
+      if (dblocks[i].width != width) begin
+        fail($sformatf("%s: block %0d is %0d bits wide, expected %0d", what, i, dblocks[i].width, width));
+      end
+    end
+    if (dblocks.size() != (n + 63) / 64 || short_blocks > ((n % 64 == 0) ? 0 : 1)) begin
+      fail($sformatf("%s: %0d blocks, %0d of them short, expected %0d", what, dblocks.size(), short_blocks, (n + 63) / 64));
+    end
+  endtask
+
+  task automatic test_strip();
+    cfg_t c;
+    int restart_at [$];
+    int n;
+    int last;
+    real extra;
+    real worst;
+
+    // a restart every 108 triangles, whose 17 restarts meet every block phase
+    n = 108 * 17 + 24;
+    for (int k = 108; k < n; k += 108) restart_at.push_back(k);
+    restart_frame("restarts every 108", default_cfg(), n, restart_at, 8, extra);
+    worst = extra;
+
+    c = default_cfg();
+    c.block_base = 40'h00_1000_0000;
+    c.chunk_base = 40'h00_4000_0000;
+    c.tiles_x = 0;
+    c.tiles_y = 0;
+    c.dump_base = 40'h00_8000_0000;
+
+    // triangles 20 and 40 of every 192: a block with two restarts, then two blocks without
+    n = 3000;
+    restart_at.delete();
+    for (int k = 0; k < n; k++) if (k % 192 == 20 || k % 192 == 40) restart_at.push_back(k);
+    restart_frame("restart pairs", c, n, restart_at, 16, extra);
+    if (extra > worst) worst = extra;
+
+    // one restart in 40 triangles on average, at least 4 apart
+    restart_at.delete();
+    last = 0;
+    for (int k = 4; k < n; k++) begin
+      if (k - last >= 4 && urange(RNG_GEN, 0, 36) == 0) begin
+        restart_at.push_back(k);
+        last = k;
+      end
+    end
+    restart_frame("random restarts", c, n, restart_at, 16, extra);
+    if (extra > worst) worst = extra;
+
+    $display("FIGURE strip_restart_extra_cycles %0.4f", worst);
+    if (worst > 2.0) fail($sformatf("a restart inside a strip costs up to %0.4f cycles, the bound is 2", worst));
   endtask
 
   // write-out envelope: 50 blocks of 64 triangles at 32 bits, 28 tile entries each
