@@ -161,8 +161,26 @@ def gen(scenario, seed):
             restarts |= {64 * n + p for p in rng.sample(range(64), r)}
         items = restart_strip(rng, 64 * len(counts), restarts)
     elif scenario == "restart_pair":
-        # blocks of two restarts and none in turn, 2 stall cycles at each block after a pair
+        # blocks of two restarts and none in turn, no stall
         items = restart_strip(rng, 1024, {t for t in range(1024) if t % 128 in (20, 40)})
+    elif scenario == "restart_peak":
+        # a block of 31 restarts (128 vertices, the most a block holds), then three blocks of none, four times,
+        # no stall
+        counts = [31, 0, 0, 0] * 4
+        items = restart_strip(rng, 64 * len(counts),
+                              {64 * n + 2 + 2 * k for n, r in enumerate(counts) for k in range(r)})
+    elif scenario == "restart_steps":
+        # blocks of 8, 6, 4, 2 and 0 restarts in turn, no stall
+        counts = [8, 6, 4, 2, 0] * 4
+        items = restart_strip(rng, 64 * len(counts),
+                              {64 * n + 4 + 7 * k for n, r in enumerate(counts) for k in range(r)})
+    elif scenario == "restart_random":
+        # 30 blocks of 0 to 31 restarts each, at random places after the first triangle, no stall
+        counts = [rng.randint(0, 31) for _ in range(30)]
+        restarts = set()
+        for n, r in enumerate(counts):
+            restarts |= {64 * n + p for p in rng.sample(range(1, 64), r)}
+        items = restart_strip(rng, 64 * len(counts), restarts)
     else:
         raise SystemExit("unknown scenario " + scenario)
     return items
