@@ -481,8 +481,7 @@ module duxbury_pbc
   logic [1:0][REC_W-1:0]            blk_record1;
   logic [1:0][REC_W-1:0]            blk_record2;
   logic                             vertex_read_en;
-  logic                             vertex_read_buf;
-  logic [6:0]                       vertex_read_addr;
+  logic                             vertex_read_hold;
   logic [REC_W-1:0]                 vertex_read_data;
   logic                             index_read_en;
   logic                             index_read_buf;
@@ -528,9 +527,8 @@ module duxbury_pbc
     .blk_record1       (blk_record1),
     .blk_record2       (blk_record2),
     .vertex_read_en    (vertex_read_en),
-    .vertex_read_buf   (vertex_read_buf),
-    .vertex_read_addr  (vertex_read_addr),
     .vertex_read_data  (vertex_read_data),
+    .vertex_read_hold  (vertex_read_hold),
     .index_read_en     (index_read_en),
     .index_read_buf    (index_read_buf),
     .index_read_addr   (index_read_addr),
@@ -585,9 +583,8 @@ module duxbury_pbc
     .blk_record1       (blk_record1),
     .blk_record2       (blk_record2),
     .vertex_read_en    (vertex_read_en),
-    .vertex_read_buf   (vertex_read_buf),
-    .vertex_read_addr  (vertex_read_addr),
     .vertex_read_data  (vertex_read_data),
+    .vertex_read_hold  (vertex_read_hold),
     .index_read_en     (index_read_en),
     .index_read_buf    (index_read_buf),
     .index_read_addr   (index_read_addr),

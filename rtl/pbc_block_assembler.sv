@@ -35,9 +35,8 @@ module pbc_block_assembler
   output logic [1:0][REC_W-1:0]                blk_record2,
 
   input  logic                                 vertex_read_en,
-  input  logic                                 vertex_read_buf,
-  input  logic [6:0]                           vertex_read_addr,
   output logic [REC_W-1:0]                     vertex_read_data,
+  output logic                                 vertex_read_hold,
   input  logic                                 index_read_en,
   input  logic                                 index_read_buf,
   input  logic [7:0]                           index_read_addr,
@@ -151,8 +150,6 @@ module pbc_block_assembler
   logic [REC_W-1:0]      record0 [2];
   logic [REC_W-1:0]      record1 [2];
   logic [REC_W-1:0]      record2 [2];
-  logic [REC_W-1:0]      record3 [2];
-  logic [REC_W-1:0]      record4 [2];
   logic [BOX_W-1:0]      box_q [2][BLOCK_TRIS];
   logic [31:0]           code_word [2];
   logic [5:0]            full_words [2];
@@ -172,25 +169,33 @@ module pbc_block_assembler
   logic [7:0]            isram_addr [2];
   logic [31:0]           isram_rdata [2];
   logic                  vwrite;
-  logic [6:0]            vwrite_addr;
   logic [REC_W-1:0]      vwrite_data;
   logic                  iwrite;
   logic [31:0]           iwrite_data;
-  logic                  vread_buf_q;
-  logic                  vertex_read_header;
-  logic                  vread_header_q;
-  logic                  vread_odd_q;
-  logic [REC_W-1:0]      vread_header;
+  logic                  vread_pair_q;
   logic                  iread_buf_q;
   logic                  iread_tail_q;
 
-  // A sealed buffer is still being read by the vertex section. It takes no close, and beyond
-  // the first item of its next block only records that go to the header flops, until those
-  // reads are done.
+  // vertex ring over both memory pairs
+  logic [7:0]            ring_write;
+  logic [7:0]            ring_done;
+  logic [7:0]            ring_read;
+  logic                  ring_room;
+  logic                  ring_room_q;
+  logic [1:0]            pend_count;
+  logic [REC_W-1:0]      pend_data [2];
+  logic                  write_head;
+  logic                  write_second;
+  logic [1:0]            pend_pop;
+  logic [1:0]            pend_left;
+  logic [7:0]            second_addr;
+
+  // A sealed buffer is still being read by the vertex section and takes no close until those
+  // reads are done. Records beyond the header flops go to the vertex ring while it has room.
   function automatic logic place_ok(input logic open, input logic close, input logic has_content,
                                     input logic [1:0] to_memory, input logic buf_sel,
                                     input logic used, input logic [1:0] busy,
-                                    input logic [1:0] seal);
+                                    input logic [1:0] seal, input logic room);
     logic first;
     logic tgt;
     logic tgt_used;
@@ -200,7 +205,7 @@ module pbc_block_assembler
     tgt_used = ~first & used;
     after = close & (tgt_used | has_content);
     return (~(has_content & ~tgt_used) | ~busy[tgt]) & ~(first & after) & ~(first & seal[buf_sel])
-         & ~(tgt_used & to_memory[tgt] & seal[tgt]) & ~(after & seal[tgt]);
+         & ~(tgt_used & to_memory[tgt] & ~room) & ~(after & seal[tgt]);
   endfunction
 
   // the argument is delta bits 31:7
@@ -263,7 +268,7 @@ module pbc_block_assembler
   assign need_free = content & ~target_used;
   assign close_after = in_close & (target_used | content);
   assign place = in_valid & place_ok(in_open, in_close, content, spill, cur_buf, open_used, in_use,
-                                     sealed);
+                                     sealed, ring_room_q);
   assign vtx_base = target_used ? vtx_count[target] : 8'd0;
   assign tri_base = target_used ? tri_count[target] : 7'd0;
   assign code_base = target_used ? code_bits[target] : 11'd0;
@@ -343,7 +348,7 @@ module pbc_block_assembler
   end
 
   assign ready_d = ~in_valid_n | place_ok(next_open, next_close, next_content, spill_next,
-                                          cur_buf_n, open_used_n, in_use_n, sealed_n);
+                                          cur_buf_n, open_used_n, in_use_n, sealed_n, ring_room);
 
   always_ff @(posedge clk) begin
     if (rst | frame_start | frame_abort) begin
@@ -388,7 +393,7 @@ module pbc_block_assembler
     end
   end
 
-  // vertex records 0 to 4 in header flops
+  // vertex records 0 to 2 in header flops
   for (genvar b = 0; b < 2; b++) begin : g_header
     for (genvar r = 0; r < HEADER_RECORDS; r++) begin : g_record
       logic rec_en;
@@ -416,12 +421,8 @@ module pbc_block_assembler
         assign record0[b] = rec_q;
       end else if (r == 1) begin : g_r1
         assign record1[b] = rec_q;
-      end else if (r == 2) begin : g_r2
+      end else begin : g_r2
         assign record2[b] = rec_q;
-      end else if (r == 3) begin : g_r3
-        assign record3[b] = rec_q;
-      end else begin : g_r4
-        assign record4[b] = rec_q;
       end
     end
   end
@@ -454,8 +455,7 @@ module pbc_block_assembler
     assign box_table[t] = box_buf ? box_q[1][t] : box_q[0][t];
   end
 
-  // vertex buffer writes, records 5 and up
-  assign vwrite_addr = vtx_base[6:0] + {5'd0, in_vtx_count} - 7'd1;
+  // vertex ring writes, records 3 and up
   assign vwrite = place & (in_vtx_count != 2'd0)
                 & (vtx_base + {6'd0, in_vtx_count} > 8'(HEADER_RECORDS));
   assign vwrite_data = in_vtx[in_vtx_count - 2'd1];
@@ -598,14 +598,57 @@ module pbc_block_assembler
     end
   end
 
-  // memory ports
-  assign vertex_read_header = vertex_read_addr < 7'(HEADER_RECORDS);
+  // vertex ring
+  // Records 3 and up of every block go in order into a ring of 256 records, even addresses in
+  // memory pair 0 and odd ones in pair 1, and the vertex section reads them back in the same
+  // order, so a block's reads may run on while the blocks after it are assembled. Writes wait
+  // in a queue of two and take the pair that the read leaves free. A read and the queue head
+  // can meet on one pair only once before the head gets the other pair, so the queue never
+  // holds more than two records.
+  assign write_head = (pend_count != 2'd0) & (~vertex_read_en | (ring_done[0] != ring_read[0]));
+  assign write_second = write_head & ~vertex_read_en & (pend_count == 2'd2);
+  assign pend_pop = {1'b0, write_head} + {1'b0, write_second};
+  assign second_addr = ring_done + 8'd1;
+  assign ring_room = (ring_write - ring_read) < 8'd236;
+  assign vertex_read_hold = ring_done == ring_read;
+
+  always_ff @(posedge clk) begin
+    if (rst | frame_start | frame_abort) begin
+      ring_write <= 8'd0;
+      ring_done <= 8'd0;
+      ring_read <= 8'd0;
+      ring_room_q <= 1'b1;
+      pend_count <= 2'd0;
+    end else begin
+      ring_write <= ring_write + {7'd0, vwrite};
+      ring_done <= ring_done + {6'd0, pend_pop};
+      ring_read <= ring_read + {7'd0, vertex_read_en};
+      ring_room_q <= ring_room;
+      pend_count <= pend_left + {1'b0, vwrite};
+    end
+  end
+
+  // write queue
+  assign pend_left = pend_count - pend_pop;
+
+  always_ff @(posedge clk) begin
+    if (pend_left == 2'd0) begin
+      pend_data[0] <= vwrite_data;
+    end else if (pend_pop == 2'd1) begin
+      pend_data[0] <= pend_data[1];
+    end
+    if (pend_left == 2'd1) begin
+      pend_data[1] <= vwrite_data;
+    end
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_mem
-    assign vsram_we[b] = vwrite & (target == b);
-    assign vsram_ce[b] = vsram_we[b]
-                       | (vertex_read_en & (vertex_read_buf == b) & ~vertex_read_header);
-    assign vsram_addr[b] = vsram_we[b] ? vwrite_addr : vertex_read_addr;
+    logic head_here;
+    assign head_here = ring_done[0] == 1'(b);
+    assign vsram_we[b] = head_here ? write_head : write_second;
+    assign vsram_ce[b] = vsram_we[b] | (vertex_read_en & (ring_read[0] == 1'(b)));
+    assign vsram_addr[b] = ~vsram_we[b] ? ring_read[7:1]
+                         : (head_here ? ring_done[7:1] : second_addr[7:1]);
     assign isram_we[b] = iwrite & (s1_buf == b);
     assign isram_ce[b] = isram_we[b] | (index_read_en & (index_read_buf == b));
     assign isram_addr[b] = isram_we[b] ? {2'd0, s1_word} : index_read_addr;
@@ -615,7 +658,7 @@ module pbc_block_assembler
       .ce    (vsram_ce[b]),
       .we    (vsram_we[b]),
       .addr  (vsram_addr[b]),
-      .wdata (vwrite_data[63:0]),
+      .wdata (head_here ? pend_data[0][63:0] : pend_data[1][63:0]),
       .rdata (vsram_rdata_lo[b])
     );
 
@@ -624,7 +667,7 @@ module pbc_block_assembler
       .ce    (vsram_ce[b]),
       .we    (vsram_we[b]),
       .addr  (vsram_addr[b]),
-      .wdata (vwrite_data[127:64]),
+      .wdata (head_here ? pend_data[0][127:64] : pend_data[1][127:64]),
       .rdata (vsram_rdata_hi[b])
     );
 
@@ -641,9 +684,7 @@ module pbc_block_assembler
   // read data, the partial last word comes from its flop
   always_ff @(posedge clk) begin
     if (vertex_read_en) begin
-      vread_buf_q <= vertex_read_buf;
-      vread_header_q <= vertex_read_header;
-      vread_odd_q <= vertex_read_addr[0];
+      vread_pair_q <= ring_read[0];
     end
     if (index_read_en) begin
       iread_buf_q <= index_read_buf;
@@ -651,10 +692,7 @@ module pbc_block_assembler
     end
   end
 
-  // reads of records 3 and 4 return their header flops a cycle later, as the memory would
-  assign vread_header = vread_odd_q ? record3[vread_buf_q] : record4[vread_buf_q];
-  assign vertex_read_data = vread_header_q ? vread_header
-                          : {vsram_rdata_hi[vread_buf_q], vsram_rdata_lo[vread_buf_q]};
+  assign vertex_read_data = {vsram_rdata_hi[vread_pair_q], vsram_rdata_lo[vread_pair_q]};
   assign index_read_data = iread_tail_q ? code_word[iread_buf_q] : isram_rdata[iread_buf_q];
 
   // closed block view

@@ -21,9 +21,8 @@ module pbc_block_writer
   input  logic [1:0][REC_W-1:0]  blk_record2,
 
   output logic                   vertex_read_en,
-  output logic                   vertex_read_buf,
-  output logic [6:0]             vertex_read_addr,
   input  logic [REC_W-1:0]       vertex_read_data,
+  input  logic                   vertex_read_hold,
   output logic                   index_read_en,
   output logic                   index_read_buf,
   output logic [7:0]             index_read_addr,
@@ -104,13 +103,26 @@ module pbc_block_writer
   logic        read_buf_q;
   logic [1:0]  vertex_release_q;
   logic [1:0]  vertex_taken_q;
-  logic [REC_W-1:0] read_record0;
+  logic [95:0] read_anchor;
+  logic        read_buf;
   logic [95:0] anchor_q;
 
   // first token from the header records
   logic [REC_W-1:0] first_lane [3];
-  logic        first_pending;
+  logic        first_held;
+  logic        first_capture;
   logic        first_buf;
+  logic        first_valid;
+  logic        lanes_ready;
+  logic        first_sel;
+  logic [7:0]  first_count;
+  logic [1:0]  first_width;
+  logic        capture_sel;
+  logic [1:0]  captured;
+  logic [1:0]  dispatched;
+  logic [7:0]  first_count_q;
+  logic [1:0]  first_width_q;
+  logic [95:0] first_anchor_q;
   logic [1:0]  cur_width;
   logic        cur_buf;
 
@@ -329,9 +341,10 @@ module pbc_block_writer
   assign blk_pointer_valid = ptr_valid;
 
   // vertex section starts as soon as the assembler seals the buffer
-  assign v_credit = (rq_count + {2'd0, read_inflight}) < 3'(RQ_DEPTH);
+  // A read waits while its record is still in the assembler's write queue.
+  assign v_credit = ((rq_count + {2'd0, read_inflight}) < 3'(RQ_DEPTH)) & ~vertex_read_hold;
   assign v_last_read = v_reading & v_credit & (v_next == v_count - 8'd1);
-  assign v_free = (~v_reading | v_last_read) & ~first_pending;
+  assign v_free = (~v_reading | v_last_read) & (dispatched == 2'b00);
   assign v_dispatch = blk_sealed[v_sel] & v_free & ~vertex_release_q[v_sel];
   assign v_addr = v_reading ? v_next[6:0] : 7'd3;
   assign v_issue = v_credit & (v_reading | (v_dispatch & (blk_vtx_count[v_sel] > 8'd3)));
@@ -343,19 +356,15 @@ module pbc_block_writer
       v_sel <= 1'b0;
       v_reading <= 1'b0;
       read_inflight <= 1'b0;
-      first_pending <= 1'b0;
       vertex_release_q <= 2'b00;
-      vertex_taken_q <= 2'b00;
     end else begin
       read_inflight <= v_issue;
       vertex_release_q <= 2'b00;
-      vertex_taken_q <= 2'b00;
       if (v_last_issue) begin
         vertex_release_q[v_reading ? v_buf : v_sel] <= 1'b1;
       end
       if (v_dispatch) begin
         v_sel <= ~v_sel;
-        first_pending <= 1'b1;
         if (blk_vtx_count[v_sel] <= 8'd3) begin
           vertex_release_q[v_sel] <= 1'b1;
         end
@@ -365,10 +374,6 @@ module pbc_block_writer
       end else if (v_last_issue) begin
         v_reading <= 1'b0;
       end
-      if (take_first) begin
-        first_pending <= 1'b0;
-        vertex_taken_q[first_buf] <= 1'b1;
-      end
     end
   end
 
@@ -377,27 +382,27 @@ module pbc_block_writer
       v_buf <= v_sel;
       v_count <= blk_vtx_count[v_sel];
       v_next <= (v_issue & ~v_reading) ? 8'd4 : 8'd3;
-      first_buf <= v_sel;
     end else if (v_issue) begin
       v_next <= v_next + 8'd1;
     end
     read_last_q <= v_last_issue;
-    read_buf_q <= v_reading ? v_buf : v_sel;
+    read_buf_q <= read_buf;
   end
 
   // The anchor follows the read, not the dispatch: the last read of the previous block may
-  // return in the cycle after the dispatch and still needs the previous anchor.
-  assign read_record0 = blk_record0[vertex_read_buf];
+  // return in the cycle after the dispatch and still needs the previous anchor. A block's
+  // header flops may already be handed back, and its anchor then comes from the first token.
+  assign read_buf = v_reading ? v_buf : v_sel;
+  assign read_anchor = (first_held & (first_buf == read_buf)) ? first_anchor_q
+                     : blk_record0[read_buf][95:0];
 
   always_ff @(posedge clk) begin
     if (v_issue & (v_addr == 7'd3)) begin
-      anchor_q <= read_record0[95:0];
+      anchor_q <= read_anchor;
     end
   end
 
   assign vertex_read_en = v_issue;
-  assign vertex_read_buf = v_reading ? v_buf : v_sel;
-  assign vertex_read_addr = v_addr;
   assign vertex_release = vertex_release_q;
   assign vertex_taken = vertex_taken_q;
 
@@ -423,10 +428,62 @@ module pbc_block_writer
   end
 
   // first token lanes
-  // Records 0 to 4 sit in header flops, final once the block is sealed and kept until the
-  // write release and the take of the first token, which therefore waits for the reads of
-  // records 3 and 4. The lanes' deltas are registered from the buffer about to be dispatched,
-  // both buffers subtracted and the result selected, to keep the select tree off the adders.
+  // Records 0 to 2 sit in header flops, final once the block is closed. The first token of each
+  // block is taken from them in block order as soon as the block closes and the token before
+  // has gone to the packer, and the buffer's header flops are handed back then, so the next
+  // block in that buffer does not wait for the vertex section. The token goes to the packer
+  // once its block is dispatched, its first read is issued and every entry of the block before
+  // is queued. The lanes' deltas are registered from both buffers and the result selected, to
+  // keep the select tree off the adders.
+  assign first_capture = ~first_held & lanes_ready & blk_closed[capture_sel] & ~captured[capture_sel];
+  assign first_valid = first_held | first_capture;
+  assign first_sel = first_held ? first_buf : capture_sel;
+  assign first_count = first_held ? first_count_q : blk_vtx_count[capture_sel];
+  assign first_width = first_held ? first_width_q : blk_width[capture_sel];
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      first_held <= 1'b0;
+      lanes_ready <= 1'b0;
+      capture_sel <= 1'b0;
+      captured <= 2'b00;
+      dispatched <= 2'b00;
+      vertex_taken_q <= 2'b00;
+    end else begin
+      vertex_taken_q <= 2'b00;
+      lanes_ready <= ~first_held & ~first_capture;
+      if (first_capture) begin
+        first_held <= ~take_first;
+        capture_sel <= ~capture_sel;
+        captured[capture_sel] <= 1'b1;
+        vertex_taken_q[capture_sel] <= 1'b1;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (~blk_closed[b]) begin
+          captured[b] <= 1'b0;
+        end
+      end
+      if (v_dispatch) begin
+        dispatched[v_sel] <= 1'b1;
+      end
+      if (take_first & first_held) begin
+        first_held <= 1'b0;
+      end
+      if (take_first) begin
+        dispatched[first_sel] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_capture) begin
+      first_buf <= capture_sel;
+      first_count_q <= blk_vtx_count[capture_sel];
+      first_width_q <= blk_width[capture_sel];
+      first_anchor_q <= blk_record0[capture_sel][95:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic lane_buf;
     logic [REC_W-1:0] rec0 [2];
@@ -435,7 +492,7 @@ module pbc_block_writer
     logic [95:0] delta1 [2];
     logic [95:0] delta2 [2];
     logic [7:0] count;
-    lane_buf = first_pending ? first_buf : v_sel;
+    lane_buf = capture_sel;
     for (int b = 0; b < 2; b++) begin
       rec0[b] = blk_record0[b];
       rec1[b] = blk_record1[b];
@@ -444,9 +501,11 @@ module pbc_block_writer
       delta2[b] = delta(rec2[b][95:0], rec0[b][95:0]);
     end
     count = blk_vtx_count[lane_buf];
-    first_lane[0] <= {rec0[lane_buf][127:96], 96'd0};
-    first_lane[1] <= (count < 8'd2) ? '0 : {rec1[lane_buf][127:96], delta1[lane_buf]};
-    first_lane[2] <= (count < 8'd3) ? '0 : {rec2[lane_buf][127:96], delta2[lane_buf]};
+    if (~first_held) begin
+      first_lane[0] <= {rec0[lane_buf][127:96], 96'd0};
+      first_lane[1] <= (count < 8'd2) ? '0 : {rec1[lane_buf][127:96], delta1[lane_buf]};
+      first_lane[2] <= (count < 8'd3) ? '0 : {rec2[lane_buf][127:96], delta2[lane_buf]};
+    end
   end
 
   // token select
@@ -456,10 +515,10 @@ module pbc_block_writer
   // token it packs now, and picked by the packer's handshake.
   always_comb begin
     logic head_old;
+    logic head_taken;
+    logic first_early;
     logic two;
     logic [2:0] next_rd;
-    logic [7:0] first_count;
-    logic [1:0] first_width;
     logic [5:0] first_field;
     logic [5:0] first_bytes;
     logic [5:0] queue_field;
@@ -467,9 +526,10 @@ module pbc_block_writer
     logic [REC_W-1:0] queue_second;
     logic [383:0] first_word;
     logic [383:0] queue_word;
-    first_count = blk_vtx_count[first_buf];
-    first_width = blk_width[first_buf];
-    head_old = (rq_count != 3'd0) & (rq_buf[rq_rd] != first_buf);
+    head_old = (rq_count != 3'd0) & (rq_buf[rq_rd] != first_sel);
+    head_taken = ~dispatched[rq_buf[rq_rd]];
+    first_early = (read_inflight & (read_buf_q != first_sel))
+                | (v_reading & (v_buf == first_sel) & (v_next == 8'd3));
     next_rd = advance(rq_rd, 2'd1);
     two = ~rq_last[rq_rd] & (rq_count > 3'd1);
 
@@ -496,21 +556,21 @@ module pbc_block_writer
     queue_second = two ? rq_delta[next_rd] : '0;
     queue_word = compact(cur_width, rq_delta[rq_rd], queue_second, '0);
 
-    sel_first = first_pending & ~head_old;
+    sel_first = first_valid & dispatched[first_sel] & ~head_old;
     rq_pop = 2'd0;
     if (sel_first) begin
-      sel_valid = blk_closed[first_buf] & ~(v_reading & (v_next < 8'(HEADER_RECORDS)));
+      sel_valid = ~first_early;
       sel_last = first_count <= 8'd3;
-      sel_buf = first_buf;
+      sel_buf = first_sel;
       sel_word = first_word;
       sel_end = first_bytes;
     end else begin
-      sel_valid = rq_count != 3'd0;
+      sel_valid = (rq_count != 3'd0) & head_taken;
       sel_last = two ? rq_last[next_rd] : rq_last[rq_rd];
       sel_buf = cur_buf;
       sel_word = queue_word;
       sel_end = vgo ? queue_end[1] : queue_end[0];
-      if (rq_count != 3'd0) begin
+      if (sel_valid) begin
         rq_pop = two ? 2'd2 : 2'd1;
       end
     end
@@ -536,8 +596,8 @@ module pbc_block_writer
       tok_end <= sel_end;
     end
     if (take_first) begin
-      cur_width <= blk_width[first_buf];
-      cur_buf <= first_buf;
+      cur_width <= first_width;
+      cur_buf <= first_sel;
     end
   end
 
@@ -681,9 +741,9 @@ module pbc_block_writer
   assign block_beat_strb = '1;
 
   // header and index section once the pointer is allocated
-  // The release of a buffer waits until its first token has left the header flops.
+  // The release of a buffer waits until its first token is taken from the header flops.
   for (genvar b = 0; b < 2; b++) begin : g_release
-    assign release_fire[b] = release_pending[b] & ~(first_pending & (first_buf == 1'(b)));
+    assign release_fire[b] = release_pending[b] & captured[b];
     assign release_hold[b] = release_pending[b] | write_release_q[b];
   end
 
@@ -798,7 +858,7 @@ module pbc_block_writer
       writer_idle <= 1'b1;
     end else begin
       writer_idle <= (alloc_stage == 5'd0) & ~(|blk_closed) & ~(|blk_sealed) & ~v_reading
-                   & ~first_pending & ~read_inflight & (rq_count == 3'd0) & ~tok_valid
+                   & ~first_held & (dispatched == 2'b00) & ~read_inflight & (rq_count == 3'd0) & ~tok_valid
                    & (acc_full == 2'b00) & ~block_beat_valid & ~i_active & ~i_data_valid
                    & ~index_beat_valid & (section_valid == 2'b00) & (release_pending == 2'b00);
     end

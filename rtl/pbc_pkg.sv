@@ -5,7 +5,7 @@ package pbc_pkg;
   localparam int FIFO_DEPTH = 32;
   localparam int BLOCK_TRIS = 64;
   localparam int BLOCK_VERTS = 128;
-  localparam int HEADER_RECORDS = 5;
+  localparam int HEADER_RECORDS = 3;
   localparam int FOOTPRINT = 32;
   localparam int TILES = 1024;
   localparam int CHUNK_ENTRIES = 64;

@@ -51,8 +51,6 @@ module pbc_block_writer_tb;
   logic [1:0][127:0]    blk_record0;
   logic [1:0][127:0]    blk_record1;
   logic                 vertex_read_en;
-  logic                 vertex_read_buf;
-  logic [6:0]           vertex_read_addr;
   logic [127:0]         vertex_read_data;
   logic                 vertex_read_hold;
   logic                 index_read_en;
@@ -109,7 +107,6 @@ module pbc_block_writer_tb;
 
   assign bresp = 2'b00;
 
-  // .* joins vertex_read_hold from the assembler to the writer by name, in the units that have it
   pbc_block_assembler u_assembler (
     .clk (clk), .rst (rst), .test_en (1'b0), .frame_start (frame_start), .frame_abort (frame_abort),
     .asm_valid (asm_valid), .asm_ready (asm_ready), .asm_open (item[0]), .asm_close (item[1]),
@@ -121,14 +118,13 @@ module pbc_block_writer_tb;
     .blk_vtx_count (blk_vtx_count), .blk_width (blk_width), .blk_index_words (blk_index_words),
     .blk_footprint (blk_footprint), .blk_record0 (blk_record0),
     .blk_record1 (blk_record1), .vertex_read_en (vertex_read_en),
-    .vertex_read_buf (vertex_read_buf), .vertex_read_addr (vertex_read_addr),
-    .vertex_read_data (vertex_read_data), .index_read_en (index_read_en),
+    .vertex_read_data (vertex_read_data), .vertex_read_hold (vertex_read_hold),
+    .index_read_en (index_read_en),
     .index_read_buf (index_read_buf), .index_read_addr (index_read_addr),
     .index_read_data (index_read_data), .box_buf (box_buf), .box_table (box_table),
     .vertex_taken (vertex_taken), .vertex_release (vertex_release), .write_release (write_release),
     .tile_release (tile_release), .blk_sealed (blk_sealed), .blk_record2 (blk_record2),
-    .asm_idle (asm_idle), .ev_block (ev_block),
-    .*
+    .asm_idle (asm_idle), .ev_block (ev_block)
   );
 
   pbc_block_writer u_writer (
@@ -138,8 +134,8 @@ module pbc_block_writer_tb;
     .blk_tri_count (blk_tri_count), .blk_vtx_count (blk_vtx_count), .blk_width (blk_width),
     .blk_index_words (blk_index_words), .blk_footprint (blk_footprint),
     .blk_record0 (blk_record0), .blk_record1 (blk_record1),
-    .vertex_read_en (vertex_read_en), .vertex_read_buf (vertex_read_buf),
-    .vertex_read_addr (vertex_read_addr), .vertex_read_data (vertex_read_data),
+    .vertex_read_en (vertex_read_en), .vertex_read_data (vertex_read_data),
+    .vertex_read_hold (vertex_read_hold),
     .index_read_en (index_read_en), .index_read_buf (index_read_buf),
     .index_read_addr (index_read_addr), .index_read_data (index_read_data),
     .vertex_taken (vertex_taken), .vertex_release (vertex_release), .write_release (write_release),
@@ -152,8 +148,7 @@ module pbc_block_writer_tb;
     .index_beat_valid (ib_valid), .index_beat_ready (ib_ready), .index_beat_addr (ib_addr),
     .index_beat_len (ib_len), .index_beat_first (ib_first), .index_beat_last (ib_last),
     .index_beat_data (ib_data), .index_beat_strb (ib_strb),
-    .writer_idle (writer_idle),
-    .*
+    .writer_idle (writer_idle)
   );
 
   pbc_tile_writer u_tile (
