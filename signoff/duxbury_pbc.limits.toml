@@ -78,7 +78,8 @@ max = 1.0
 figure = "bench_restart_cycles_per_triangle"
 max = 3.0
 
-# extra cycles of one restart inside a strip at the full rate
+# extra cycles a restart inside a strip at the full rate: the worst of restarts at a fixed period,
+# two restarts in one block followed by blocks without, and restarts at random
 [[goal]]
 figure = "bench_strip_restart_extra_cycles"
 max = 2.0
