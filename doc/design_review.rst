@@ -411,13 +411,18 @@ the records *Closure pass 3* to *Closure pass 6*.
        65 reads overran the next block's 64-cycle assembly, so the restart
        cost two more cycles at the second block after it (four in all).
      - medium
-     - Records 0 to 4 of a block are held in header flops. A block pays
-       again only when it has two restarts more than the block after it, or
-       when restart counts fall by one over three blocks (specification,
-       section Write-out of a 64-triangle strip block).
-     - ``+test=strip`` (``strip_restart_extra_cycles``, a restart every 108
-       triangles), ``+test=conflict`` (``strip_conflict_extra_cycles``),
-       the unit bench's ``restart_bound`` and ``restart_pair`` scenarios
+     - Records 3 and up of every block go in order into one vertex ring of
+       256 records over both memory pairs, and the first token leaves the
+       header flops when the block closes, so a block's reads may run on
+       while the blocks after it are assembled (specification, section
+       Write-out of a 64-triangle strip block).
+     - ``+test=strip`` (``strip_restart_extra_cycles``, the worst of
+       restarts every 108 triangles, two restarts in one block followed by
+       two blocks without, and restarts at random: 1.9506),
+       ``+test=conflict`` (``strip_conflict_extra_cycles``), the unit
+       bench's ``restart_pair``, ``restart_peak``, ``restart_steps`` and
+       ``restart_random`` scenarios without stall
+       (``tests/unit/run_block_writer.sh``)
    * - C19
      - The 32-bit write-out envelope (36 beats and 28 tile entries a block):
        the write master granted a source a cycle ahead from its valid of the

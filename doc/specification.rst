@@ -274,10 +274,10 @@ unit                       job
 ``pbc_strip_builder``      W entries, edge match, oldest-first select
 ``pbc_ref_coder``          close decision, FIFO lookup and push, window reads,
                            codes
-``pbc_block_assembler``    two block buffers: vertex records 5 to 127 (two
-                           ``fakeram7_128x64`` each), records 0 to 4 in flops,
-                           index words (one ``fakeram7_256x32`` each), 64 boxes in
-                           flops, header fields and width
+``pbc_block_assembler``    vertex ring of 256 records 3 and up (two pairs of
+                           ``fakeram7_128x64``), two block buffers: records 0
+                           to 2 in flops, index words (one ``fakeram7_256x32``
+                           each), 64 boxes in flops, header fields and width
 ``pbc_block_writer``       header, vertex section at the block's width, index
                            section
 ``pbc_tile_writer``        footprint walk, masks, tail pointers (four
@@ -324,8 +324,7 @@ the banks and keeps the full rate at every W and every distance between write
 and read. Slots all of one parity put every read and write in one single-port
 bank, which halves the rate. A restart needs three window reads and costs up
 to two more cycles, as does a read that meets a write of the same bank when
-the write buffer is full. Restarts beyond the bound given under Write-out of
-a 64-triangle strip block cost more. The intake's triangle skid buffer holds
+the write buffer is full. The intake's triangle skid buffer holds
 two triangles beyond what its registered ready needs. It absorbs a restart's
 two cycles only when idle cycles at the triangle port have emptied it, so
 along a strip offered at one triangle a clock each restart's two cycles reach
@@ -335,30 +334,35 @@ Write-out of a 64-triangle strip block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A block of 64 strip triangles has 66 vertices (three for its first triangle
-and one for each other). Its assembly takes 64 clocks. Records 0 to 4 of a
-block are held in header flops, and the 61 others take one write each of the
-block's single-port vertex buffer during assembly. During write-out the writer
-reads records 3 to 65 one a clock, records 3 and 4 from their flops. The next
-block fills the other buffer meanwhile. The block after it may start in the
-first buffer with its first three items, whose records go to the header
-flops, and writes the vertex buffer from its fourth item (record 5) on, which
-must wait for the last read. The 63 reads therefore have the next block's 64
-clocks and two more, which leaves one cycle for the hand-over and two spare.
-The index words go to their own memory and the boxes to flops, so the tile
-walk and the index section do not wait for the vertex section.
+and one for each other), and its assembly takes 64 clocks. A restart after
+the first triangle adds two vertices and two clocks, so a block with ``R``
+restarts has 66 + 2R vertices, at most 128 (R <= 31), and takes 64 + 2R
+clocks. Records 0 to 2 of a block are held in the header flops of its block
+buffer. Records 3 and up of every block go, in order, into a vertex ring of
+256 records, even ring addresses in one pair of ``fakeram7_128x64`` and odd
+ones in the other. During write-out the writer reads a block's records 3 to
+65 + 2R back in the same order, one a clock, which takes 63 + 2R clocks.
 
-A restart after the first triangle of a block adds two vertices to the block
-and two clocks to its assembly. With ``R(n)`` such restarts in block ``n``, the
-spare cycles hold every read in time as long as
+Each pair is single-port. A read has priority, and the assembler's writes wait
+in a queue of two records and go to the pair that the read leaves free. While
+both stream at one a clock, a read and the head of the queue meet on one pair
+at most once, after which the head takes the other pair every clock, so the
+queue never holds more than two records and the assembler never waits for a
+write. A read waits only for a record that is still in the queue.
 
-    R(n) - R(n+1) <= 1  and  R(n) - R(n+2) <= 1
-
-for every block. A block's reads start only after those of the block before,
-so spare cycles used by one block are missing for the next. An isolated
-restart and restarts at any fixed period meet this bound, and each restart
-then costs its two cycles once. Beyond the bound, every read that does not fit
-stalls the assembler for a clock when the block after next begins, which
-costs the excess restarts their cycles a second time.
+The reads of a block need not end before later blocks are assembled. The
+first token of a block (records 0 to 2, the vertex count and the width) is
+taken from the header flops as soon as the block closes, which hands the block
+buffer back before the vertex section reaches the block. A block's reads start
+after those of the block before, and each block's reads take one clock less
+than its assembly, so the write-out falls behind by at most
+2 x (R(n) - R(m)) - (m - n) clocks over blocks ``n`` to ``m``, at most 61
+clocks. The ring then holds about one block's records (at most 125 in the
+back-end unit bench's runs of the most restart-heavy patterns), and the
+assembler would wait only at 236. Each restart
+therefore costs its two clocks once, whatever the restart counts of the blocks
+around it. The index words go to their own memory and the boxes to flops, so
+the tile walk and the index section do not wait for the vertex section.
 
 At a width of 16 bits a vertex takes 80 bits, so 66 vertices take
 ceil(66 x 80 / 256) = 21 beats. The codes take 7 + 63 x 5 = 322 to
@@ -457,10 +461,9 @@ within 8 to 16 (about 250 cells an entry) brings the count near the plan.
 W therefore stays at 12. Placement adds about 14,000 buffers for slew and
 fanout.
 
-Header records 3 and 4 (commit 247973f, after the freeze) add 514 flops and
-about 2,000 cells (270 um2) to the block assembler. The present design
-synthesises to 103,593 cells, and its final layout has 127,263 placed
-instances (run eco_14).
+The present design synthesises to 104,879 cells and 19,758 flops. Its last
+final layout, of the RTL before the vertex ring, has 127,263 placed instances
+(run eco_14).
 
 RTL freeze
 ----------
@@ -496,4 +499,10 @@ eb341bd      a vertex release holds back only the dispatch    the writer stayed 
                                                               took a W slot from the tile
                                                               entries, and the release waited
                                                               for the last entry's queue room
+58d113d      vertex records 3 and up in one ring of 256       a restart was paid twice when a
+             records over both memory pairs, records 3 and    block held more restarts than
+             4 out of the header flops, and the first token   the blocks after it: 2.8485
+             taken from the header flops when its block       cycles a restart with two
+             closes                                           restarts in one block and two
+                                                              blocks without, 2.3210 at random
 ===========  ===============================================  ================================
