@@ -193,6 +193,7 @@ ci-early: $(B)/3_1_global_place.odb
 ci-checks:
 	$(PYTHON) scripts/reset_xsim.py
 	$(PYTHON) scripts/scan_shift_sim.py tests/scan_shift/scan_shift_sample.v
+	tests/unit/run_block_writer.sh $(B)/../unit_block_writer
 
 # the guide check of the incremental routed ECO (flow/eco_incremental, in the flow up to commit 82d593a,
 # not run by the flow or CI since) on a small routed block: a new net without guides gets guides over its

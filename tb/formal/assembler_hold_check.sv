@@ -18,8 +18,6 @@ module assembler_hold_check
   input  logic [BOX_W-1:0] asm_tri_box,
   input  logic asm_tri_large,
   input  logic vertex_read_en,
-  input  logic vertex_read_buf,
-  input  logic [6:0] vertex_read_addr,
   input  logic index_read_en,
   input  logic index_read_buf,
   input  logic [7:0] index_read_addr,
@@ -44,6 +42,7 @@ module assembler_hold_check
   logic [1:0][REC_W-1:0] blk_record1;
   logic [1:0][REC_W-1:0] blk_record2;
   logic [REC_W-1:0] vertex_read_data;
+  logic vertex_read_hold;
   logic [31:0] index_read_data;
   logic [BLOCK_TRIS-1:0][BOX_W-1:0] box_table;
   logic asm_idle;

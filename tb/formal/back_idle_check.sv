@@ -40,8 +40,7 @@ module back_idle_check
   logic [1:0][REC_W-1:0]            blk_record1;
   logic [1:0][REC_W-1:0]            blk_record2;
   logic                             vertex_read_en;
-  logic                             vertex_read_buf;
-  logic [6:0]                       vertex_read_addr;
+  logic                             vertex_read_hold;
   logic [REC_W-1:0]                 vertex_read_data;
   logic                             index_read_en;
   logic                             index_read_buf;

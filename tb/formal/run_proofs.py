@@ -47,7 +47,7 @@ PROOFS = {
         "units": ["rtl/pbc_sram_256x34.sv", "rtl/pbc_tile_writer.sv"],
     },
     "writer_skip": {
-        "mutants": {0: ("rtl/pbc_block_writer.sv", 691, "assign i_skip = ptr_valid[i_sel] & blk_pending_write[i_sel] & ptr_bad[i_sel]")},
+        "mutants": {0: ("rtl/pbc_block_writer.sv", 751, "assign i_skip = ptr_valid[i_sel] & blk_pending_write[i_sel] & ptr_bad[i_sel]")},
         "check": "writer_skip_check",
         "units": ["rtl/pbc_block_writer.sv"],
     },
@@ -58,7 +58,7 @@ PROOFS = {
         "units": ["rtl/pbc_sram_128x64.sv", "rtl/pbc_sram_256x32.sv", "rtl/pbc_block_assembler.sv"],
     },
     "back_idle": {
-        "mutants": {102: ("rtl/pbc_block_writer.sv", 800, "writer_idle <= (alloc_stage == 5'd0) & ~(|blk_closed) & ~(|blk_sealed) & ~v_reading")},
+        "mutants": {102: ("rtl/pbc_block_writer.sv", 860, "writer_idle <= (alloc_stage == 5'd0) & ~(|blk_closed) & ~(|blk_sealed) & ~v_reading")},
         "check": "back_idle_check",
         "gated": True,
         "alone": True,

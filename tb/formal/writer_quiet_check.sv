@@ -19,14 +19,13 @@ module writer_quiet_check
   input  logic [1:0][REC_W-1:0] blk_record1,
   input  logic [1:0][REC_W-1:0] blk_record2,
   input  logic [REC_W-1:0] vertex_read_data,
+  input  logic vertex_read_hold,
   input  logic [31:0] index_read_data,
   input  logic block_beat_ready,
   input  logic index_beat_ready
 );
 
   logic vertex_read_en;
-  logic vertex_read_buf;
-  logic [6:0] vertex_read_addr;
   logic index_read_en;
   logic index_read_buf;
   logic [7:0] index_read_addr;
