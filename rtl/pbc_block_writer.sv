@@ -394,7 +394,7 @@ module pbc_block_writer
   // header flops may already be handed back, and its anchor then comes from the first token.
   assign read_buf = v_reading ? v_buf : v_sel;
   assign read_anchor = (first_held & (first_buf == read_buf)) ? first_anchor_q
-                     : blk_record0[read_buf][95:0];
+                     : read_buf ? blk_record0[1][95:0] : blk_record0[0][95:0];
 
   always_ff @(posedge clk) begin
     if (v_issue & (v_addr == 7'd3)) begin
@@ -480,7 +480,7 @@ module pbc_block_writer
       first_buf <= capture_sel;
       first_count_q <= blk_vtx_count[capture_sel];
       first_width_q <= blk_width[capture_sel];
-      first_anchor_q <= blk_record0[capture_sel][95:0];
+      first_anchor_q <= capture_sel ? blk_record0[1][95:0] : blk_record0[0][95:0];
     end
   end
 
