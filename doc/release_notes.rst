@@ -9,11 +9,14 @@ Grade 1 settings with aging applied.
 
 The release has not been made. It needs a release run, a ``make signoff``
 from a clean checkout whose sign-off passes under the release bars with
-nothing open. No release run exists yet. The figures below are those of run
-``eco_14``, the last routed layout and the first of the present RTL to reach
-sign-off (``SIGNOFF OPEN``: the transition limit is open), and the release
-run replaces them. ``eco_14`` began from the routed database of run
-``clean_12`` and is not a run from a clean checkout.
+nothing open. No release run exists yet. The layout figures below are those
+of run ``eco_14``, the last layout to reach sign-off (``SIGNOFF OPEN``: the
+transition limit is open), whose RTL is that of commit d889852, before the
+vertex ring of 58d113d. The bench figures are the present RTL's, from
+sign-off's function checks at commit 7960067. The release run replaces them
+all. ``eco_14`` began from the routed database of run ``clean_12`` and is
+not a run from a clean checkout, and the present RTL has no final layout
+yet.
 
 Content
 -------
@@ -21,7 +24,7 @@ Content
 =========================  ====================================================
 item                       content
 =========================  ====================================================
-RTL                        frozen at commit 22f25da, with five changes since
+RTL                        frozen at commit 22f25da, with seven changes since
                            (Duxbury-PBC specification, section RTL freeze)
 committed views            abstract LEF, timing models for ``func`` at SS, TT
                            and FF and for ``shift`` at SS and FF, and the
@@ -47,16 +50,18 @@ must supply them.
 Figures against targets
 -----------------------
 
-The figure column holds run ``eco_14``'s figures, to be replaced by the
-release run's. The status is that run's result against the target.
+The figure column holds the present RTL's bench figures and run
+``eco_14``'s layout figures, to be replaced by the release run's. The status
+is each figure against the target.
 
 ==============================  ===================  ==========================  ==========
-target                          limit                eco_14, to be replaced by   status
-                                                     the release run
+target                          limit                58d113d bench, eco_14       status
+                                                     layout
 ==============================  ===================  ==========================  ==========
 strip rate, cycles a triangle   at most 1.0          1.0000                      met
 restart rate                    at most 3.0          2.9917                      met
-restart inside a strip, extra   at most 2.0          2.0000                      met
+restart inside a strip, extra   at most 2.0          1.9506, worst of three      met
+cycles                                               strips
 bank conflict, extra cycles     at most 2.0          1.1354                      met
 32-bit write-out envelope       at most 1.0          1.0000                      met
 footprint-bound strip           at most 1.5          1.4234                      met
@@ -64,7 +69,7 @@ bench runs on RTL               all pass             16 of 16                   
 bench on the netlists           all pass             24 of 24                    met
 equivalence with synthesis      pass                 pass                        met
 comparison with the RTL         pass                 pass                        met
-line and branch coverage        90%                  99.7%, 99.0%                met
+line and branch coverage        90%                  99.7%, 98.9%                met
 mutants caught (all, control)   85%, 70%             96.7%, 85.0%                met
 die area                        at most 35,961 um2   35,960.2 um2                met
 instances                       about 48,000         127,263 placed              missed

@@ -461,9 +461,11 @@ within 8 to 16 (about 250 cells an entry) brings the count near the plan.
 W therefore stays at 12. Placement adds about 14,000 buffers for slew and
 fanout.
 
-The present design synthesises to 104,879 cells and 19,758 flops. Its last
-final layout, of the RTL before the vertex ring, has 127,263 placed instances
-(run eco_14).
+The present design synthesises to 104,879 cells and 19,758 flops. It has no
+final layout yet. After the global route's repairs of run ring_1 it has
+127,959 standard cells besides the taps and the 14 memories; the last final
+layout, of the RTL before the vertex ring, has 127,263 placed instances (run
+eco_14).
 
 RTL freeze
 ----------
@@ -505,4 +507,9 @@ eb341bd      a vertex release holds back only the dispatch    the writer stayed 
              taken from the header flops when its block       cycles a restart with two
              closes                                           restarts in one block and two
                                                               blocks without, 2.3210 at random
+7960067      block writer picks the anchor of a buffer with   Icarus does not elaborate the
+             constant indices (the synthesized netlist is     variable index before a part
+             that of 58d113d byte for byte)                   select, so the four-state reset
+                                                              simulation of the RTL did not
+                                                              compile
 ===========  ===============================================  ================================

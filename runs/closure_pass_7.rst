@@ -1,0 +1,54 @@
+Closure pass 7
+==============
+
+This pass lays out the present RTL, commit 58d113d (the block assembler's
+vertex ring and the block writer's early first token). Run ``ring_1`` is
+``make global_route`` and then ``make route`` of commit 2433aba from an
+empty build folder, at 8 threads, with the default fishbone clock tree.
+Commit 7960067 rewrote two selects of the block writer afterwards, so that
+Icarus elaborates them; synthesis of 7960067 gives ``ring_1``'s netlist
+byte for byte (``cmp`` of the two ``1_synth.v``), so the run stands for it.
+
+Synthesis and placement
+-----------------------
+
+=====================================  ==========================================
+step                                   result
+=====================================  ==========================================
+synthesis                              104,879 cells, 19,758 flops (103,593 at
+                                       d889852)
+global placement, target density       0.66 (regions at 0.63)
+placement (legal, after repair)        setup -6.2 ps at SS
+clock tree stage                       setup +0.1 ps at SS, hold -72.7 ps
+                                       before its hold step
+setup repair before routing            -12.2 -> +0.7 ps
+first global route                     0 gcells over, setup -46.3 ps at SS
+                                       (``clean_12``: 107 over, -17.0 ps)
+repair on the global routes            -31.0 ps at SS (``clean_12``: -39.1 ps),
+                                       hold +10.2 ps at FF after the last step
+standard cells after that repair       127,959 (2,898 taps, 14 memories)
+=====================================  ==========================================
+
+The worst paths after the repair end at the block writer's first token
+lanes (``first_lane[0][351]``, -31.0 ps, and ``tok_word``, -30.5 ps), at
+the enables of four clock gate clones of ``clk_core`` (-25.6 to -3.9 ps),
+which the tree places ahead of their registers, and at the block
+assembler's pending vertex data (``pend_data[0]``, -18.1 ps), the input of
+the ring's write queue. The repair left 272.9 ps of total negative slack.
+
+Detailed routing
+----------------
+
+The global route had no overflow, yet the detailed route started far above
+``clean_12``'s (82,796 violations after the first pass against 65,674) and
+fell slowly: 2,716 after the ninth pass, where ``clean_12`` stood at 258.
+``scripts/drc_map.py`` on the report of that pass puts 1,627 of them in the
+10 um square x 120 to 130 um, y 50 to 60 um, the block assembler's region
+below its vertex memories' pins, and 804 in x 10 to 20 um, y 70 to 80 um, at
+the top of the intake region. A count of the cells on the routed database
+(``5_1_global_route.odb``) gives 74.7 um2 of cells in the first square
+(151 ``AO21x2`` and 112 ``AND2x2``, the write queue's selects into the
+vertex memories' write data) and 89.8 um2 in the second (313 ``BUFx2``
+from the repairs and 86 intake flops), against 60.4 um2 in a quiet square
+of the vertex window and coder. Both are pin-access shorts and end-of-line
+rules on M2 to M5 around dense cells, not a shortage of tracks.
