@@ -76,18 +76,21 @@ module back_idle_check
 
   // the mutant's idle flag, without its first four terms
   logic reset_seen;
+  logic started;
   logic idle_mutant;
   logic release_q;
   logic error_q;
 
   always_ff @(posedge clk) begin
     reset_seen <= reset_seen | rst;
+    started <= ~(rst | frame_start | frame_abort) & (started | u_writer.take_first);
     release_q <= |tile_release;
     error_q <= err_block_region & ~(rst | frame_start | frame_abort);
     if (rst | frame_start | frame_abort) begin
       idle_mutant <= 1'b1;
     end else begin
-      idle_mutant <= ~u_writer.first_pending & ~u_writer.read_inflight & (u_writer.rq_count == 3'd0)
+      idle_mutant <= ~u_writer.first_held & (u_writer.dispatched == 2'b00) & ~u_writer.read_inflight
+                   & (u_writer.rq_count == 3'd0)
                    & ~u_writer.tok_valid & (u_writer.acc_full == 2'b00) & ~block_beat_valid
                    & ~u_writer.i_active & ~u_writer.i_data_valid & ~index_beat_valid
                    & (u_writer.section_valid == 2'b00) & (u_writer.release_pending == 2'b00);
@@ -128,7 +131,14 @@ module back_idle_check
   logic [4:0] queued;
   logic [1:0] queued_in;
   logic [2:0] tail;
+  logic       youngest;
   logic       writer_busy;
+  logic [1:0] held;
+  logic [1:0] untaken_now;
+  logic [1:0] unallocated;
+  logic [1:0] end_waiting;
+  logic [1:0] live;
+  logic [1:0] packing;
 
   // delta queue slots in use
   for (genvar j = 0; j < 5; j++) begin : g_slot
@@ -146,28 +156,43 @@ module back_idle_check
         end
       end
     end
+    assign held[b] = u_writer.first_held & (u_writer.first_buf == 1'(b));
+    assign untaken_now[b] = u_assembler.untaken[b] & ~u_writer.vertex_taken_q[b];
+    assign unallocated[b] = u_assembler.closed[b] & ~u_writer.ptr_valid[b];
+    assign live[b] = u_writer.section_valid[b] | (unallocated[b] & u_writer.captured[b]);
+    assign end_waiting[b] = (u_writer.acc_full[0] & u_writer.acc_end[0] & (u_writer.acc_buf[0] == 1'(b)))
+                          | (u_writer.acc_full[1] & u_writer.acc_end[1] & (u_writer.acc_buf[1] == 1'(b)));
+    assign packing[b] = ~u_writer.dispatched[b]
+                    & ((u_writer.tok_valid & (u_writer.tok_buf == 1'(b))) | queued_in[b]
+                       | (u_writer.read_inflight & (u_writer.read_buf_q == 1'(b)))
+                       | (u_writer.v_reading & (u_writer.v_buf == 1'(b))));
   end
 
+  assign youngest = u_writer.acc_full[~u_writer.read_sel] ? ~u_writer.read_sel : u_writer.read_sel;
   assign tail = (u_writer.rq_wr == 3'd0) ? 3'd4 : u_writer.rq_wr - 3'd1;
-  assign writer_busy = u_writer.first_pending | u_writer.read_inflight | (u_writer.rq_count != 3'd0)
-                     | u_writer.tok_valid | (u_writer.acc_full != 2'b00) | block_beat_valid
-                     | u_writer.i_active | u_writer.i_data_valid | index_beat_valid
+  assign writer_busy = u_writer.first_held | (u_writer.dispatched != 2'b00) | u_writer.read_inflight
+                     | (u_writer.rq_count != 3'd0) | u_writer.tok_valid | (u_writer.acc_full != 2'b00)
+                     | block_beat_valid | u_writer.i_active | u_writer.i_data_valid | index_beat_valid
                      | (u_writer.section_valid != 2'b00) | (u_writer.release_pending != 2'b00);
 
   // queue order, one block after the other
   for (genvar j = 0; j < 5; j++) begin : g_queue
     localparam int NEXT = (j + 1) % 5;
+    logic buffer;
+    assign buffer = u_writer.rq_buf[j];
     always_comb begin
       if (queued[j] & queued[NEXT] & (3'(NEXT) != u_writer.rq_rd)) begin
-        if (u_writer.rq_buf[j] != u_writer.rq_buf[NEXT]) begin
-          assert (u_writer.rq_last[j]);
-        end
-        if (u_writer.first_pending & (u_writer.rq_buf[j] == u_writer.first_buf)) begin
-          assert (u_writer.rq_buf[NEXT] == u_writer.first_buf);
+        assert ((buffer != u_writer.rq_buf[NEXT]) == u_writer.rq_last[j]);
+        if (u_writer.dispatched[buffer]) begin
+          assert (u_writer.rq_buf[NEXT] == buffer);
         end
       end
-      if (queued[j] & (~u_writer.first_pending | (u_writer.rq_buf[j] != u_writer.first_buf))) begin
-        assert (u_writer.rq_buf[j] == u_writer.cur_buf);
+      if (queued[j] & ~u_writer.dispatched[buffer]) begin
+        assert (buffer == u_writer.cur_buf);
+        assert (live[buffer]);
+      end
+      if (queued[j] & u_writer.rq_last[j] & u_writer.v_reading) begin
+        assert (buffer != u_writer.v_buf);
       end
     end
   end
@@ -177,6 +202,9 @@ module back_idle_check
       // assembler buffers
       if (u_assembler.closed[b] | u_assembler.untaken[b]) begin
         assert (u_assembler.in_use[b]);
+      end
+      if (u_assembler.in_use[b] & ~u_assembler.closed[b] & ~u_assembler.untaken[b]) begin
+        assert (u_assembler.open_used & (u_assembler.cur_buf == 1'(b)));
       end
       if (u_assembler.closed[b]) begin
         assert (u_assembler.pend_write[b] | u_assembler.pend_tile[b] | u_assembler.untaken[b]);
@@ -210,6 +238,17 @@ module back_idle_check
       if (u_writer.ptr_valid[b] & u_writer.ptr_bad[b]) begin
         assert (u_writer.err_block_region | error_q);
       end
+      if (u_writer.ptr_valid[b] & u_writer.section_valid[b]) begin
+        assert (u_writer.section_bad[b] == u_writer.ptr_bad[b]);
+      end
+      if (u_writer.ptr_valid[b] & u_assembler.closed[b] & (~u_writer.captured[b] | held[b])) begin
+        assert (u_writer.section_valid[b]);
+        assert (~(u_writer.acc_full[0] & (u_writer.acc_buf[0] == 1'(b)))
+                & ~(u_writer.acc_full[1] & (u_writer.acc_buf[1] == 1'(b)))
+                & ~(u_writer.tok_valid & (u_writer.tok_buf == 1'(b))));
+        assert (u_writer.dispatched[b] | (~queued_in[b] & ~(u_writer.read_inflight & (u_writer.read_buf_q == 1'(b)))
+                                          & ~(u_writer.v_reading & (u_writer.v_buf == 1'(b)))));
+      end
 
       // write release
       if (u_writer.release_pending[b] | u_writer.write_release_q[b]) begin
@@ -221,24 +260,91 @@ module back_idle_check
       end
       if (u_writer.release_pending[b] & ~u_writer.ptr_bad[b]) begin
         assert ((u_writer.i_data_valid & u_writer.i_data_end & (u_writer.i_buf == 1'(b)))
-                | (u_writer.first_pending & (u_writer.first_buf == 1'(b)))
-                | (u_writer.tok_valid & u_writer.tok_first & (u_writer.tok_buf == 1'(b))));
+                | ~u_writer.captured[b] | u_writer.section_valid[b]);
       end
       if (u_writer.write_release_q[b]) begin
         assert (~u_writer.ptr_bad[b] & writer_busy);
       end
 
-      // vertex release and first token
-      if (u_writer.vertex_taken_q[b] | (u_writer.first_pending & (u_writer.first_buf == 1'(b)))) begin
-        assert (u_assembler.untaken[b]);
+      // first token capture
+      if (held[b]) begin
+        assert (live[b]);
+      end
+      if (untaken_now[b] & ~u_writer.captured[b]) begin
+        assert (u_assembler.sealed[b] | u_writer.dispatched[b]);
+      end
+      if ((held[b] | packing[b]) & u_assembler.closed[b] & ~u_writer.captured[b]) begin
+        assert (~u_writer.ptr_valid[b]);
+      end
+      if (held[b] & ~(untaken_now[1-b] & ~u_writer.captured[1-b])) begin
+        assert (u_assembler.cur_buf != 1'(b));
+      end
+      if (held[b] & untaken_now[b] & ~u_writer.captured[b]) begin
+        assert (~(u_writer.v_reading & (u_writer.v_buf == 1'(b))) & ~u_writer.vertex_release_q[b]
+                & u_assembler.sealed[b] & untaken_now[1-b] & ~u_writer.captured[1-b]);
+      end
+      if (held[b] & ~u_writer.dispatched[b]) begin
+        assert (u_assembler.sealed[b] & (u_writer.v_sel == 1'(b)) & (u_assembler.vtx_count[b] == u_writer.first_count_q));
+        assert (u_writer.v_reading & (u_writer.v_buf != 1'(b)) & (u_assembler.cur_buf != 1'(b)));
+        assert (u_writer.captured[b] ? ~untaken_now[b] : (~u_assembler.closed[b] & ~untaken_now[b]));
       end
       if (u_writer.vertex_taken_q[b]) begin
-        assert (u_writer.tok_valid & u_writer.tok_first & (u_writer.tok_buf == 1'(b)) & ~u_writer.first_pending
-                & u_assembler.closed[b]);
+        assert (u_assembler.untaken[b] & u_assembler.closed[b] & u_writer.captured[b]
+                & (held[b] | (u_writer.tok_valid & u_writer.tok_first & (u_writer.tok_buf == 1'(b)))));
       end
-      if (u_assembler.sealed[b] & (~u_assembler.untaken[b] | u_writer.vertex_taken_q[b]
-                                   | (u_writer.first_pending & (u_writer.first_buf == 1'(b))))) begin
+      if (u_writer.captured[b] & u_assembler.untaken[b]) begin
+        assert (u_writer.vertex_taken_q[b]);
+      end
+      if (u_assembler.untaken[b] & ~u_assembler.closed[b]) begin
+        assert ((u_assembler.s1_close & (u_assembler.s1_close_buf == 1'(b)))
+                | (u_assembler.s2_close & (u_assembler.s2_close_buf == 1'(b)))
+                | (u_assembler.s3_close & (u_assembler.s3_close_buf == 1'(b))));
+      end
+      if (u_assembler.closed[b] & ~u_writer.captured[b]) begin
+        assert (u_assembler.untaken[b]);
+      end
+
+      // dispatched blocks
+      if (u_writer.dispatched[b]) begin
+        assert (u_writer.v_sel != 1'(b));
+        assert (u_writer.v_buf == 1'(b));
+      end
+      if (u_writer.dispatched[b] & u_writer.first_held) begin
+        assert ((u_writer.first_buf == 1'(b)) & (u_writer.first_count_q == u_writer.v_count));
+      end
+      if (u_writer.dispatched[b] & ~u_writer.first_held) begin
+        assert (untaken_now[b] & ~u_writer.captured[b] & (u_assembler.vtx_count[b] == u_writer.v_count));
+      end
+      if (u_writer.dispatched[b] & (u_writer.v_count <= 8'd3)) begin
+        assert (~queued_in[b] & ~(u_writer.read_inflight & (u_writer.read_buf_q == 1'(b))) & ~u_writer.v_reading);
+      end
+      if (u_writer.dispatched[b] & (u_writer.v_count > 8'd3) & ~(u_writer.v_reading & (u_writer.v_next == 8'd3))) begin
+        assert (queued_in[b] | (u_writer.read_inflight & (u_writer.read_buf_q == 1'(b))) | u_writer.v_reading);
+      end
+
+      // sealed blocks and vertex reads
+      if (u_writer.vertex_release_q[b]) begin
+        assert (u_assembler.sealed[b] & (u_writer.read_inflight | u_writer.dispatched[b]));
+        assert (~(u_writer.v_reading & (u_writer.v_buf == 1'(b))));
+        assert (u_writer.dispatched[b] | ~(held[b] | (untaken_now[b] & ~u_writer.captured[b])));
+      end
+      if (u_assembler.sealed[b]) begin
+        assert (untaken_now[b] | held[b] | u_writer.dispatched[b]
+                | (u_writer.v_reading & (u_writer.v_buf == 1'(b))) | u_writer.vertex_release_q[b]);
+      end
+      if (u_writer.dispatched[b] & u_assembler.sealed[b] & ~(held[b] & untaken_now[b])) begin
         assert ((u_writer.v_reading & (u_writer.v_buf == 1'(b))) | u_writer.vertex_release_q[b]);
+      end
+
+      // sections
+      if (u_writer.acc_full[b]) begin
+        assert (live[u_writer.acc_buf[b]]);
+      end
+      if (end_waiting[b] & (packing[b] | held[b])) begin
+        assert (unallocated[b] & u_writer.captured[b] & u_writer.section_valid[b]);
+      end
+      if (end_waiting[b] & u_writer.dispatched[b]) begin
+        assert (~u_writer.ptr_valid[b]);
       end
     end
   end
@@ -249,6 +355,9 @@ module back_idle_check
     end
 
     // assembler input and close stages
+    if (reset_seen) begin
+      assert (asm_idle == (~u_assembler.in_valid & (u_assembler.in_use == 2'b00)));
+    end
     if (u_assembler.in_valid & (u_assembler.in_code_len == '0)) begin
       assert ((u_assembler.in_vtx_count == 2'd0) & ~u_assembler.in_tri_end);
     end
@@ -291,65 +400,103 @@ module back_idle_check
                                        ? {1'b0, u_writer.rq_rd} + {1'b0, u_writer.rq_count} - 4'd5
                                        : {1'b0, u_writer.rq_rd} + {1'b0, u_writer.rq_count}));
 
+    // first token order, one capture, dispatch and take per block
+    assert (u_writer.dispatched != 2'b11);
+    assert (u_writer.capture_sel == (u_writer.v_sel ^ u_writer.first_held ^ (u_writer.dispatched != 2'b00)));
+    if (u_writer.first_held) begin
+      assert (u_writer.first_buf != u_writer.capture_sel);
+    end
+
     // vertex reads
     if (u_writer.v_reading) begin
-      assert (u_writer.read_inflight | (u_writer.rq_count != 3'd0) | u_writer.first_pending);
       assert (u_writer.v_sel != u_writer.v_buf);
+      assert (u_assembler.sealed[u_writer.v_buf]);
+      assert ((u_writer.v_count > 8'd3) & (u_writer.v_next >= 8'd3) & (u_writer.v_next < u_writer.v_count));
     end
-    if (u_writer.v_reading & ~u_writer.first_pending) begin
-      assert (u_writer.read_inflight | (u_writer.rq_count >= 3'd3));
+    if (reset_seen & ((untaken_now & ~u_writer.captured) == 2'b00)) begin
+      assert (u_writer.capture_sel == u_assembler.cur_buf);
+    end
+    if (^(untaken_now & ~u_writer.captured)) begin
+      assert (u_writer.capture_sel == (untaken_now[1] & ~u_writer.captured[1]));
+      assert (u_assembler.cur_buf != u_writer.capture_sel);
+    end
+    if ((untaken_now & ~u_writer.captured) == 2'b11) begin
+      assert (u_assembler.cur_buf == u_writer.capture_sel);
+    end
+    if (u_writer.v_reading & untaken_now[~u_writer.v_buf] & ~u_writer.dispatched[~u_writer.v_buf]) begin
+      assert (u_assembler.cur_buf == u_writer.v_buf);
+    end
+    if (u_writer.v_reading & ~u_writer.dispatched[u_writer.v_buf]) begin
+      assert (~untaken_now[u_writer.v_buf] | u_writer.captured[u_writer.v_buf]);
       assert (u_writer.v_buf == u_writer.cur_buf);
-    end
-    if (u_writer.v_reading & u_writer.first_pending) begin
-      assert (u_writer.v_buf == u_writer.first_buf);
-    end
-    if (|u_writer.vertex_release_q) begin
-      assert (u_writer.read_inflight | u_writer.first_pending);
+      assert (live[u_writer.v_buf]);
     end
     if (u_writer.read_inflight & ~u_writer.read_last_q) begin
       assert (u_writer.v_reading & (u_writer.v_buf == u_writer.read_buf_q));
     end
-    if (u_writer.read_inflight & (~u_writer.first_pending | (u_writer.read_buf_q != u_writer.first_buf))) begin
+    if (u_writer.read_inflight & u_writer.read_last_q & u_writer.v_reading) begin
+      assert (u_writer.read_buf_q != u_writer.v_buf);
+    end
+    if (u_writer.read_inflight & ~u_writer.dispatched[u_writer.read_buf_q]) begin
       assert (u_writer.read_buf_q == u_writer.cur_buf);
+      assert (live[u_writer.read_buf_q]);
     end
-    if (u_writer.read_inflight & u_writer.first_pending & (u_writer.read_buf_q != u_writer.first_buf)) begin
-      assert ((u_writer.rq_count != 3'd0) & (u_writer.rq_buf[tail] == u_writer.read_buf_q));
+    if (u_writer.read_inflight & (u_writer.dispatched != 2'b00) & queued_in[~u_writer.v_sel]) begin
+      assert (u_writer.read_buf_q == ~u_writer.v_sel);
     end
-    if (u_writer.read_inflight & u_writer.first_pending & queued_in[u_writer.first_buf]) begin
-      assert (u_writer.read_buf_q == u_writer.first_buf);
-    end
-    if ((u_writer.rq_count != 3'd0) & u_writer.read_inflight & (u_writer.rq_buf[tail] != u_writer.read_buf_q)) begin
-      assert (u_writer.rq_last[tail]);
+    if ((u_writer.rq_count != 3'd0) & u_writer.read_inflight) begin
+      assert ((u_writer.rq_buf[tail] != u_writer.read_buf_q) == u_writer.rq_last[tail]);
     end
     if ((u_writer.rq_count != 3'd0) & ~u_writer.rq_last[tail]) begin
       assert ((u_writer.read_inflight & (u_writer.read_buf_q == u_writer.rq_buf[tail]))
               | (u_writer.v_reading & (u_writer.v_buf == u_writer.rq_buf[tail])));
     end
 
-    // first token and token register
-    if (u_writer.first_pending) begin
-      assert (u_writer.v_sel != u_writer.first_buf);
+    // accumulators, in block order from the head
+    if (u_writer.acc_full[~u_writer.read_sel]) begin
+      assert (u_writer.acc_full[u_writer.read_sel]);
     end
-    if (|u_writer.vertex_taken_q) begin
-      assert (u_writer.tok_valid);
+    assert (u_writer.write_sel == (u_writer.read_sel ^ (^u_writer.acc_full)));
+    if (u_writer.acc_full[youngest] & ~u_writer.acc_end[youngest]) begin
+      assert ((u_writer.acc_buf[youngest] == u_writer.cur_buf) & ~(u_writer.tok_valid & u_writer.tok_first));
+      assert (packing[u_writer.cur_buf]);
     end
+    if (u_writer.acc_full[youngest] & u_writer.acc_end[youngest]) begin
+      assert (~packing[u_writer.acc_buf[youngest]]);
+      assert ((u_writer.cur_buf == u_writer.acc_buf[youngest]) | packing[u_writer.cur_buf]);
+    end
+    if (u_writer.acc_full == 2'b11) begin
+      assert (u_writer.acc_end[u_writer.read_sel] == (u_writer.acc_buf[0] != u_writer.acc_buf[1]));
+    end
+
+    // token register
     if (u_writer.tok_valid) begin
       assert (u_writer.tok_buf == u_writer.cur_buf);
+      assert (live[u_writer.tok_buf]);
     end
-    if (u_writer.tok_valid & u_writer.first_pending) begin
+    if ((packing != 2'b00) | (u_writer.acc_full != 2'b00)) begin
+      assert (started);
+    end
+    if (started & u_writer.first_held) begin
       assert (u_writer.cur_buf != u_writer.first_buf);
     end
-    if (~u_writer.first_pending & (u_writer.tok_valid | (u_writer.rq_count != 3'd0) | u_writer.read_inflight
-                                   | u_writer.v_reading)) begin
+    if (started & (u_writer.dispatched != 2'b00)) begin
+      assert (~u_writer.dispatched[u_writer.cur_buf]);
+    end
+    if (u_writer.tok_valid & (u_writer.dispatched != 2'b00)) begin
+      assert (~u_writer.dispatched[u_writer.cur_buf]);
+    end
+    if ((u_writer.dispatched == 2'b00) & (started | u_writer.tok_valid | (u_writer.rq_count != 3'd0)
+                                          | u_writer.read_inflight | u_writer.v_reading)) begin
       assert (u_writer.v_sel != u_writer.cur_buf);
     end
-    if (u_writer.first_pending & (u_assembler.vtx_count[u_writer.first_buf] > 8'd3)
-        & ~(u_writer.v_reading & (u_writer.v_next == 8'd3))) begin
-      assert (queued_in[u_writer.first_buf] | (u_writer.read_inflight & (u_writer.read_buf_q == u_writer.first_buf))
-              | (u_writer.v_reading & (u_writer.v_buf == u_writer.first_buf)));
+    if (u_writer.tok_valid & ~u_writer.tok_last) begin
+      assert (queued_in[u_writer.tok_buf] | (u_writer.read_inflight & (u_writer.read_buf_q == u_writer.tok_buf))
+              | (u_writer.v_reading & (u_writer.v_buf == u_writer.tok_buf)));
     end
-    if (u_writer.tok_valid & u_writer.tok_first & ~u_writer.tok_last) begin
-      assert ((u_writer.rq_count != 3'd0) | u_writer.read_inflight | u_writer.v_reading);
+    if (u_writer.tok_valid & u_writer.tok_last) begin
+      assert (~queued_in[u_writer.tok_buf] & ~(u_writer.read_inflight & (u_writer.read_buf_q == u_writer.tok_buf))
+              & ~(u_writer.v_reading & (u_writer.v_buf == u_writer.tok_buf)));
     end
   end
 
