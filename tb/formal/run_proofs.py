@@ -27,6 +27,8 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 # The assembler's gates hold the header records and the boxes, which assembler_hold does not read.
 # assembler_hold, builder_stream, writer_quiet and dump_beats prove the guarantees that
 # tile_walk_rows, ref_coder_edge and dump_lock assume of the neighbouring units.
+# back_idle's invariants are inductive over one step, so k-induction decides it in seconds, where
+# abc pdr needed 49 minutes of the hour a check may take.
 PROOFS = {
     "ref_coder_edge": {
         "mutants": {105: ("rtl/pbc_ref_coder.sv", 573, "assign edge1_load = f_adv & (f_step | (f_pos == 2'd2));")},
@@ -60,6 +62,8 @@ PROOFS = {
     "back_idle": {
         "mutants": {102: ("rtl/pbc_block_writer.sv", 860, "writer_idle <= (alloc_stage == 5'd0) & ~(|blk_closed) & ~(|blk_sealed) & ~v_reading")},
         "check": "back_idle_check",
+        "engine": "smtbmc yices",
+        "depth": 2,
         "gated": True,
         "alone": True,
         "units": ["rtl/pbc_sram_128x64.sv", "rtl/pbc_sram_256x32.sv", "rtl/pbc_block_assembler.sv",
@@ -101,6 +105,7 @@ endmodule
 SBY = """[options]
 mode prove
 multiclock {multiclock}
+depth {depth}
 aigsmt none
 timeout {timeout}
 
@@ -141,7 +146,8 @@ def run(name, build, engine, open_check, timeout):
     config = os.path.join(work, name_dir + ".sby")
     with open(config, "w") as out:
         parameters = "" if proof.get("alone") else f"-G NEIGHBOURS={0 if open_check else 1} "
-        out.write(SBY.format(parameters=parameters, engine=engine,
+        out.write(SBY.format(parameters=parameters, engine=engine or proof.get("engine", "abc pdr"),
+                             depth=proof.get("depth", 20),
                              multiclock="on" if proof.get("gated") else "off", timeout=timeout,
                              top=proof["check"],
                              files=" ".join(os.path.basename(p) for p in paths), paths="\n".join(paths)))
@@ -154,7 +160,7 @@ def run(name, build, engine, open_check, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
-    parser.add_argument("--engine", default="abc pdr")
+    parser.add_argument("--engine", help="engine for every check, in place of each check's own (abc pdr unless named)")
     parser.add_argument("-j", type=int, default=1)
     parser.add_argument("--without-neighbours", action="store_true")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a check may take before it fails")
