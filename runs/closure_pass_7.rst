@@ -52,3 +52,32 @@ vertex memories' write data) and 89.8 um2 in the second (313 ``BUFx2``
 from the repairs and 86 intake flops), against 60.4 um2 in a quiet square
 of the vertex window and coder. Both are pin-access shorts and end-of-line
 rules on M2 to M5 around dense cells, not a shortage of tracks.
+
+The clock tree at the global route
+----------------------------------
+
+``scripts/clock_report.py`` on ``ring_1``'s global-route database (wires
+estimated from the guides, no extracted parasitics) gives ``clk_core`` an
+insertion of 438.7 ps at SS against 420, a skew of 53.5 ps over both
+clocks, 52 tree pins over 40 ps at SS (worst 109.7 ps at
+``clkbuf_fb_clk_core_express_3/A``, the far end of the east branch line, as
+in ``eco_14``) and 88.3% of the non-leaf clock wire on M6 and M7.
+
+Run ``ring_1c`` took the same global placement (its synthesis,
+floorplan and placed database copied from ``ring_1``'s build folder, whose
+signatures match) through ``make global_route`` at 4 threads with one
+change, the taps of the fishbone on the express pieces that end on a
+repeater (``flow/clock_tree.tcl`` on a branch not merged). It improved the
+tree: insertion 421.2 ps, skew 42.9 ps, 34 pins over 40 ps with the worst
+at 81.0 ps (``clkbuf_fb_clk_reg_express_1/A``), and 90.5% on M6 and M7. Its
+setup after the repair on the global routes was -126.3 ps in the stage's
+report and -73.6 ps in ``make report`` (``ring_1``: -31.0 and +6.2 ps). The
+worst path starts at the block assembler's ``ring_done``, compares it with
+the ring's read pointer (``vertex_read_hold``, a combinational output to
+the block writer), crosses to the block writer's read issue and comes back
+to the address of a vertex memory: about 680 ps of the 1,185 ps of data
+path are wire repeaters between the two regions, and the memory's clock
+arrives 75 ps before the launching flop's. The taps bring the memories'
+clock earlier still, so the branch is not merged; the round trip of
+``vertex_read_hold`` is the path to mend before either tree closes. Run
+``ring_1c`` was not routed in detail.

@@ -23,19 +23,19 @@ Survivors
 ==========  ===============================  ==================================  ========================
 mutant      change                           effect                              answer
 ==========  ===============================  ==================================  ========================
-0 (all)     ``pbc_block_writer.sv:691``,     a header skip of block buffer 1     equivalent
+0 (all)     ``pbc_block_writer.sv:751``,     a header skip of block buffer 1     equivalent
             ``ptr_valid[1]`` stuck at 0 in   whose block does not fit is lost
             ``i_skip``
 4 (all)     ``pbc_tile_writer.sv:657``,      every tail dump beat ends its       caught by the image
             ``oq_last[oq_rd]`` stuck at 1    burst for the write master's        run's held-fabric
                                              arbiter                             frames
-102         ``pbc_tile_writer.sv:235``,      ``fy_max`` loads in every cycle     equivalent
+101         ``pbc_tile_writer.sv:244``,      ``fy_max`` loads in every cycle     equivalent
 (control)   ``walk_start`` inverted for      but the walk start
             ``fy_max``
-103         ``pbc_block_writer.sv:800``,     the first four terms of             equivalent under the
+102         ``pbc_block_writer.sv:860``,     the first four terms of             equivalent under the
 (control)   the first four terms of          ``writer_idle`` are dropped         frame controller's abort
             ``writer_idle`` stuck at 1                                           and the code-length bound
-106         ``pbc_ref_coder.sv:573``,        ``edge_rec1`` loads at every coded  equivalent
+105         ``pbc_ref_coder.sv:573``,        ``edge_rec1`` loads at every coded  equivalent
 (control)   ``f_pos == 2'd2`` stuck at 1     reference, not only the third
 ==========  ===============================  ==================================  ========================
 
@@ -99,7 +99,7 @@ burst, and the run fails if no frame gets there. With mutant 4 on, the image
 check fails in the first of these frames (bits after the last vertex are not
 zero, and tails are dumped with wrong chunks), and the run stops there.
 
-Mutant 102
+Mutant 101
 ~~~~~~~~~~
 
 The mutant loads ``fy_max`` from the footprint of ``walk_sel`` in every cycle
@@ -110,7 +110,7 @@ first read three cycles after the walk start, by the read iterators'
 ``setup[2]`` step, and last by the entry walk before the walk ends. Outside a
 walk the iterators and the entry walk are idle.
 
-Mutant 103
+Mutant 102
 ~~~~~~~~~~
 
 ``writer_idle`` is read only by ``back_idle``, which the FLUSH step waits for
@@ -133,14 +133,18 @@ controller aborts one cycle after ``err_block_region`` in RUN and FLUSH, the
 guarantee that ``writer_skip`` assumes too. In the second, a block of exactly
 2,048 code bits wraps the assembler's 11-bit count to 0 and gets no index
 section; the longest code stream is 1,393 bits (*Duxbury-PBC specification*,
-section Write-out of a 64-triangle strip block). With both guarantees assumed and 57 invariants of the
-assembler's buffers, the allocation steps, the write releases, the vertex
-reads, the delta queue and the first token, which make the check inductive
-over one step of the two-phase clock model, the check is proved by
-k-induction (``smtbmc yices``, depth 4, about 2 s) and by ``abc pdr``
-(3 min 7 s). Each invariant, inverted alone, fails under ``abc bmc3`` within
-25 frames, and without either guarantee ``abc bmc3`` fails (at frame 21
-without the abort, at frame 139 without the bound). Neither guarantee is
+section Write-out of a 64-triangle strip block). With both guarantees
+assumed and 106 assertions on the assembler's buffers, the allocation
+steps, the write releases, the vertex reads, the delta queue, the first
+token captured at the block's close, the dispatched blocks and the
+accumulators in block order, which make the check inductive over one step
+of the two-phase clock model, the check is proved on the RTL of 58d113d by
+k-induction (``smtbmc yices``, depth 2, 4 s; the script's engine for this
+check) and by ``abc pdr`` (2,944 s of the 3,600 s limit). Without the abort
+``abc bmc3`` fails at frame 21 (on the invariant that a bad pointer has
+an error behind it) and, with every invariant removed, the claim alone at
+frame 23. The earlier form of the check, with 57 invariants, failed without
+the bound at frame 139; that run was not repeated on the present form. Neither guarantee is
 proved on its own unit: the abort rests on the frame controller's code and
 the bound on the specification's largest block.
 
@@ -153,7 +157,7 @@ beat, and the bench still passes, because the specification (section Memory
 image) leaves the order between block beats, tile entries and the dump free
 within the frame and DONE still waits for every response.
 
-Mutant 106
+Mutant 105
 ~~~~~~~~~~
 
 ``edge_rec1`` follows the builder's trailing edge. The design loads it with
@@ -183,15 +187,15 @@ registers) are proved over both clock phases with the gates' latches.
 ==================  =======  ===========================================  ======  ===========
 check               mutants  assumed of the neighbours                    result  without it
 ==================  =======  ===========================================  ======  ===========
-``ref_coder_edge``  106      the builder's output holds until taken, and  proved  fails
+``ref_coder_edge``  105      the builder's output holds until taken, and  proved  fails
                              a strip step follows a taken triangle
                              since the last drop
-``builder_stream``  106      (proves that on the builder)                 proved
+``builder_stream``  105      (proves that on the builder)                 proved
 ``writer_skip``     0        ``frame_abort`` follows                      proved  fails
                              ``err_block_region`` by one cycle
-``tile_walk_rows``  102      a pending block's footprint holds until its  proved  fails
+``tile_walk_rows``  101      a pending block's footprint holds until its  proved  fails
                              tile release
-``assembler_hold``  102, 4   (proves that on the assembler, and that a    proved
+``assembler_hold``  101, 4   (proves that on the assembler, and that a    proved
                              block waits for its write only while
                              closed)
 ``dump_lock``       4        a tile beat holds until taken, the next      fails   fails
@@ -204,7 +208,7 @@ check               mutants  assumed of the neighbours                    result
                              idle)
 ``writer_quiet``    4        (proves that the block writer, once idle,    proved
                              offers no beat until a block closes)
-``back_idle``       103      the tile writer is not idle in the cycle     proved
+``back_idle``       102      the tile writer is not idle in the cycle     proved
                              after a tile release, every coder item but
                              the close carries code bits
                              (``ref_coder_edge`` proves it), the frame
@@ -218,8 +222,8 @@ counterexample, so the assumption is needed and the check is not vacuous. The
 checks that assume nothing were shown to fail once each on a weakened claim:
 ``assembler_hold`` without the tile release in its condition and
 ``builder_stream`` with the payload required to hold after a take.
-``back_idle`` fails without the coder's guarantee, and with it stayed
-undecided.
+``back_idle`` fails without the abort that follows ``err_block_region``
+(section Mutant 102).
 
 ``dump_lock`` asserts that while the arbiter is locked on the tile writer,
 neither block writer source has a beat at the arbiter (in its skid register
@@ -282,10 +286,21 @@ bench at 9e11071                   16 of 16 in 23 s with the build; the image ru
 mutants at 9e11071, ``-j 4``       29 of 30 (one proved equivalent, two set aside) and 17
                                    of 20; mutant 4 caught by ``test=image``; survivors 0,
                                    101, 102 and 105; 304 s
+mutants at 58d113d, ``-j 4``       29 of 30 and 17 of 20, survivors 0 (block writer line
+                                   751), 101, 102 (block writer line 860) and 105; 451 s;
+                                   the same at 7960067 in CI, 419 s
+proofs at 58d113d                  ``back_idle`` proved by ``abc pdr`` in 2,944 s and by
+                                   k-induction in 4 s (106 assertions); at f186bb6
+                                   ``back_idle`` and ``writer_skip`` proved again; the
+                                   last run of the others on this RTL proved six, with
+                                   ``dump_lock`` failing and ``dump_beats`` unfinished
 =================================  ==========================================================
 
 The proofs take 2 to 60 seconds each, except ``dump_beats``. That one was
 proved in 81 seconds once, and a second run on the same files, with the
 machine fully loaded, had not finished after 35 minutes, since ``abc pdr``
-times out its queries by the clock. The script runs ``back_idle`` only when it
-is named, and says so in every default run.
+times out its queries by the clock. ``back_idle`` is run by k-induction and
+takes about 4 seconds. ``--without-neighbours`` has no effect on the checks
+that assume nothing of a neighbour or hold their assumptions inside
+(``back_idle`` among them): named with it, such a check is proved and the
+script prints NO COUNTEREXAMPLE and fails.
