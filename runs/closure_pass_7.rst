@@ -81,3 +81,21 @@ arrives 75 ps before the launching flop's. The taps bring the memories'
 clock earlier still, so the branch is not merged; the round trip of
 ``vertex_read_hold`` is the path to mend before either tree closes. Run
 ``ring_1c`` was not routed in detail.
+
+Where the run stopped
+---------------------
+
+The detailed route's counts after each pass were 82,796, 21,506, 17,902,
+4,834, 3,554, 2,973, 2,820, 2,769, 2,716, 2,421, 1,637, 1,294, 1,044, 542,
+478, 423, 404, 1,716, 583 and 484. Its passes took 5 to 30 minutes, the
+later ones the longest. On the last report, 461 of the 484 violations lie
+in the square x 120 to 130 um, y 50 to 60 um, under the block assembler's
+vertex memory pins; the intake's square had 11 left. The run was stopped
+at 00:21, before it wrote a routed database, to land the project; the
+global-route database and every stage before it are kept. No ECO, views or
+sign-off was run on the present RTL.
+
+The next run needs room for the ring's write selects under the vertex
+memories (a lower placement density there, or the selects moved from the
+pins' square), and a shorter ``vertex_read_hold`` round trip, before the
+detailed route.
