@@ -23,12 +23,18 @@ set region_members {
   assembler {u_block_assembler.*}
   boxes     {}
   writer    {u_block_writer.*}
+  queue     {}
   master    {u_axi_master.*}
   tiles     {u_tile_writer.*}
 }
 
 # the box store of the assembler sits beside the tile list writer
 set box_store_patterns {u_block_assembler.box_q* u_block_assembler.g_box_buf*}
+
+# the vertex ring's write queue sits under the assembler's vertex memories (region queue): its registers,
+# the cells that drive those memories' inputs, and the logic whose every load is one of them
+set queue_register_patterns {u_block_assembler.pend_data*}
+set queue_memory_pattern {u_block_assembler.g_mem*.u_vertex_*}
 
 # macro pairs west to east in data-flow order
 set macro_order {
@@ -96,6 +102,60 @@ proc assign_regions {} {
   set boxes 0
   dict for {name region} $inst_regions { if {$region eq "boxes"} { incr boxes } }
   puts "regions: $boxes instances in the box store's region"
+
+  # The vertex ring's write queue joins the region under the assembler's vertex memories. In run ring_1
+  # the queue's 256 registers, its selects into the memories' write data and their repair buffers stood in
+  # the assembler region's corner nearest the memories' pins (x 120 to 130, y 50 to 60 um, 75 um2 of cells
+  # in 100 um2), where detailed routing stopped at 484 violations, 461 of them in that square, while the
+  # rows under the memories (x 130 to 228, y 41 to 61 um) held 10% of their area.
+  global queue_register_patterns queue_memory_pattern
+  set queue [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict get $inst_regions $name] ne "assembler"} continue
+    foreach pattern $queue_register_patterns {
+      if {[string match $pattern $name]} { dict set queue $name 1 }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $queue_memory_pattern [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        if {![$other isOutputSignal]} continue
+        set driver [[$other getInst] getName]
+        if {[dict get $inst_regions $driver] eq "assembler"} { dict set queue $driver 1 }
+      }
+    }
+  }
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $queue $name] || [dict get $inst_regions $name] ne "assembler" || [[$inst getMaster] isSequential]} continue
+      set loads 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [[$iterm getNet] getBTerms]] > 0} { incr outside }
+        foreach other [[$iterm getNet] getITerms] {
+          if {![$other isInputSignal]} continue
+          incr loads
+          set load [$other getInst]
+          if {[dict exists $queue [$load getName]]} continue
+          if {[[$load getMaster] isBlock] && [string match $queue_memory_pattern [$load getName]]} continue
+          incr outside
+        }
+      }
+      if {$loads > 0 && $outside == 0} {
+        dict set queue $name 1
+        incr moved
+      }
+    }
+    if {$moved == 0} break
+  }
+  dict for {name -} $queue { dict set inst_regions $name queue }
+  puts "regions: [dict size $queue] instances in the vertex write queue's region"
 }
 
 proc inst_region {name} {
@@ -206,7 +266,7 @@ proc place_group {names start y1} {
 
 # regions and macro sites from the areas of the cells to be placed; x0 y0 are the core's lower left corner
 proc plan_layout {x0 y0 width height} {
-  global region_density region_gap pair_gap macro_halo site_width
+  global region_density region_gap pair_gap macro_halo site_width queue_memory_pattern
   set areas [region_areas]
   set x1 [expr {$x0 + $width}]
   set y1 [expr {$y0 + $height}]
@@ -300,7 +360,23 @@ proc plan_layout {x0 y0 width height} {
     dict set regions boxes [list $sx0 [expr {$split + $region_gap}] $sx1 $sy1]
   }
   dict unset regions side
-  set band [list window assembler writer master boxes tiles]
+  # the write queue under the assembler's vertex memories, from the block writer's west edge to the group's
+  # east end, between the block writer's top and the memories' halo
+  if {[dict get $areas queue] > 0} {
+    lassign [dict get $regions writer] wx0 wy0 wx1 wy1
+    set wy1 [expr {min($wy1, $y0 + floor([clearance $wx0 $wx1 $height $macros] / 0.27) * 0.27)}]
+    set qx1 $wx0
+    foreach macro $macros {
+      lassign $macro name mx my orient w h
+      if {[string match $queue_memory_pattern $name]} { set qx1 [expr {max($qx1, $mx + $w)}] }
+    }
+    set qx1 [expr {floor($qx1 / $site_width) * $site_width}]
+    set qy0 [expr {$wy1 + $region_gap}]
+    set qy1 [expr {$y0 + floor([clearance $wx0 $qx1 $height $macros] / 0.27) * 0.27}]
+    if {$qx1 <= $wx0 || $qy1 <= $qy0} { error "plan: no room for the write queue under the assembler's memories" }
+    dict set regions queue [list $wx0 $qy0 $qx1 $qy1]
+  }
+  set band [list window assembler writer queue master boxes tiles]
   set plan [dict create regions {} macros [lmap macro $macros {lrange $macro 0 3}]]
   foreach region [concat {west intake strip coder} $band] {
     if {![dict exists $regions $region]} continue

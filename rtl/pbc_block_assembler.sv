@@ -180,6 +180,9 @@ module pbc_block_assembler
   logic [7:0]            ring_write;
   logic [7:0]            ring_done;
   logic [7:0]            ring_read;
+  logic [7:0]            ring_done_next;
+  logic [7:0]            ring_read_next;
+  logic                  ring_empty_q;
   logic                  ring_room;
   logic                  ring_room_q;
   logic [1:0]            pend_count;
@@ -610,19 +613,26 @@ module pbc_block_assembler
   assign pend_pop = {1'b0, write_head} + {1'b0, write_second};
   assign second_addr = ring_done + 8'd1;
   assign ring_room = (ring_write - ring_read) < 8'd236;
-  assign vertex_read_hold = ring_done == ring_read;
+  assign ring_done_next = ring_done + {6'd0, pend_pop};
+  assign ring_read_next = ring_read + {7'd0, vertex_read_en};
+  // The block writer holds its reads while every record written has been read. The flag is a
+  // register that takes the comparison of the pointers' next values, so that it equals
+  // ring_done == ring_read in every cycle and the writer's read issue starts from a flop.
+  assign vertex_read_hold = ring_empty_q;
 
   always_ff @(posedge clk) begin
     if (rst | frame_start | frame_abort) begin
       ring_write <= 8'd0;
       ring_done <= 8'd0;
       ring_read <= 8'd0;
+      ring_empty_q <= 1'b1;
       ring_room_q <= 1'b1;
       pend_count <= 2'd0;
     end else begin
       ring_write <= ring_write + {7'd0, vwrite};
-      ring_done <= ring_done + {6'd0, pend_pop};
-      ring_read <= ring_read + {7'd0, vertex_read_en};
+      ring_done <= ring_done_next;
+      ring_read <= ring_read_next;
+      ring_empty_q <= ring_done_next == ring_read_next;
       ring_room_q <= ring_room;
       pend_count <= pend_left + {1'b0, vwrite};
     end

@@ -2,7 +2,7 @@ import pya
 
 COLOURS = {
     "west": 0x1f77b4, "intake": 0xff7f0e, "strip": 0x2ca02c, "coder": 0xd62728, "window": 0x9467bd,
-    "assembler": 0x8c564b, "boxes": 0xe377c2, "writer": 0x555555, "master": 0xbcbd22, "tiles": 0x17becf,
+    "assembler": 0x8c564b, "boxes": 0xe377c2, "queue": 0xff9896, "writer": 0x555555, "master": 0xbcbd22, "tiles": 0x17becf,
     "other": 0x000000, "macro": 0xb0b0b0,
 }
 

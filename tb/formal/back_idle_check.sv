@@ -354,6 +354,12 @@ module back_idle_check
       assert (writer_idle);
     end
 
+    // the vertex ring's empty flag, registered from the pointers' next values, equals the
+    // comparison of the pointers themselves in every cycle after reset
+    if (reset_seen) begin
+      assert (u_assembler.ring_empty_q == (u_assembler.ring_done == u_assembler.ring_read));
+    end
+
     // assembler input and close stages
     if (reset_seen) begin
       assert (asm_idle == (~u_assembler.in_valid & (u_assembler.in_use == 2'b00)));
