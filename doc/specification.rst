@@ -512,4 +512,11 @@ eb341bd      a vertex release holds back only the dispatch    the writer stayed 
              that of 58d113d byte for byte)                   select, so the four-state reset
                                                               simulation of the RTL did not
                                                               compile
+d7be687      the block assembler's ring-empty flag to the     worst path at the global route
+             block writer (``vertex_read_hold``) is a         of run ``ring_1``: the flag's
+             register taken from the pointers' next values;   comparison, the writer's read
+             it equals the comparison of the pointers in      issue and the vertex memory
+             every cycle, so the cycles are unchanged         address in one cycle (-31.0 ps
+                                                              after repair, about 680 ps of
+                                                              wire repeaters)
 ===========  ===============================================  ================================
