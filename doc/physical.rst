@@ -114,6 +114,22 @@ boxes of 32 bits for each of its two buffers, are placed as a region of their
 own beside the tile list writer, which reads them for every tile mask, and
 share a column with the write master.
 
+The block assembler's vertex ring writes its records through a queue of two
+(``pend_data``, 256 registers) and a select in front of each vertex memory's
+write data. The queue's registers, the cells that drive the assembler's four
+vertex memories' inputs, and the logic whose every load is one of them
+(273.2 um2 of cells on the synthesis of commit d7be687) form a region of
+their own under those memories, from the block writer's west edge to the
+memory group's east end and from the block writer's top to the memories'
+halo (x 124.8 to 229.3 um, y 41.3 to 61.0 um in run ``ring_3``), so that
+the selects stand below the memories' pins. In run ``ring_1``, before this
+region, they stood in the assembler region's corner nearest the pins, with
+75 um2 of cells in the 10 um square x 120 to 130, y 50 to 60 um, where 461
+of the 484 violations that its detailed route left lay, while the rows under
+the memories held 10% of their area. The floorplan's scan enable tree has no
+locations and leaves the global placement; the chain stitching builds it
+again by location.
+
 The regions as the floorplan of run ``clean_4`` built them (the frozen RTL's
 netlist; lowest fitting density 60%):
 

@@ -305,7 +305,14 @@ proc plan_layout {x0 y0 width height} {
         lassign [dict get $regions $region] rx0 - rx1 -
         set h [clearance $rx0 $rx1 $height $macros]
       }
-      set w [snap [expr {[dict get $areas $region] / ($region_density * $h)}] $site_width]
+      # the assembler's width counts its write queue too, so that the units' boundary stays under the
+      # window memories' pin channel: with the queue's area taken from it, the boundary moved 5.4 um west
+      # under a window memory, and the first global route of run ring_3 ended with 2,347 gcells over,
+      # all between x 114 and 126 um, for about as many crossing nets as ring_1 routed without overflow
+      # across the channel at x 128 um
+      set sized [dict get $areas $region]
+      if {$region eq "assembler"} { set sized [expr {$sized + [dict get $areas queue]}] }
+      set w [snap [expr {$sized / ($region_density * $h)}] $site_width]
       puts [format "plan pass %d: %-9s x %7.2f width %6.2f height %5.2f" $pass $region $x $w $h]
       dict set regions $region [list $x $y0 [expr {$x + $w}] [expr {$y0 + floor($h / 0.27) * 0.27}]]
       set x [expr {$x + $w + $region_gap}]
