@@ -13,8 +13,8 @@ nothing open. No release run exists yet. The layout figures below are those
 of run ``eco_14``, the last layout to reach sign-off (``SIGNOFF OPEN``: the
 transition limit is open), whose RTL is that of commit d889852, before the
 vertex ring of 58d113d. The bench figures are the present RTL's, from
-sign-off's function checks at commit 7960067. The release run replaces them
-all. ``eco_14`` began from the routed database of run ``clean_12`` and is
+sign-off's function checks at commit d7be687 (the same as at 7960067).
+The release run replaces them all. ``eco_14`` began from the routed database of run ``clean_12`` and is
 not a run from a clean checkout, and the present RTL has no final layout
 yet.
 
@@ -24,7 +24,7 @@ Content
 =========================  ====================================================
 item                       content
 =========================  ====================================================
-RTL                        frozen at commit 22f25da, with seven changes since
+RTL                        frozen at commit 22f25da, with eight changes since
                            (Duxbury-PBC specification, section RTL freeze)
 committed views            abstract LEF, timing models for ``func`` at SS, TT
                            and FF and for ``shift`` at SS and FF, and the
@@ -55,7 +55,7 @@ The figure column holds the present RTL's bench figures and run
 is each figure against the target.
 
 ==============================  ===================  ==========================  ==========
-target                          limit                58d113d bench, eco_14       status
+target                          limit                d7be687 bench, eco_14       status
                                                      layout
 ==============================  ===================  ==========================  ==========
 strip rate, cycles a triangle   at most 1.0          1.0000                      met

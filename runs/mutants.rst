@@ -225,6 +225,16 @@ checks that assume nothing were shown to fail once each on a weakened claim:
 ``back_idle`` fails without the abort that follows ``err_block_region``
 (section Mutant 102).
 
+At d7be687, which makes the assembler's ring-empty flag (``vertex_read_hold``)
+a register, ``back_idle`` gained the assertion that the flag equals
+``ring_done == ring_read`` in every cycle after reset. It is proved by
+k-induction in 3 s; with the flag's reset value set to 0 the check fails in
+its base case, and with the flag taken from the present pointers (one cycle
+late) k-induction at depth 2 ends undecided. ``assembler_hold`` was proved
+again on the new assembler in 2 s. Sign-off's mutant check on d7be687 drew
+the same survivors (0, 101, 102, 105), with 29 of 30 and 17 of 20 caught.
+The other checks read no changed unit and were not rerun.
+
 ``dump_lock`` asserts that while the arbiter is locked on the tile writer,
 neither block writer source has a beat at the arbiter (in its skid register
 or arriving), and the tile writer has one. The write master's arbiter chooses

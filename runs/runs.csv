@@ -130,3 +130,5 @@ eco_13,"clean_12's build folder copied, make eco, finish, views and signoff of e
 eco_14,"clean_12's build folder copied, eco_13's swap and hold sessions, routed ECO of 2358641 with the slew repair on the new global routes, then make finish, views and signoff (14 threads)",signoff,5.5,0.0,1.1,146,0,,"1,178 buffers from the slew repair on the new global routes; detailed route 0 violations after 17 passes; 23 pins over 80 ps at SS in the flow's timer (13 on clk_core's east branch line, 10 data); sign-off in closure_pass_6.rst"
 ring_1c,"ring_1's global placement copied, make global_route of the fishbone with taps on the express pieces (branch not merged, 4 threads)",global_route,-126.3,-5177.3,10.1,0,,,"clock at the global route: clk_core insertion 421.2 ps, skew 42.9 ps, 34 tree pins over 40 ps (worst 81.0 ps), 90.5% on M6 and M7; worst path ring_done -> vertex_read_hold -> block writer -> vertex memory address (-73.6 ps in make report); not routed in detail"
 ring_1,"make global_route and make route of 2433aba (RTL 58d113d) from an empty build folder, 8 threads",route (stopped),-31.0,-272.9,10.2,0,484,,"104,879 cells at synthesis, 127,959 after the global route's repair; first global route 0 overflow, -46.3 ps; detailed route 82,796 -> 484 violations over 20 passes, 461 under the block assembler's vertex memory pins (x 120-130, y 50-60 um), stopped at 00:21 to land; clock at the global route: clk_core insertion 438.7 ps, skew 53.5 ps, 52 tree pins over 40 ps, 88.3% on M6 and M7"
+ring_3,"make global_route of d7be687 then acc431c (ring-empty flag registered, write queue region under the assembler's memories) from a build folder with the kit's Liberty only, 8 threads",global_route (first round),-193.7,-28448.3,5.2,2347,,,"first global placement diverged (GPL-0305, 1,041 unplaced scan enable buffers with no free rows); after acc431c 442 iterations; legal placement -8.1 ps; overflow all at x 114-126 um where the assembler's edge had moved under a window memory; stopped"
+ring_3c,"as ring_3 with the fishbone taps of the clock branch, ring_3's global placement, 4 threads",global_route (first round),-249.1,-37496.6,-11.5,2710,,,"legal placement identical to ring_3's (-8.1 ps); same overflow columns; stopped"
