@@ -82,3 +82,65 @@ through ``make global_route`` at 4 threads with the fishbone taps of the
 ``clock`` branch (see *Closure pass 7*). Its legal placement was
 ``ring_3``'s to the picosecond (-8.1 ps), and its first global route kept
 2,710 overflows in the same columns; it was stopped with ``ring_3``.
+
+Run ``ring_4`` (commit 8b2dfc2)
+-------------------------------
+
+``make global_route`` at 12 threads and then ``make route`` at 14 threads
+of commit 8b2dfc2, in a build folder that held ``ring_3``'s synthesis
+(the same RTL and synthesis script) and the kit's Liberty. The floorplan
+put the regions at 63% (the assembler's own cells at 54%), the assembler's
+east edge at x 128.1 um and the write queue's region at x 129.9 to 228.4
+um, y 41.3 to 61.0 um. ``runs/duxbury_pbc_placement.png`` is its legal
+placement (``make picture``), cells coloured by region, the queue's in
+light red under the assembler's memories.
+
+=====================================  ==========================================
+step                                   result
+=====================================  ==========================================
+synthesis                              104,765 cells, 19,759 flops
+placement (legal, after repair)        setup -1.5 ps at SS
+clock tree stage                       setup +0.2 ps, hold -86.2 ps before its
+                                       hold step
+setup repair before routing            +2.6 ps
+first global route                     70 overflows in 58 gcells after two
+                                       series of 20 rounds (the wide rule
+                                       dropped from
+                                       ``clknet_fb_clk_core_express_branch_west``,
+                                       GRT-0273), all at x 120 to 130 um, the
+                                       boundary of the assembler and the block
+                                       writer; setup -82.1 ps at SS
+repair on the global routes            -39.6 ps at SS in the stage's report,
+                                       no violating endpoint in ``make report``
+                                       on the same database; hold +10.1 ps at
+                                       FF after the last step
+standard cells after that repair       128,800 (2,898 taps, 14 memories)
+=====================================  ==========================================
+
+``scripts/clock_report.py`` on the global-route database (wires from the
+guides, no extracted parasitics) gives ``clk_core`` an insertion of 452.4
+ps at SS against 420 (at ``u_tile_writer.g_bank[2].u_tail``'s clock pin),
+53 tree pins over 40 ps at SS (worst 125.5 ps) and 38 at FF (``ring_1``:
+438.7 ps, 52 pins). These are the clock report's open items, judged again
+on the routed and extracted layout.
+
+Detailed routing
+----------------
+
+The violation counts after each pass were 81,945, 19,279, 15,084, 2,277,
+1,221, 979, 764, 710, 658, 530, 310, 157, 99, 81, 76, 76, 27, 27, 23, 13,
+13, nine passes at 5, three at 3, four at 2, four at 1 and 0 after the 42nd
+pass: the detailed route ended clean in 1 h 38 min at 14 threads (``ring_1``
+stood at 484 after 20 passes and was stopped; ``clean_12`` ended clean after
+15 passes). It has 1,017,391 um of wire and 1,570,748 vias, and its routed
+database is saved (``5_route.odb``). ``scripts/drc_map.py`` on the report
+after the 9th pass puts 562 of 658 in x 10 to 20 um, y 70 to 90 um, the top
+of the intake region, and 95 in x 120 to 130 um, y 50 to 60 um, the
+assembler's corner (``ring_1`` after its 9th pass: 2,716, of them 1,627 in
+that corner). The square x 10 to 20, y 70 to 80 um holds 89.9 um2 of cells
+in 100 um2 on the global-route database, 350 of them ``BUFx2`` cells that
+the repairs added, beside the intake's flops and logic; the intake's input
+pins lie on the core's north edge above it. The last violations to go lay
+there, metal spacing on M3 and shorts on M2 and M3 against the supply rails
+and between intake nets, and took 20 passes. Excerpts of the logs are in
+``runs/route_ring_4.txt``.

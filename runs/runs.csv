@@ -132,3 +132,4 @@ ring_1c,"ring_1's global placement copied, make global_route of the fishbone wit
 ring_1,"make global_route and make route of 2433aba (RTL 58d113d) from an empty build folder, 8 threads",route (stopped),-31.0,-272.9,10.2,0,484,,"104,879 cells at synthesis, 127,959 after the global route's repair; first global route 0 overflow, -46.3 ps; detailed route 82,796 -> 484 violations over 20 passes, 461 under the block assembler's vertex memory pins (x 120-130, y 50-60 um), stopped at 00:21 to land; clock at the global route: clk_core insertion 438.7 ps, skew 53.5 ps, 52 tree pins over 40 ps, 88.3% on M6 and M7"
 ring_3,"make global_route of d7be687 then acc431c (ring-empty flag registered, write queue region under the assembler's memories) from a build folder with the kit's Liberty only, 8 threads",global_route (first round),-193.7,-28448.3,5.2,2347,,,"first global placement diverged (GPL-0305, 1,041 unplaced scan enable buffers with no free rows); after acc431c 442 iterations; legal placement -8.1 ps; overflow all at x 114-126 um where the assembler's edge had moved under a window memory; stopped"
 ring_3c,"as ring_3 with the fishbone taps of the clock branch, ring_3's global placement, 4 threads",global_route (first round),-249.1,-37496.6,-11.5,2710,,,"legal placement identical to ring_3's (-8.1 ps); same overflow columns; stopped"
+ring_4,"make global_route (12 threads) and make route (14 threads) of 8b2dfc2 (RTL d7be687), build folder with ring_3's synthesis and the kit's Liberty",route,-39.6,-538.8,10.1,70,0,,"104,765 cells at synthesis, 128,800 after the global route's repair; legal placement -1.5 ps; first global route 70 overflows in 58 gcells at x 120-130 um, -82.1 ps; no violating endpoint in make report after the repair; detailed route 81,945 -> 0 in 42 passes, 1 h 38 min, 1,017,391 um of wire; clock at the global route: clk_core insertion 452.4 ps, 53 tree pins over 40 ps"
