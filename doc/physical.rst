@@ -121,8 +121,13 @@ vertex memories' inputs, and the logic whose every load is one of them
 (273.2 um2 of cells on the synthesis of commit d7be687) form a region of
 their own under those memories, from the block writer's west edge to the
 memory group's east end and from the block writer's top to the memories'
-halo (x 124.8 to 229.3 um, y 41.3 to 61.0 um in run ``ring_3``), so that
-the selects stand below the memories' pins. In run ``ring_1``, before this
+halo (x 129.9 to 228.4 um, y 41.3 to 61.0 um in run ``ring_4``), so that
+the selects stand below the memories' pins. The assembler's region is sized
+with the queue's area too, so that its east edge stays under the window
+memories' pin channel (x 128.1 um in ``ring_4``); with the queue's area
+taken from it the edge moved 5.4 um west, under a window memory, and the
+first global route of run ``ring_3`` kept 2,347 gcells over, all between x
+114 and 126 um. In run ``ring_1``, before this
 region, they stood in the assembler region's corner nearest the pins, with
 75 um2 of cells in the 10 um square x 120 to 130, y 50 to 60 um, where 461
 of the 484 violations that its detailed route left lay, while the rows under
