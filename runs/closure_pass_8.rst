@@ -144,3 +144,19 @@ pins lie on the core's north edge above it. The last violations to go lay
 there, metal spacing on M3 and shorts on M2 and M3 against the supply rails
 and between intake nets, and took 20 passes. Excerpts of the logs are in
 ``runs/route_ring_4.txt``.
+
+ECO, stopped
+------------
+
+``make eco`` (14 threads) began on the routed database at 05:36. The
+extraction of the routed layout gave setup -89.9 ps and hold -17.8 ps at
+SS (stage report ``5_2_eco_before``). Three rounds of threshold swaps (912,
+6 and 3 cells) ended at +5.4 ps at SS with hold +1.6 ps there, the slew
+rounds swapped 155 drivers (392 pins over their limit, then 56), and the
+hold step at FF kept 235 nets of paths with less than 30 ps of setup slack
+untouched and added 1,044 delay buffers on the routed wires, worst hold
++8.0 ps at FF. The ECO's new route of the whole block had begun its repair
+of the new global routes when the run was stopped at 06:01, to land the
+project: no ECO database, no final layout, views or sign-off of the present
+RTL exist. The routed database ``5_route.odb`` is kept in the build folder
+for the next run of the ECO.

@@ -133,3 +133,4 @@ ring_1,"make global_route and make route of 2433aba (RTL 58d113d) from an empty 
 ring_3,"make global_route of d7be687 then acc431c (ring-empty flag registered, write queue region under the assembler's memories) from a build folder with the kit's Liberty only, 8 threads",global_route (first round),-193.7,-28448.3,5.2,2347,,,"first global placement diverged (GPL-0305, 1,041 unplaced scan enable buffers with no free rows); after acc431c 442 iterations; legal placement -8.1 ps; overflow all at x 114-126 um where the assembler's edge had moved under a window memory; stopped"
 ring_3c,"as ring_3 with the fishbone taps of the clock branch, ring_3's global placement, 4 threads",global_route (first round),-249.1,-37496.6,-11.5,2710,,,"legal placement identical to ring_3's (-8.1 ps); same overflow columns; stopped"
 ring_4,"make global_route (12 threads) and make route (14 threads) of 8b2dfc2 (RTL d7be687), build folder with ring_3's synthesis and the kit's Liberty",route,-39.6,-538.8,10.1,70,0,,"104,765 cells at synthesis, 128,800 after the global route's repair; legal placement -1.5 ps; first global route 70 overflows in 58 gcells at x 120-130 um, -82.1 ps; no violating endpoint in make report after the repair; detailed route 81,945 -> 0 in 42 passes, 1 h 38 min, 1,017,391 um of wire; clock at the global route: clk_core insertion 452.4 ps, 53 tree pins over 40 ps"
+ring_4_eco,"make eco (14 threads) on ring_4's routed database",eco (stopped),5.4,0.0,8.0,,,,"extracted routed layout -89.9 ps setup, -17.8 ps hold at SS before the ECO; swaps 912+6+3 cells to +5.4 ps; 155 slew swaps; 1,044 hold buffers, FF hold +8.0 ps; stopped at 06:01 in the new route's repair to land"
