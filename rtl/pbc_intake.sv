@@ -68,12 +68,14 @@ module pbc_intake
   logic              own_match;
 
   // triangle skid, head at 0
-  // ahead counts the vertices transferred before a triangle that have not entered the window yet
+  // ahead counts the vertices transferred before a triangle that have not entered the window yet, and wait
+  // marks those of them whose slot the triangle names, by position in the vertex skid
   logic [TD-1:0]      tq_valid;
   logic [2:0][SLOT_W-1:0] tq_slot [TD];
   logic [BOX_W-1:0]  tq_box [TD];
   logic [TD-1:0]      tq_empty;
   logic [1:0]        tq_ahead [TD];
+  logic [D-1:0]      tq_wait [TD];
   logic [2:0]        tq_count;
   logic [2:0]        tq_count_next;
   logic              t_pop;
@@ -85,6 +87,8 @@ module pbc_intake
   logic [BOX_W-1:0]  clip_box;
   logic              clip_empty;
   logic [1:0]        clip_ahead;
+  logic [D-1:0]      tin_wait;
+  logic [D-1:0]      clip_wait;
   logic [8:0]        span_x;
   logic [8:0]        span_y;
   logic              area_over;
@@ -213,6 +217,14 @@ module pbc_intake
   end
   assign clip_ahead = (v_pop & (tin_ahead != 2'd0)) ? tin_ahead - 2'd1 : tin_ahead;
 
+  // slots named by a write still ahead of the triangle
+  for (genvar j = 0; j < D; j++) begin : g_tin_wait
+    assign tin_wait[j] = (tin_ahead > 2'(j))
+                       & ((tin_slot[0] == vq_slot[j]) | (tin_slot[1] == vq_slot[j]) | (tin_slot[2] == vq_slot[j]));
+  end
+
+  assign clip_wait = v_pop ? (tin_wait >> 1) : tin_wait;
+
   // triangle skid
   assign t_pop = strip_valid & strip_ready;
   assign tq_count_next = tq_count + {2'b0, tin_take} - {2'b0, t_pop};
@@ -240,19 +252,23 @@ module pbc_intake
         tq_box[i] <= clip_box;
         tq_empty[i] <= clip_empty;
         tq_ahead[i] <= clip_ahead;
+        tq_wait[i] <= clip_wait;
       end else if (t_pop & (i < TD - 1)) begin
         tq_slot[i] <= tq_slot[(i + 1) % TD];
         tq_box[i] <= tq_box[(i + 1) % TD];
         tq_empty[i] <= tq_empty[(i + 1) % TD];
         tq_ahead[i] <= (v_pop & (tq_ahead[(i + 1) % TD] != 2'd0)) ? tq_ahead[(i + 1) % TD] - 2'd1 : tq_ahead[(i + 1) % TD];
-      end else if (v_pop & (tq_ahead[i] != 2'd0)) begin
-        tq_ahead[i] <= tq_ahead[i] - 2'd1;
+        tq_wait[i] <= v_pop ? (tq_wait[(i + 1) % TD] >> 1) : tq_wait[(i + 1) % TD];
+      end else if (v_pop) begin
+        tq_ahead[i] <= (tq_ahead[i] != 2'd0) ? tq_ahead[i] - 2'd1 : tq_ahead[i];
+        tq_wait[i] <= tq_wait[i] >> 1;
       end
     end
   end
 
-  // a triangle waits until every vertex transferred before it has entered the window
-  assign strip_valid = tq_valid[0] & (tq_ahead[0] == 2'd0);
+  // a triangle waits only for writes transferred before it to the slots that it names, so a write held for
+  // its slot's last reader delays no other triangle
+  assign strip_valid = tq_valid[0] & ~(|tq_wait[0]);
   assign strip_slot0 = tq_slot[0][0];
   assign strip_slot1 = tq_slot[0][1];
   assign strip_slot2 = tq_slot[0][2];
@@ -294,7 +310,7 @@ module pbc_intake
     end else begin
       vtx_ready <= {1'b0, vq_count_next} + {2'd0, vtx_ready} < 3'(D);
       tri_ready <= frame_run & ~frame_abort & ({1'b0, tq_count_next} + {3'd0, tri_ready} < 4'(TD));
-      strip_hold <= vq_valid[0] & v_conflict & ((tq_valid[0] & (tq_ahead[0] != 2'd0)) | vq_valid[D-1]);
+      strip_hold <= vq_valid[0] & v_conflict & ((tq_valid[0] & (|tq_wait[0])) | vq_valid[D-1]);
       ev_vertex <= vin_take;
       ev_triangle <= tin_valid & tin_ready;
       intake_idle <= ~tin_take & ~(|tq_valid);
