@@ -12,6 +12,7 @@ typedef struct {
   bit [7:0] s2;
   bit [31:0] bbox;
   longint unsigned dep;
+  int unsigned pause = 0;
 } tri_item_t;
 
 class pbc_mesh_gen;
@@ -728,6 +729,9 @@ module duxbury_pbc_tb;
   pbc_mesh_gen g = new();
   int vtx_gap_pct;
   int tri_gap_pct;
+  bit vtx_wait_start = 0;
+  bit tri_wait_ready = 0;
+  longint unsigned tri_last_at = 0;
   bit culler_drop = 0;
   longint unsigned vtx_held_at [$];
   longint unsigned tri_held_at [$];
@@ -993,6 +997,7 @@ module duxbury_pbc_tb;
       end
       tri_done = tri_done + 1;
       tri_cycles.push_back(cycle);
+      tri_last_at = cycle;
       if (g.tq.size() > 0) begin
         void'(g.tq.pop_front());
       end
@@ -1014,8 +1019,14 @@ module duxbury_pbc_tb;
       tri_hold = 0;
     end
 
+    // the vertex stream may wait for the register port to take a write of START
+    // Only an edge of clk_reg, which rises with this one, counts, because the port's valid and ready are
+    // already both high at the core edge before the handshake.
+    if (vtx_wait_start && clk_reg && s_axil_wvalid && s_axil_wready && s_axil_awaddr == CTRL_ADDR && s_axil_wdata[0]) begin
+      vtx_wait_start = 0;
+    end
     if (!vtx_hold) begin
-      if (g.vq.size() > 0 && g.vq[0].dep <= tri_done && !(vtx_gap_pct > 0 && chance(RNG_CULLER, vtx_gap_pct))) begin
+      if (g.vq.size() > 0 && g.vq[0].dep <= tri_done && !vtx_wait_start && !(vtx_gap_pct > 0 && chance(RNG_CULLER, vtx_gap_pct))) begin
         vtx_valid_q <= 1;
         vtx_slot_q <= g.vq[0].slot;
         vtx_record_q <= g.vq[0].rec;
@@ -1026,8 +1037,12 @@ module duxbury_pbc_tb;
       end
     end
 
+    // the triangle stream may wait for the first tri_ready, and an item with a pause waits that many cycles
+    // after the last transfer
+    if (tri_wait_ready && tri_ready) tri_wait_ready = 0;
     if (!tri_hold) begin
-      if (g.tq.size() > 0 && g.tq[0].dep <= vtx_done && !(tri_gap_pct > 0 && chance(RNG_CULLER, tri_gap_pct))) begin
+      if (g.tq.size() > 0 && g.tq[0].dep <= vtx_done && !tri_wait_ready && cycle >= tri_last_at + g.tq[0].pause
+          && !(tri_gap_pct > 0 && chance(RNG_CULLER, tri_gap_pct))) begin
         tri_valid_q <= 1;
         tri_slot0_q <= g.tq[0].s0;
         tri_slot1_q <= g.tq[0].s1;
@@ -2406,6 +2421,78 @@ module duxbury_pbc_tb;
     end
   endtask
 
+  // one strip over all 256 slots from a reset of both domains, each slot rewritten as soon as the culler's
+  // second rule allows
+  // Vertex k goes to slot k mod 256. The first 256 are offered from the cycle after the START write, so that
+  // they are in before RUN. A lead of 253 triangles leaves every later vertex waiting only for the transfer of
+  // the last triangle that names its slot's old record, so the vertex stream runs a window ahead and the intake
+  // holds each write until that triangle has been read. No triangle names a held slot, so only the first, a
+  // restart, may find tri_ready low. Triangles start at the first tri_ready and, with pause_every above 0, stop
+  // for 20 to 600 cycles before every pause_every-th one.
+  task automatic reuse_frame(input string what, input cfg_t c, input int n, input int pause_every, output int held);
+    int none [$];
+    longint unsigned first_vtx;
+    longint unsigned first_tri;
+    longint unsigned from;
+    longint unsigned to;
+    string pauses;
+    string stretches;
+    core_reset_pulse(16);
+    reg_reset_pulse(8);
+    after_core_reset();
+    apply_cfg(c);
+    fabric_fast();
+    clear_port_records();
+    first_vtx = vtx_done;
+    first_tri = tri_done;
+
+    // both streams are loaded before START and wait at the culler
+    vtx_wait_start = 1;
+    tri_wait_ready = 1;
+    g.next_slot = 0;
+    g.gen_restart_strip(n, none, 0, 256 - 3, 16, 0);
+    pauses = "";
+    if (pause_every > 0) begin
+      for (int k = pause_every; k < n; k += pause_every) begin
+        g.tq[k].pause = urange(RNG_GEN, 20, 600);
+        pauses = {pauses, $sformatf(" %0d", g.tq[k].pause)};
+      end
+    end
+    frame_start(0);
+    wait (!tri_wait_ready);
+    if (vtx_done - first_vtx != 256) begin
+      fail($sformatf("%s: %0d vertices in when tri_ready rose, expected all 256 during the clear", what, vtx_done - first_vtx));
+    end
+    wait_culler(40000);
+    held = tri_held_at.size();
+
+    // held cycles up to the last triangle before each pause
+    stretches = "";
+    from = 0;
+    if (pause_every > 0) begin
+      for (int k = pause_every; k < n + pause_every; k += pause_every) begin
+        to = tri_cycles[first_tri + ((k < n) ? k : n) - 1] + 1;
+        stretches = {stretches, $sformatf(" %0d", cycles_within(tri_held_at, from, to))};
+        from = to;
+      end
+    end
+    frame_finish();
+
+    reg_expect(RESTARTS_ADDR, 1, {"RESTARTS of ", what});
+    reg_expect(TRIANGLES_ADDR, n, {"TRIANGLES of ", what});
+    $display("%s: %0d triangles in %0d cycles, tri_ready low against a triangle in %0d cycles, vtx_ready low against a vertex in %0d",
+      what, n, tri_cycles[first_tri + n - 1] - tri_cycles[first_tri] + 1, held, vtx_held_at.size());
+    if (pause_every > 0) $display("%s: pauses of%s cycles, tri_ready low by stretch:%s", what, pauses, stretches);
+
+    // blocks of 64 triangles at 16 bits, the last one short
+    if (dblocks.size() != (n + 63) / 64) fail($sformatf("%s: %0d blocks, expected %0d", what, dblocks.size(), (n + 63) / 64));
+    foreach (dblocks[i]) begin
+      if (i + 1 < dblocks.size() && (dblocks[i].ntri != 64 || dblocks[i].width != 16)) begin
+        fail($sformatf("%s: block %0d holds %0d triangles at %0d bits, expected 64 at 16", what, i, dblocks[i].ntri, dblocks[i].width));
+      end
+    end
+  endtask
+
   task automatic test_strip();
     cfg_t c;
     int restart_at [$];
@@ -2413,6 +2500,8 @@ module duxbury_pbc_tb;
     int last;
     real extra;
     real worst;
+    int held;
+    int held_paused;
 
     // a restart every 108 triangles, whose 17 restarts meet every block phase
     n = 108 * 17 + 24;
@@ -2448,6 +2537,13 @@ module duxbury_pbc_tb;
 
     $display("FIGURE strip_restart_extra_cycles %0.4f", worst);
     if (worst > 2.0) fail($sformatf("a restart inside a strip costs up to %0.4f cycles, the bound is 2", worst));
+
+    // slot reuse a window ahead, without and with pauses in the triangle stream
+    reuse_frame("slot reuse", c, 2000, 0, held);
+    reuse_frame("slot reuse with pauses", c, 2000, 250, held_paused);
+    if (held_paused > held) held = held_paused;
+    $display("FIGURE strip_reuse_stall_cycles %0d", held);
+    if (held > 2) fail($sformatf("held slot writes cost the strip %0d cycles at tri_ready, the bound is 2 for its first triangle", held));
   endtask
 
   // write-out envelope: 50 blocks of 64 triangles at 32 bits, 28 tile entries each
@@ -3996,6 +4092,9 @@ module duxbury_pbc_tb;
     tri_done = 0;
     vtx_gap_pct = 0;
     tri_gap_pct = 0;
+    vtx_wait_start = 0;
+    tri_wait_ready = 0;
+    tri_last_at = 0;
     culler_drop = 0;
     w_hang = 0;
     w_hang_recover = 0;
