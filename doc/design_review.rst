@@ -469,3 +469,21 @@ the records *Closure pass 3* to *Closure pass 6*.
        and ``eco_14`` (0 violations after 17 passes, 23 pins over 80 ps, 13
        of them on a clock line that the ECO does not repair; sign-off's
        routing, LVS and DRC passed; record *Closure pass 6*)
+   * - C23
+     - A culler whose vertex stream runs a window ahead of its triangles
+       (each slot written again right after the last triangle that names
+       its old record): the intake held each such write until that
+       triangle had left the coder, and every triangle transferred after
+       the write waited behind it, so a plain strip lost 60 cycles at
+       ``tri_ready`` in its first 131 triangles and 58 more after each
+       pause of the triangle stream.
+     - medium
+     - A triangle waits only for the writes transferred before it to the
+       slots that it names, so a held write delays no other triangle.
+     - ``+test=strip`` (``strip_reuse_stall_cycles``: 2,000 strip
+       triangles, with and without seven pauses of 20 to 600 cycles, at
+       most the two cycles of the first triangle's restart; 408 before
+       the fix, 0 after), the proof ``intake_order`` (``make proofs``:
+       both streams keep their order, no triangle passes a write to a
+       slot that it names, and no write passes a triangle in the intake
+       that reads its slot)

@@ -245,8 +245,11 @@ must keep two rules.
 
 With these rules the block codes each triangle with the records its slots
 held when it was transferred, whatever the backpressure. The block may hold a
-vertex write back until older triangles have read the slot, and may then hold
-later triangles at ``tri_ready`` low until the write has entered the window.
+vertex write back until older triangles have read the slot. A later triangle
+that names the slot, and the triangles behind it, may then be held at
+``tri_ready`` low until the write has entered the window. Triangles ahead of
+the first one that names the slot are not held, so a culler whose vertex
+stream runs far ahead of its triangles keeps the strip rate.
 
 Vertices are accepted in every frame state. Triangles are accepted only in
 RUN. ``tri_ready`` falls in the cycle after FLUSH takes effect and stays low

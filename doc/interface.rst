@@ -97,10 +97,12 @@ A triangle is coded with the record that its slot held when the triangle was
 transferred. A triangle and a vertex transferred in the same cycle count as
 the triangle first. The intake holds a vertex write for slot ``S`` back from the
 window while any triangle transferred before the vertex still has to read
-``S``. A triangle transferred after such a held vertex waits at the intake
-until the held write has entered the window, and so is coded with the new
-record. While a triangle waits so, the strip builder emits with fewer than W
-entries, so the wait always ends.
+``S``. A triangle transferred after such a held vertex that names ``S`` waits
+at the intake until the held write has entered the window, and so is coded
+with the new record. Triangles keep their order, so those behind it wait
+too. A triangle that names no slot with a held write goes on to the strip
+builder while the write is held. While a triangle waits, the strip builder
+emits with fewer than W entries, so the wait always ends.
 
 The window is not cleared by reset. A slot that has not been written since the
 last core reset holds an undefined record, and a triangle that names it breaks

@@ -519,4 +519,11 @@ d7be687      the block assembler's ring-empty flag to the     worst path at the 
              every cycle, so the cycles are unchanged         address in one cycle (-31.0 ps
                                                               after repair, about 680 ps of
                                                               wire repeaters)
+b6c0950      a triangle waits at the intake only for the      a vertex write held for its
+             vertex writes transferred before it to the       slot's last reader stopped
+             slots that it names (a wait mark for each        every later triangle: 408
+             vertex ahead of it)                              cycles of ``tri_ready`` low
+                                                              over 2,000 strip triangles with
+                                                              the vertex stream a window ahead
+                                                              (``+test=strip``)
 ===========  ===============================================  ================================

@@ -1,4 +1,4 @@
-"""Proofs that the surviving mutants of sign-off's draw change no output.
+"""Proofs that the surviving mutants of sign-off's draw change no output, and the intake's order proof.
 
 Each mutant changes one enable or select that the design only reads in cycles
 where the mutant's value equals the design's. A check module beside the unit
@@ -79,6 +79,12 @@ PROOFS = {
         "mutants": {4: ("rtl/pbc_tile_writer.sv", 657, "tile_beat_last <= oq_last[oq_rd];")},
         "check": "dump_beats_check",
         "units": ["rtl/pbc_sram_256x34.sv", "rtl/pbc_tile_writer.sv"],
+    },
+    "intake_order": {
+        "mutants": {},
+        "check": "intake_order_check",
+        "alone": True,
+        "units": ["rtl/pbc_span_limit.sv", "rtl/pbc_area_over.sv", "rtl/pbc_intake.sv"],
     },
     "dump_lock": {
         "mutants": {4: ("rtl/pbc_tile_writer.sv", 657, "tile_beat_last <= oq_last[oq_rd];")},
@@ -182,7 +188,7 @@ def main():
         else:
             verdict = "proved" if ok else "NOT PROVED"
         mutants = ", ".join(str(m) for m in PROOFS[name]["mutants"])
-        print(f"{name} (mutant {mutants}): {verdict}")
+        print(f"{name} (mutant {mutants}): {verdict}" if mutants else f"{name}: {verdict}")
         if not args.without_neighbours and not ok and "open" in PROOFS[name]:
             print(f"  listed miss, counterexample known: {PROOFS[name]['open']}")
         for line in lines:
