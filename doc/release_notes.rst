@@ -13,10 +13,13 @@ nothing open. No release run exists yet. The layout figures below are those
 of run ``eco_14``, the last layout to reach sign-off (``SIGNOFF OPEN``: the
 transition limit is open), whose RTL is that of commit d889852, before the
 vertex ring of 58d113d. The bench figures are the present RTL's, from
-sign-off's function checks at commit d7be687 (the same as at 7960067).
-The release run replaces them all. ``eco_14`` began from the routed database of run ``clean_12`` and is
-not a run from a clean checkout, and the present RTL has no final layout
-yet.
+sign-off's function checks at commit fc5b413 (RTL b6c0950).
+The release run replaces them all. ``eco_14`` began from the routed
+database of run ``clean_12`` and is not a run from a clean checkout. Its
+netlist still pays a restart twice when a block holds more restarts than
+the blocks after it, and stops the strip behind a vertex write held for its
+slot's last reader; the present RTL mends both and has no final layout yet
+(run ``ring_6`` was stopped in its ECO).
 
 Content
 -------
@@ -24,8 +27,9 @@ Content
 =========================  ====================================================
 item                       content
 =========================  ====================================================
-RTL                        frozen at commit 22f25da, with eight changes since
-                           (Duxbury-PBC specification, section RTL freeze)
+RTL                        frozen at commit 22f25da, with the changes since
+                           listed in the Duxbury-PBC specification, section
+                           RTL freeze; present RTL b6c0950
 committed views            abstract LEF, timing models for ``func`` at SS, TT
                            and FF and for ``shift`` at SS and FF, and the
                            constraints of each model's mode and corner
@@ -55,21 +59,24 @@ The figure column holds the present RTL's bench figures and run
 is each figure against the target.
 
 ==============================  ===================  ==========================  ==========
-target                          limit                d7be687 bench, eco_14       status
+target                          limit                b6c0950 bench, eco_14       status
                                                      layout
 ==============================  ===================  ==========================  ==========
 strip rate, cycles a triangle   at most 1.0          1.0000                      met
 restart rate                    at most 3.0          2.9917                      met
 restart inside a strip, extra   at most 2.0          1.9506, worst of three      met
 cycles                                               strips
-bank conflict, extra cycles     at most 2.0          1.1354                      met
+bank conflict, extra cycles     at most 2.0          0.9896                      met
+held slot writes along a        at most 2            0                           met
+strip, cycles of ``tri_ready``
+low
 32-bit write-out envelope       at most 1.0          1.0000                      met
 footprint-bound strip           at most 1.5          1.4234                      met
 bench runs on RTL               all pass             16 of 16                    met
 bench on the netlists           all pass             24 of 24                    met
 equivalence with synthesis      pass                 pass                        met
 comparison with the RTL         pass                 pass                        met
-line and branch coverage        90%                  99.7%, 98.9%                met
+line and branch coverage        90%                  99.7%, 99.0%                met
 mutants caught (all, control)   85%, 70%             96.7%, 85.0%                met
 die area                        at most 35,961 um2   35,960.2 um2                met
 instances                       about 48,000         127,263 placed              missed

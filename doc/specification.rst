@@ -461,11 +461,11 @@ within 8 to 16 (about 250 cells an entry) brings the count near the plan.
 W therefore stays at 12. Placement adds about 14,000 buffers for slew and
 fanout.
 
-The present design (commit d7be687) synthesises to 104,765 cells and 19,759
+The present design (commit b6c0950) synthesises to 105,079 cells and 19,774
 flops. It has no final layout yet. After the global route's repairs of run
-ring_4 it has 128,800 standard cells besides the 2,898 taps and the 14
-memories; the last final layout, of the RTL before the vertex ring, has
-127,263 placed instances (run eco_14).
+ring_6 it has 129,740 standard cells besides the 2,898 taps and the 14
+memories. The last final layout, of the RTL of commit d889852, has 127,263
+placed instances (run eco_14).
 
 RTL freeze
 ----------

@@ -86,13 +86,14 @@ clock tree stage                       setup +2.1 ps, hold -78.2 ps before its
                                        hold step (4,110 hold buffers)
 shift mode hold                        28 buffers
 setup repair before routing            +3.3 ps
-first global route                     total overflow 727 (M7 591); 60 gcells
-                                       over by 91 tracks, all at x 120 to
-                                       130 um
+global route, after 20 extra rounds    layer table total overflow 727 (M7
+                                       591); congestion report 60 gcells over
+                                       by 91 tracks, all horizontal, at x
+                                       123.1 to 128.3 um
 global route stage, after repair       setup -112.6 ps at SS on the global
                                        routes' parasitics (tns -3,738 ps, 102
                                        endpoints), hold +10.2 ps at FF;
-                                       about 129,712 cells
+                                       129,740 standard cells after the stage
 detailed route, first pass             91,623 violations (``ring_4``: 81,945)
 =====================================  ==========================================
 
@@ -117,3 +118,57 @@ ahead of them, their leaf arrives about 16 ps after the reference register,
 and the hold uncertainty is 8 ps. The cells there grew from 69 um2 after
 placement to 96.2 um2 after the tree's hold step. The session ended during
 the detailed route and the build folder did not survive it.
+
+Run ``ring_6`` (commit 3e7666a, RTL b6c0950)
+--------------------------------------------
+
+``make`` of the stages in turn (``global_route`` at 12 threads, then
+``route``, ``eco``, ``finish``, ``views`` and ``signoff`` at 14) from an
+empty build folder, 22:29 to the stop. Every figure up to the detailed
+route equals ``ring_5``'s: 105,079 cells and 19,774 flops at synthesis,
+-15.4 ps legal and -1.7 ps after the placement's repair, 4,110 hold buffers
+in the tree stage, -112.6 ps at SS after the global route stage's repair,
+and 129,740 standard cells besides the 2,898 taps and 14 memories after it.
+The placement's repair took 45 minutes, the global route stage 38.
+
+The detailed route (``runs/route_ring_6.txt``) ended with no violation
+after 44 passes in 2 h 55 min. The first four passes took 90 minutes
+(91,623 to 2,797 violations). From pass 22 one to nine violations were
+left, all at the top of the intake region, the last a short on M2 at x
+12.1 um, y 80.0 um between two of the intake's cells, which pass 44
+cleared. Pass 9's 87 violations lay at that spot (50) and at the block
+assembler and block writer boundary (x 120 to 140 um, y 40 to 60 um, 33).
+
+ECO, stopped
+------------
+
+=====================================  ==========================================
+step                                   result
+=====================================  ==========================================
+routed database, extracted             setup -124.9 ps at SS (tns -7,881 ps),
+                                       worst ``cfg_chunk_base`` to
+                                       ``u_tile_writer.oq_addr``
+threshold swaps for setup              1,028 cells in four rounds, -7.4 ps
+threshold swaps for slew               168 drivers; 58 pins over 76 ps left
+hold at FF on the routed wires         190 delay buffers, +8.0 ps; 4 swaps
+                                       back to the low threshold
+new route's session, at its start      +0.1 ps at SS; 59 pins over the slew
+                                       limit on 26 nets; 248 cells new or
+                                       resized, 238 that changed only their
+                                       threshold keep their wires
+new route of the whole block           130,488 wires removed; stopped in its
+                                       global route's extra rounds to land
+=====================================  ==========================================
+
+The ECO's swaps and hold buffers ran in 13 minutes (03:34 to 03:47). Its
+new route of the whole block, for 248 changed cells, would take about as
+long as the first detailed route, so the whole chain from an empty build
+folder (about 2 h to the detailed route, 3 h of detailed route, the ECO
+with a second route of the block, then the views and sign-off) takes
+longer than the time that was left. No ECO database, final layout, views
+or sign-off of b6c0950 exists. The build folder holds ``5_route.odb`` and
+the ECO's swapped database; ``make eco`` starts again from ``5_route.odb``
+when its inputs are unchanged.
+
+Not checked in this pass: the routed clock tree of b6c0950, the slew and
+hold of the final wires, and every sign-off check of the layout.

@@ -134,4 +134,6 @@ ring_3,"make global_route of d7be687 then acc431c (ring-empty flag registered, w
 ring_3c,"as ring_3 with the fishbone taps of the clock branch, ring_3's global placement, 4 threads",global_route (first round),-249.1,-37496.6,-11.5,2710,,,"legal placement identical to ring_3's (-8.1 ps); same overflow columns; stopped"
 ring_4,"make global_route (12 threads) and make route (14 threads) of 8b2dfc2 (RTL d7be687), build folder with ring_3's synthesis and the kit's Liberty",route,-39.6,-538.8,10.1,70,0,,"104,765 cells at synthesis, 128,800 after the global route's repair; legal placement -1.5 ps; first global route 70 overflows in 58 gcells at x 120-130 um, -82.1 ps; no violating endpoint in make report after the repair; detailed route 81,945 -> 0 in 42 passes, 1 h 38 min, 1,017,391 um of wire; clock at the global route: clk_core insertion 452.4 ps, 53 tree pins over 40 ps"
 ring_4_eco,"make eco (14 threads) on ring_4's routed database",eco (stopped),5.4,0.0,8.0,,,,"extracted routed layout -89.9 ps setup, -17.8 ps hold at SS before the ECO; swaps 912+6+3 cells to +5.4 ps; 155 slew swaps; 1,044 hold buffers, FF hold +8.0 ps; stopped at 06:01 in the new route's repair to land"
-ring_5,"make global_route (12 threads) and make route (14 threads) of b6c0950 from an empty build folder",route (stopped),-112.6,-3738.0,10.2,91,,,"105,079 cells at synthesis, about 129,712 after the global route's repair; legal placement -15.4 ps, -1.7 ps after repair; first global route total overflow 727 (M7 591), 91 overflows in 60 gcells at x 120-130 um after the extra rounds; worst cfg_chunk_base to the tile writer's oq_addr with 77 ps of clock skew; detailed route first pass 91,623 violations; stopped by the session's end, build folder lost (closure_pass_9.rst)"
+ring_5,"make global_route (12 threads) and make route (14 threads) of b6c0950 from an empty build folder",route (stopped),-112.6,-3738.0,10.2,91,,,"105,079 cells at synthesis, 129,740 standard cells after the global route's repair; legal placement -15.4 ps, -1.7 ps after repair; global route after 20 extra rounds: layer table 727 (M7 591), congestion report 91 tracks over in 60 gcells at x 123-128 um; worst cfg_chunk_base to the tile writer's oq_addr with 77 ps of clock skew; detailed route first pass 91,623 violations; stopped by the session's end, build folder lost (closure_pass_9.rst)"
+ring_6,"make of 3e7666a (RTL b6c0950) from an empty build folder: global_route at 12 threads, route and eco at 14",route,-112.6,-3738.3,10.2,91,0,,"every figure as ring_5's up to the detailed route (105,079 cells at synthesis, 129,740 standard cells after the global route); detailed route 91,623 -> 0 in 44 passes, 2 h 55 min, the last 22 passes for one to nine violations at the top of the intake region (x 12 um, y 80 um) (runs/route_ring_6.txt)"
+ring_6_eco,"make eco (14 threads) on ring_6's routed database",eco (stopped),0.1,0.0,8.0,,,,"extracted routed layout -124.9 ps at SS before the ECO (cfg_chunk_base to oq_addr); 1,028 setup and 168 slew swaps to -7.4 ps; 190 hold buffers, FF hold +8.0 ps; +0.1 ps at SS at the start of the new route's session; 248 cells new or resized, 130,488 wires removed for the new route of the whole block; stopped in that route to land"
