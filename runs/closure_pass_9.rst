@@ -156,9 +156,23 @@ new route's session, at its start      +0.1 ps at SS; 59 pins over the slew
                                        limit on 26 nets; 248 cells new or
                                        resized, 238 that changed only their
                                        threshold keep their wires
-new route of the whole block           130,488 wires removed; stopped in its
-                                       global route's extra rounds to land
+new route of the whole block           130,488 wires removed; its global
+                                       route took 12 min (layer table total
+                                       overflow 733)
+slew repair on the new global routes   165 pins over 80 ps before, 7 after;
+                                       setup +12.7 ps before, -127.3 ps
+                                       after, at SS on the global routes'
+                                       parasitics
+new detailed route                     started at 04:04, stopped to land
 =====================================  ==========================================
+
+The setup figure after the slew repair is an estimate on the global
+routes, as was -112.6 ps before the first detailed route, whose extraction
+read -124.9 ps; the swaps after the new route are what mends it, and
+whether they reach zero was not seen. On the new global routes setup read +12.7 ps
+before the slew repair and -127.3 ps after it, so the repair, or the
+routes that it changed, cost about 140 ps on some path; that path was not
+read before the stop.
 
 The ECO's swaps and hold buffers ran in 13 minutes (03:34 to 03:47). Its
 new route of the whole block, for 248 changed cells, would take about as
