@@ -170,9 +170,12 @@ The setup figure after the slew repair is an estimate on the global
 routes, as was -112.6 ps before the first detailed route, whose extraction
 read -124.9 ps; the swaps after the new route are what mends it, and
 whether they reach zero was not seen. On the new global routes setup read +12.7 ps
-before the slew repair and -127.3 ps after it, so the repair, or the
-routes that it changed, cost about 140 ps on some path; that path was not
-read before the stop.
+before the slew repair and -127.3 ps after it. The two figures come from
+different parasitic reads in ``flow/eco_route_repair.tcl`` (the first from
+the SPEF written from the global routes and read back, the second from the
+session's own estimate without a SPEF), so the 140 ps may be the reads'
+difference rather than the repair's effect; the paths were not read before
+the stop.
 
 The ECO's swaps and hold buffers ran in 13 minutes (03:34 to 03:47). Its
 new route of the whole block, for 248 changed cells, would take about as
