@@ -2544,6 +2544,9 @@ module duxbury_pbc_tb;
     if (held_paused > held) held = held_paused;
     $display("FIGURE strip_reuse_stall_cycles %0d", held);
     if (held > 2) fail($sformatf("held slot writes cost the strip %0d cycles at tri_ready, the bound is 2 for its first triangle", held));
+
+    // held writes with the vertex stream ahead (also +test=reuse), run here to keep the bench at twelve runs
+    test_reuse();
   endtask
 
   // write-out envelope: 50 blocks of 64 triangles at 32 bits, 28 tile entries each
@@ -2775,6 +2778,111 @@ module duxbury_pbc_tb;
     y = extra / real'(conflicts);
     $display("FIGURE strip_conflict_extra_cycles %0.4f", y);
     if (y > 2.0) fail($sformatf("a window bank conflict inside a strip costs %0.4f cycles, the bound is 2", y));
+  endtask
+
+  // longest run of consecutive cycles in a sorted record, with its first cycle
+  function automatic int longest_run(ref longint unsigned at [$], output longint unsigned from);
+    int run;
+    int best;
+    run = 0;
+    best = 0;
+    from = 0;
+    foreach (at[i]) begin
+      run = (i > 0 && at[i] == at[i - 1] + 1) ? run + 1 : 1;
+      if (run > best) begin
+        best = run;
+        from = at[i] - longint'(run - 1);
+      end
+    end
+    return best;
+  endfunction
+
+  // held slot writes with the vertex stream ahead of the triangles
+  task automatic test_reuse();
+    localparam int DRAIN = 4096;
+    localparam int BOUND = 64;
+    int counts [5] = '{1, 3, 3, 11, 11};
+    cfg_t c;
+    bit [7:0] s [$];
+    bit [7:0] v [$];
+    bit [7:0] held;
+    bit [127:0] rec;
+    int count;
+    int named;
+    int lead;
+    int wait_len;
+    int worst;
+    int reached;
+    longint unsigned from;
+    string what;
+    c = default_cfg();
+    c.drain_idle = DRAIN;
+    apply_cfg(c);
+    fabric_fast();
+    worst = 0;
+    reached = 0;
+
+    // vertex intake full
+    // A short strip waits in the builder, a slot that one of its triangles names is rewritten, and lead new
+    // vertices follow. The next triangle names the last of them, so the culler offers it only once that vertex
+    // is in. The held write and the vertices behind it fill the intake with no triangle offered, and the vertex
+    // gets in only when the builder releases the write. The bound leaves room for W triangles coded at the
+    // restart rate, far below the idle drain.
+    foreach (counts[k]) begin
+      count = counts[k];
+      named = (k % 2) ? 0 : count - 1;
+      lead = 3 + k % 2;
+      frame_start();
+      clear_port_records();
+      s.delete();
+      v.delete();
+      for (int i = 0; i < count + 2; i++) s.push_back(g.new_vertex(20 * i, 10 * (i % 2), 100 + i));
+      for (int i = 0; i < count; i++) g.gen_triangle(s[i], s[i + 1], s[i + 2], make_box(i % 4, 1, i % 4, 1));
+      held = s[named + k % 3];
+      rec = g.make_rec(7000 + k, 8000 + k, 9000 + k);
+      g.gen_vertex(held, rec);
+      for (int i = 0; i < lead; i++) v.push_back(g.new_vertex(500 + 20 * i, 30, 200 + i));
+      g.gen_triangle(held, v[lead - 2], v[lead - 1], make_box(2, 2, 2, 2));
+      wait_culler(3 * DRAIN);
+
+      wait_len = longest_run(vtx_held_at, from);
+      what = $sformatf("reuse ahead %0d (%0d triangles waiting, slot %0d of triangle %0d rewritten, %0d vertices behind it)",
+        k, count, held, named, lead);
+      $display("%s: longest vertex wait %0d cycles from cycle %0d", what, wait_len, from);
+      if (wait_len > 0) reached++;
+      if (wait_len > worst) worst = wait_len;
+      if (wait_len > BOUND) begin
+        fail($sformatf("%s: vtx_ready low against a vertex for %0d cycles from cycle %0d, the bound is %0d", what, wait_len,
+          from, BOUND));
+      end
+      frame_finish();
+      reg_expect(TRIANGLES_ADDR, count + 1, {what, ": TRIANGLES"});
+      if (frame_ref.size() != count + 1 || frame_ref[count].r0 != rec) fail({what, ": last triangle not transferred with the new record"});
+    end
+    $display("reuse ahead: %0d of %0d frames filled the vertex intake, longest vertex wait %0d cycles", reached, $size(counts), worst);
+    if (reached == 0) fail("reuse ahead: no frame held a vertex at vtx_ready low");
+
+    // held write alone
+    // X and Y wait in the builder and Y's first slot is rewritten. Z names no held slot and continues X's strip,
+    // and the culler offers it only after the rewrite, 100 cycles after Y. The intake is not full and no triangle
+    // waits, so nothing is emitted before FLUSH: X restarts, Z follows it as a strip step and Y restarts.
+    frame_start();
+    s.delete();
+    for (int i = 0; i < 7; i++) s.push_back(g.new_vertex(40 * i, 20 * (i % 2), 300 + i));
+    g.gen_triangle(s[0], s[1], s[2], make_box(1, 1, 1, 1));
+    g.gen_triangle(s[4], s[5], s[6], make_box(3, 1, 3, 1));
+    g.gen_vertex(s[4], g.make_rec(6000, 6100, 6200));
+    g.gen_triangle(s[1], s[2], s[3], make_box(2, 1, 2, 1));
+    g.tq[g.tq.size() - 1].dep = g.gen_vtx_n;
+    g.tq[g.tq.size() - 1].pause = 100;
+    wait_culler(3 * DRAIN);
+    frame_finish();
+    reg_expect(RESTARTS_ADDR, 2, "held write alone: RESTARTS");
+    if (dtris.size() != 3 || dtris[0].ref_index != 0 || dtris[1].ref_index != 2 || dtris[2].ref_index != 1) begin
+      fail($sformatf("held write alone: block holds %0d triangles in the order %0d %0d %0d, expected X Z Y (0 2 1)", dtris.size(),
+        (dtris.size() > 0) ? dtris[0].ref_index : -1, (dtris.size() > 1) ? dtris[1].ref_index : -1,
+        (dtris.size() > 2) ? dtris[2].ref_index : -1));
+    end
   endtask
 
   // image comparison against the model's cases
@@ -3955,8 +4063,8 @@ module duxbury_pbc_tb;
   endtask
 
   // one process per test
-  string test_names [11] = '{"workload", "image", "random", "errors", "footprint", "commands", "resets", "review", "regs",
-    "strip", "conflict"};
+  string test_names [12] = '{"workload", "image", "random", "errors", "footprint", "commands", "resets", "review", "regs",
+    "strip", "conflict", "reuse"};
   bit test_go = 0;
   bit test_over = 0;
   bit known;
@@ -4046,6 +4154,14 @@ module duxbury_pbc_tb;
     wait (test_go);
     if (test_name == "conflict") begin
       test_conflict();
+      test_over = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reuse") begin
+      test_reuse();
       test_over = 1;
     end
   end
