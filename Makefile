@@ -23,7 +23,8 @@ SHIFT_HOLD_TCL := flow/shift_hold.tcl
 SETUP_REPAIR_TCL := flow/setup_repair.tcl
 GLOBAL_ROUTE_TCL := flow/route.tcl flow/route_repair.tcl flow/route_hold.tcl flow/clock_tree.tcl flow/drive.tcl
 ROUTE_TCL := flow/detail_route.tcl
-ECO_TCL := flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_repair.tcl flow/eco_route_dr.tcl flow/drive.tcl
+ECO_TCL := flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_repair.tcl flow/eco_route_dr.tcl flow/drive.tcl \
+  flow/eco_fix_hold.tcl flow/eco_fix_hold_dr.tcl flow/hold_buffers.tcl flow/eco_guides.tcl
 FINISH_TCL := flow/finish.tcl
 VIEWS_TCL := flow/views.tcl flow/views_check.tcl
 
@@ -34,7 +35,7 @@ B := $(BUILD_DIR)
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -no_init -python -exit
 
-.PHONY: eco-guides-test synth synth-repeat proofs floorplan global_place place cts global_route route eco finish views picture layout-picture clock-picture congestion-picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
+.PHONY: eco-guides-test hold-fix-test synth synth-repeat proofs floorplan global_place place cts global_route route eco finish views picture layout-picture clock-picture congestion-picture report ci ci-flow-model ci-model ci-function ci-flow ci-early ci-checks signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -119,8 +120,11 @@ $(B)/5_route.odb: $(B)/stamps/route.sig
 
 # the last setup and slew misses of the routed database: threshold swaps that keep every wire, hold checked
 # at the fast corner, then sizing and buffers on the nets that still fail and delay buffers for hold, the
-# block routed again with the global-route stage's slew repair on its new global routes, extracted, and
-# threshold swaps with their hold check on the new wires
+# block routed again with the global-route stage's slew repair on its new global routes, extracted,
+# threshold swaps with their hold check on the new wires, and delay buffers routed by themselves for the
+# hold misses that are left. A detailed-route attempt that stops on a pin without an access point exits 3
+# and names the pin, and the next attempt reroutes its net too; a round that still fails to route is dropped
+# and its miss left to sign-off.
 $(B)/5_2_eco.odb: $(B)/stamps/eco.sig
 	$(OPENROAD) flow/eco_extract.tcl > $(B)/logs/5_2_eco_extract.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(B)/logs/5_2_eco.log 2>&1 || { tail -30 $(B)/logs/5_2_eco.log; exit 1; }
@@ -133,7 +137,24 @@ $(B)/5_2_eco.odb: $(B)/stamps/eco.sig
 	ECO_PASS=route $(OPENROAD) flow/eco_extract.tcl > $(B)/logs/5_2_eco_route_extract.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_extract.log; exit 1; }
 	ECO_PASS=route $(OPENROAD) flow/eco.tcl > $(B)/logs/5_2_eco_route_swap.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_swap.log; exit 1; }
 	ECO_PASS=route $(OPENROAD) flow/eco_hold.tcl > $(B)/logs/5_2_eco_route_hold.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_route_hold.log; exit 1; }
-	tail -1 $(B)/logs/5_2_eco_route_hold.log
+	@round=1; \
+	while :; do \
+	  FIX_ROUND=$$round $(OPENROAD) flow/eco_fix_hold.tcl > $(B)/logs/5_2_eco_fix_hold_$$round.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_fix_hold_$$round.log; exit 1; }; \
+	  [ -f $(B)/5_2_eco_fix_pre.odb ] || break; \
+	  attempt=1; \
+	  until $(OPENROAD) flow/eco_fix_hold_dr.tcl > $(B)/logs/5_2_eco_fix_dr_$${round}_$$attempt.log 2>&1; do \
+	    status=$$?; \
+	    if [ $$status -ne 3 ] || [ $$attempt -ge 4 ]; then \
+	      tail -5 $(B)/logs/5_2_eco_fix_dr_$${round}_$$attempt.log; \
+	      FIX_ROUND=$$round FIX_STOP=1 $(OPENROAD) flow/eco_fix_hold.tcl > $(B)/logs/5_2_eco_fix_stop.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_fix_stop.log; exit 1; }; \
+	      tail -1 $(B)/logs/5_2_eco_fix_stop.log; exit 0; \
+	    fi; \
+	    attempt=$$((attempt + 1)); \
+	  done; \
+	  ECO_PASS=fix $(OPENROAD) flow/eco_extract.tcl > $(B)/logs/5_2_eco_fix_extract_$$round.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_fix_extract_$$round.log; exit 1; }; \
+	  round=$$((round + 1)); \
+	done; \
+	tail -1 $(B)/logs/5_2_eco_fix_hold_$$round.log
 
 $(B)/6_final.odb: $(B)/stamps/finish.sig
 	$(OPENROAD) flow/finish.tcl > $(B)/logs/6_finish.log 2>&1 || { tail -30 $(B)/logs/6_finish.log; exit 1; }
@@ -194,13 +215,18 @@ ci-checks:
 	$(PYTHON) scripts/reset_xsim.py
 	$(PYTHON) scripts/scan_shift_sim.py tests/scan_shift/scan_shift_sample.v
 	tests/unit/run_block_writer.sh $(B)/../unit_block_writer
+	tests/eco_guides/run.sh $(B)/../eco_guides
+	tests/hold_fix/run.sh $(B)/../hold_fix
 
-# the guide check of the incremental routed ECO (flow/eco_incremental, in the flow up to commit 82d593a,
-# not run by the flow or CI since) on a small routed block: a new net without guides gets guides over its
-# pins' gcells and is routed, as does a net with a pin outside its old guides, and a net over 20 um that
-# needs such guides stops the check
+# the routed ECOs' guide check (flow/eco_guides.tcl) on a small routed block: a new net without guides gets
+# guides over its pins' gcells and is routed, as does a net with a pin outside its old guides, and a net over
+# 20 um that needs such guides stops the check
 eco-guides-test:
 	tests/eco_guides/run.sh $(B)/../eco_guides
+
+# the ECO's delay buffers for the hold misses on routed wires (flow/hold_buffers.tcl) on a small routed block
+hold-fix-test:
+	tests/hold_fix/run.sh $(B)/../hold_fix
 
 # through global placement, with the checks that stop a landing
 ci-flow: $(B)/3_1_global_place.odb

@@ -107,30 +107,29 @@ set out [open $swaps_file w]
 foreach name $eco_swaps { puts $out $name }
 close $out
 
-# The nets of the paths with less than 30 ps of setup slack at SS, for the fast-corner session: its hold
+# The nets of the paths with less than 30 ps of setup slack at SS, for the fast-corner sessions: their hold
 # repair sees the fast corner alone, and in run clean_12 it put a delay buffer on m_axi_awready's net,
 # which took the write master's lead counter from +23.6 to -29.1 ps at SS. Those nets are dont-touch for
-# its repair, which then delays the short paths nearer their endpoints.
-if {$pass ne "route"} {
-  set tight [dict create]
-  foreach path [find_timing_paths -path_delay max -slack_max 30 -group_path_count 5000 -endpoint_path_count 4] {
-    if {$path eq "NULL"} continue
-    foreach point [get_property $path points] {
-      if {$point eq "NULL"} continue
-      set pin [get_property $point pin]
-      if {$pin eq "NULL"} continue
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq "" || $net eq "NULL"} continue
-      # a port's net is known to the timer by the port's name
-      set db_net [sta::sta_to_db_net $net]
-      dict set tight [expr {$db_net ne "NULL" ? [$db_net getName] : [string map {\\ {}} [get_full_name $net]]}] 1
-    }
+# their repair, which then delays the short paths nearer their endpoints.
+set tight_file [expr {$pass eq "route" ? "$build/5_2_eco_route_setup_tight.txt" : "$build/5_2_eco_setup_tight.txt"}]
+set tight [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 30 -group_path_count 5000 -endpoint_path_count 4] {
+  if {$path eq "NULL"} continue
+  foreach point [get_property $path points] {
+    if {$point eq "NULL"} continue
+    set pin [get_property $point pin]
+    if {$pin eq "NULL"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    # a port's net is known to the timer by the port's name
+    set db_net [sta::sta_to_db_net $net]
+    dict set tight [expr {$db_net ne "NULL" ? [$db_net getName] : [string map {\\ {}} [get_full_name $net]]}] 1
   }
-  set out [open $build/5_2_eco_setup_tight.txt w]
-  foreach name [dict keys $tight] { puts $out $name }
-  close $out
-  puts "eco: [dict size $tight] nets on paths with less than 30 ps of setup slack at SS"
 }
+set out [open $tight_file w]
+foreach name [dict keys $tight] { puts $out $name }
+close $out
+puts "eco: [dict size $tight] nets on paths with less than 30 ps of setup slack at SS"
 
 save_stage $stage
 report_stage $stage

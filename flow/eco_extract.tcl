@@ -1,7 +1,8 @@
 source [file dirname [info script]]/setup.tcl
 
-# the session serves twice: ahead of the threshold swaps on the routed database, and with ECO_PASS=route
-# on the database of the routed ECO, where it also reports setup and slew at SS on the new parasitics
+# the session serves three times: ahead of the threshold swaps on the routed database, with ECO_PASS=route
+# on the database of the routed ECO, and with ECO_PASS=fix on that of the delay buffers for its last hold
+# misses; the last two also report setup and slew at SS on the new parasitics
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "swap"}]
 if {$pass eq "route"} {
   if {![file exists $build/5_2_eco_route.odb]} {
@@ -10,6 +11,9 @@ if {$pass eq "route"} {
   }
   load_stage $build/5_2_eco_route.odb func 1 SS
   set spef $build/5_2_eco_after.spef
+} elseif {$pass eq "fix"} {
+  load_stage $build/5_2_eco_fix_routed.odb func 1 SS
+  set spef $build/5_2_eco_fix.spef
 } else {
   load_stage $build/5_route.odb func 1 SS
   set spef $build/5_2_eco_before.spef
@@ -21,13 +25,13 @@ if {$pass eq "route"} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
-if {$pass ne "route"} exit
+if {$pass eq "swap"} exit
 
 # slew with the test inputs free, as sign-off judges the scan and test enable trees
 read_spef $spef
-report_stage 5_2_eco_route_slow
+report_stage [expr {$pass eq "route" ? "5_2_eco_route_slow" : "5_2_eco_fix_slow"}]
 free_test_inputs
 with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
 hold_test_inputs
 puts $text
-puts "eco extract: [regexp -all {VIOLATED} $text] pins over their slew limit at SS after the routed ECO"
+puts "eco extract: [regexp -all {VIOLATED} $text] pins over their slew limit at SS after the [expr {$pass eq "route" ? "routed ECO" : "delay buffers"}]"

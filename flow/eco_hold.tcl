@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 # The session serves twice: after the threshold swaps of the routed database, where it reverts swaps that
 # cost hold and adds delay buffers for the hold misses of the routed wires, and with ECO_PASS=route after
 # the routed ECO's new route and its threshold swaps, where it reverts those swaps that cost hold and
-# reports the hold slack that is left (no cell is added there, since every wire stays as routed).
+# reports the hold slack that is left for the delay buffers of flow/eco_fix_hold.tcl.
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "swap"}]
 if {$pass eq "route"} {
   load_stage $build/5_2_eco_route_slow.odb func 1 FF
@@ -55,14 +55,10 @@ puts "eco hold: $reverted cells back to the low threshold"
 if {$pass eq "route"} {
   set worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
   hold_test_inputs
-  save_stage 5_2_eco
+  save_stage 5_2_eco_route_held
   report_stage 5_2_eco_route_fast
-  # no cell is added on the final wires: a miss here is left to sign-off's hold check, and said so
-  if {$worst < 0} {
-    puts "eco hold: HOLD UNMET at FF after the routed ECO, worst $worst ps (see reports/5_2_eco_route_fast.rpt)"
-  } else {
-    puts "eco hold: worst hold slack at FF $worst ps after the routed ECO"
-  }
+  # misses here get delay buffers on the routed wires (flow/eco_fix_hold.tcl)
+  puts "eco hold: worst hold slack at FF $worst ps after the routed ECO"
   exit
 }
 

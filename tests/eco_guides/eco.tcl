@@ -1,6 +1,5 @@
 # One routed ECO on the small block: a new buffer takes loads of n0 onto a new net nn, the incremental
-# global route reroutes both, and the guide check of flow/eco_route.tcl (the lines from "set gcells" to its
-# error, read from that file) runs before the detailed route.
+# global route reroutes both, and the flow's guide check (flow/eco_guides.tcl) runs before the detailed route.
 #   ORDER=after:  the incremental route opens after the buffer is made and the pins are connected again,
 #                 as flow/eco_route.tcl does
 #   ORDER=before: it opens before the buffer is made
@@ -39,13 +38,8 @@ foreach net [list $n0 $nn] {
 }
 global_route -end_incremental -allow_congestion
 foreach net [list $n0 $nn] { puts "guides after the incremental route: [$net getName] [llength [$net getGuides]]" }
-set f [open $::env(ECO_ROUTE)]
-set text [read $f]
-close $f
-set start [string first "set gcells \[\$block getGCellGrid\]" $text]
-set end [string first "\n" $text [string first "nets to reroute without usable guides" $text]]
-if {$start < 0 || $end < 0} { error "eco guides test: the guide check is not found in $::env(ECO_ROUTE)" }
-eval [string range $text $start $end]
+source $::env(ECO_GUIDES)
+guide_rerouted_nets $reroute
 detailed_route -verbose 0
 foreach net [list $n0 $nn] {
   if {[$net getWire] eq "NULL"} { error "eco guides test: [$net getName] has no wire" }

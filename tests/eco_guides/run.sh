@@ -1,6 +1,6 @@
 #!/bin/bash
-# The routed ECO's guide check on a small routed block (generated here from the kit's cells), with the
-# incremental global route opened after the new buffer is made, as flow/eco_route.tcl does:
+# The routed ECOs' guide check (flow/eco_guides.tcl) on a small routed block (generated here from the kit's cells), with the
+# incremental global route opened after the new buffer is made, as the routed ECOs do:
 #  1. the buffer beside its loads: its new net nn has no guides and gets guides over its pins' gcells, n0
 #     keeps the guides that cover its pins, and both are routed
 #  2. the buffer away from the old route: a pin of n0 lies outside its guides, n0 gets guides over its
@@ -13,7 +13,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export OUT=${1:-$here/../../build/eco_guides}
-export ECO_ROUTE=$here/../../flow/eco_incremental/eco_route.tcl
+export ECO_GUIDES=$here/../../flow/eco_guides.tcl
 mkdir -p "$OUT"
 gunzip -c "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz" > "$OUT/invbuf.lib" || exit 1
 openroad -no_init -exit "$here/block.tcl" > "$OUT/block.log" 2>&1 || { echo "FAIL: the small block did not route"; tail -5 "$OUT/block.log"; exit 1; }

@@ -1,0 +1,20 @@
+module t (clk, a, y, z, w);
+input clk, a;
+output y, z, w;
+wire c1, c2, c3, c4, c5, c6, q0, q1, q2, q3, q4, q5;
+DFFHQNx1_ASAP7_75t_L f0 (.CLK(clk), .D(a), .QN(q0));
+BUFx2_ASAP7_75t_L cb1 (.A(clk), .Y(c1));
+BUFx2_ASAP7_75t_L cb2 (.A(c1), .Y(c2));
+BUFx2_ASAP7_75t_L cb3 (.A(c2), .Y(c3));
+BUFx2_ASAP7_75t_L cb4 (.A(c3), .Y(c4));
+BUFx2_ASAP7_75t_L cb5 (.A(c4), .Y(c5));
+BUFx2_ASAP7_75t_L cb6 (.A(c5), .Y(c6));
+DFFHQNx1_ASAP7_75t_L \f1[0]  (.CLK(c6), .D(q0), .QN(q1));
+BUFx2_ASAP7_75t_L ob (.A(q1), .Y(y));
+DFFHQNx1_ASAP7_75t_L f3 (.CLK(clk), .D(a), .QN(q3));
+DFFHQNx1_ASAP7_75t_L f2 (.CLK(c2), .D(q3), .QN(q2));
+BUFx2_ASAP7_75t_L oz (.A(q2), .Y(z));
+DFFHQNx1_ASAP7_75t_L f5 (.CLK(clk), .D(a), .QN(q5));
+DFFHQNx1_ASAP7_75t_L f4 (.CLK(c1), .D(q5), .QN(q4));
+BUFx2_ASAP7_75t_L ow (.A(q4), .Y(w));
+endmodule
