@@ -287,8 +287,10 @@ the records *Closure pass 3* to *Closure pass 6*.
        changed cells. Since ``clean_12`` (finding C22) it then routes the
        whole block again, repairs slew on the new global routes as the
        global-route stage does, and ends with threshold swaps and their hold
-       check on the new wires. The earlier ECO, which rerouted only the
-       changed nets, is kept outside the flow in ``flow/eco_incremental``.
+       check on the new wires, then delay buffers routed by themselves for
+       the hold misses left there (finding C25). The earlier ECO, which
+       rerouted only the changed nets, is kept outside the flow in
+       ``flow/eco_incremental``.
      - run ``eco_route_2`` on ``clean_6``'s routed database (0 routing
        violations); trials ``eco_hold_1`` to ``eco_hold_4`` on ``route_2``'s
        (record *Routed ECO*); runs ``eco_13`` and ``eco_14`` on
@@ -356,9 +358,9 @@ the records *Closure pass 3* to *Closure pass 6*.
        before the repairs lost the full block's wires in ``clean_10`` and
        is not used. On the full block (``clean_12``) its detailed route did
        not converge, and the flow no longer uses it (finding C22).
-     - ``make eco-guides-test`` (in ``make ci`` up to commit ``82d593a``,
-       not since: new net routed, net with a pin outside routed, stop on a
-       net over 20 um); the two stopped routed ECOs of ``clean_10`` (record
+     - ``make eco-guides-test`` (in ``make ci``: new net routed, net with
+       a pin outside routed, stop on a net over 20 um; the check is now
+       ``flow/eco_guides.tcl``, which the ECO's hold step uses); the two stopped routed ECOs of ``clean_10`` (record
        *Closure pass 4*); ``clean_12``'s (record *Closure pass 5*)
    * - C14
      - ``M6.W.3`` and ``M7.W.3`` in ``clean_9``: pieces under 0.641 um of the
@@ -487,3 +489,37 @@ the records *Closure pass 3* to *Closure pass 6*.
        both streams keep their order, no triangle passes a write to a
        slot that it names, and no write passes a triangle in the intake
        that reads its slot)
+   * - C24
+     - The bench never reached the intake's release of a held slot write
+       when the write and the vertices behind it fill the vertex intake with
+       no triangle offered, nor checked that a held write with the intake
+       not full releases nothing early. An index one past the vertex queue
+       in that release term (``pbc_intake.sv``, line 313) passed every bench
+       run.
+     - medium
+     - The strip run ends with five frames in which a held write and three
+       or four new vertices fill the intake while the culler holds back the
+       triangle that needs them, with ``DRAIN_IDLE`` at 4,096, and a sixth
+       frame with a held write alone. The design is unchanged.
+     - ``+test=strip`` (also ``+test=reuse`` alone): every vertex accepted
+       within 64 cycles, each frame decoded, and in the sixth frame two
+       restarts in the order X, Z, Y of the specification's strip order;
+       the faulty line fails it at seeds 1 to 8 of the simulator's unknown
+       values (early release and a wrong order at seeds 1, 2, 3 and 5, a
+       vertex held over 4,100 cycles at the others)
+   * - C25
+     - The routed ECO routes the whole block again after its hold repair,
+       and its last pass only reported the hold misses of the new wires. A
+       clean ``make signoff`` of commit 14cf9d6 ended at -3.1 ps of hold at
+       FF in both modes (3 endpoints, ``u_block_assembler.in_box[0]`` to
+       ``box_q[2496]``).
+     - high
+     - The last step of the ECO mends hold misses on the final wires with
+       delay buffers on the failing paths, placed without moving any other
+       cell and routed by themselves, in up to three rounds of repair,
+       route, extraction and check.
+     - ``make hold-fix-test`` in CI (a small routed block: the miss is
+       found, only the failing paths get buffers, every other wire is kept,
+       hold is met on the extracted wires, also with the data net
+       dont-touch); no full-size run yet, so the two hold items stay in
+       ``signoff/pending``

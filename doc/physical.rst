@@ -626,15 +626,39 @@ nets round congested gcells, and without that repair 156 pins came out over
 route that went 30 um south and back). The wires change everywhere, so the new route is
 extracted and timed again, and a last pass of threshold swaps for setup and
 slew at SS, with their hold check at FF, mends what it left without changing
-a wire; a hold miss left there is reported and goes to sign-off's hold check.
-The earlier routed ECO rerouted only the changed nets, with guides over their
-pins' gcells where the incremental global route gave none; its detailed route
-did not converge on run ``clean_12`` (74 violations, M2 shorts and line-end
-spacing inside those boxes). Its detailed route cleared the guides of every
-other net, so the router could not move their wires out of the way, which is
-the likely cause; that was not tried further. It stays in ``flow/eco_incremental`` with its guide test
-(``make eco-guides-test``), outside the flow and CI; it ran in the flow up to
-commit ``82d593a`` (record *Closure pass 5*).
+a wire.
+
+The new route also moves the wires of the paths that the delay buffers had
+mended, so hold at FF can fall below zero again on the final wires. A clean
+``make signoff`` of commit 14cf9d6 ended at -3.1 ps on three endpoints in the
+block assembler (``in_box[0]`` to ``box_q[2496]``). The last step of the ECO
+(``flow/eco_fix_hold.tcl``) therefore mends such misses on the final wires,
+in up to three rounds. Only the nets of the failing paths, less those of the
+setup-critical list, are open to ``repair_timing -hold`` (margin 4 ps). An
+endpoint that the repair leaves gets a delay buffer at its pin. The new cells
+are legalized with every other cell locked, and their nets lose their wires.
+A net whose old guides do not cover its pins gets guides over its pins'
+gcells (``flow/eco_guides.tcl``). The detailed route then runs with the
+guides of every other net cleared, so that the router reads their wires as
+routed and keeps them. With the guides kept, it routed the whole block again
+on the small block of ``tests/hold_fix``. The round is extracted and checked
+again, since on that block a repair to +4.1 ps came out at -1.6 ps once its
+buffers were routed. A detailed-route attempt that stops on a pin without an
+access point (DRT-1231) names the pin, and the next attempt reroutes that
+pin's net too. A round whose route leaves a violation, or stops a fourth time,
+is dropped, and the miss is left to sign-off. The step has run on the small
+block only, not yet at full size.
+
+The earlier routed ECO rerouted only the changed nets (311 on run
+``clean_12``) in the same way, and its detailed route did not converge (74
+violations, M2 shorts and line-end spacing inside the guide boxes). Clearing
+the guides of every other net leaves the router no way to move their wires,
+which is the likely cause. The hold step reroutes a few short nets beside
+their endpoints, where that matters less. The earlier ECO stays in
+``flow/eco_incremental``, outside the flow, and ran in the flow up to commit
+``82d593a`` (record *Closure pass 5*). Its guide check is the flow's
+``flow/eco_guides.tcl``, tested on a small routed block by ``make
+eco-guides-test`` in CI.
 
 Scan
 ----

@@ -13,13 +13,17 @@ nothing open. No release run exists yet. The layout figures below are those
 of run ``eco_14``, the last layout to reach sign-off (``SIGNOFF OPEN``: the
 transition limit is open), whose RTL is that of commit d889852, before the
 vertex ring of 58d113d. The bench figures are the present RTL's, from
-sign-off's function checks at commit fc5b413 (RTL b6c0950).
+sign-off's function checks at commit fc5b413 (RTL b6c0950), the same on
+the bench of commit c1ee727.
 The release run replaces them all. ``eco_14`` began from the routed
 database of run ``clean_12`` and is not a run from a clean checkout. Its
 netlist still pays a restart twice when a block holds more restarts than
 the blocks after it, and stops the strip behind a vertex write held for its
-slot's last reader; the present RTL mends both and has no final layout yet
-(run ``ring_6`` was stopped in its ECO).
+slot's last reader; the present RTL mends both and has no final layout on
+record (run ``ring_6`` was stopped in its ECO). A clean ``make signoff`` of
+commit 14cf9d6, with the present RTL, failed on hold at FF by 3.1 ps on
+three endpoints in both modes, which the routed ECO now mends on its final
+wires; that step has not run at full size.
 
 Content
 -------
@@ -167,9 +171,12 @@ repeater count of the express line     The count steps with the position of the
                                        about 30 ps later.
 ECO on the routed database             The routed ECO routes the whole block
                                        again after its repairs (about 50 minutes
-                                       at 14 threads), and its hold check after
-                                       that route reverts threshold swaps but
-                                       adds no cell. Hold at FF is met by 1.1 ps.
+                                       at 14 threads). In ``eco_14`` its hold
+                                       check after that route reverted threshold
+                                       swaps but added no cell, and hold at FF
+                                       is met by 1.1 ps. The ECO now ends with
+                                       delay buffers for the hold misses of the
+                                       final wires, not yet run at full size.
 bench start state                      In the ``random`` run the bench's cycle
                                        counts depend on the start state, since its
                                        status polling draws from the stream that

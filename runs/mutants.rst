@@ -169,6 +169,17 @@ extra loads are always followed by the third reference before any step. A
 START or abort may cut a triangle after its first reference, but it also
 clears the builder's edge, so the next triangle that the coder takes is full.
 
+Faults outside the draw
+-----------------------
+
+A one-line fault that sign-off's draw does not make can still pass the
+bench. One such fault read one bit past the intake's vertex skid in the
+builder's release term (``pbc_intake.sv`` line 313, ``vq_valid[D-0]`` for
+``vq_valid[D-1]``). It changes the ports, so it needed a test, not a proof.
+The strip run's reuse frames (``+test=reuse`` alone) catch it at every seed
+tried, 1 to 8, and sign-off's bench on a tree with that line changed failed
+the strip run (record *Closure pass 10*).
+
 Proofs
 ------
 

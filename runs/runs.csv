@@ -137,3 +137,4 @@ ring_4_eco,"make eco (14 threads) on ring_4's routed database",eco (stopped),5.4
 ring_5,"make global_route (12 threads) and make route (14 threads) of b6c0950 from an empty build folder",route (stopped),-112.6,-3738.0,10.2,91,,,"105,079 cells at synthesis, 129,740 standard cells after the global route's repair; legal placement -15.4 ps, -1.7 ps after repair; global route after 20 extra rounds: layer table 727 (M7 591), congestion report 91 tracks over in 60 gcells at x 123-128 um; worst cfg_chunk_base to the tile writer's oq_addr with 77 ps of clock skew; detailed route first pass 91,623 violations; stopped by the session's end, build folder lost (closure_pass_9.rst)"
 ring_6,"make of 3e7666a (RTL b6c0950) from an empty build folder: global_route at 12 threads, route and eco at 14",route,-112.6,-3738.3,10.2,91,0,,"every figure as ring_5's up to the detailed route (105,079 cells at synthesis, 129,740 standard cells after the global route); detailed route 91,623 -> 0 in 44 passes, 2 h 55 min, the last 22 passes for one to nine violations at the top of the intake region (x 12 um, y 80 um) (runs/route_ring_6.txt)"
 ring_6_eco,"make eco (14 threads) on ring_6's routed database",eco (stopped),0.1,0.0,8.0,,,,"extracted routed layout -124.9 ps at SS before the ECO (cfg_chunk_base to oq_addr); 1,028 setup and 168 slew swaps to -7.4 ps; 190 hold buffers, FF hold +8.0 ps; +0.1 ps at SS at the start of the new route's session; 248 cells new or resized, 130,488 wires removed for the new route of the whole block; stopped in that route to land"
+signoff_14cf9d6,"make signoff of commit 14cf9d6 (RTL b6c0950) from a clean checkout, on two machines with the same result",signoff,,,-3.1,,,,"only the two failing items are on record here: hold/func/FF and hold/shift/FF -3.1 ps at FF, u_block_assembler.in_box[0] to box_q[2496], 3 endpoints under 0 ps, 5.8 ps in all; the routed ECO's last pass had reported the misses of its new wires and added no cell (closure_pass_10.rst)"
