@@ -629,36 +629,35 @@ slew at SS, with their hold check at FF, mends what it left without changing
 a wire.
 
 The new route also moves the wires of the paths that the delay buffers had
-mended, so hold at FF can fall below zero again on the final wires. A clean
-``make signoff`` of commit 14cf9d6 ended at -3.1 ps on three endpoints in the
-block assembler (``in_box[0]`` to ``box_q[2496]``). The last step of the ECO
-(``flow/eco_fix_hold.tcl``) therefore mends such misses on the final wires,
-in up to three rounds. Only the nets of the failing paths, less those of the
-setup-critical list, are open to ``repair_timing -hold`` (margin 4 ps). An
-endpoint that the repair leaves gets a delay buffer at its pin. The new cells
-are legalized with every other cell locked, and their nets lose their wires.
-A net whose old guides do not cover its pins gets guides over its pins'
-gcells (``flow/eco_guides.tcl``). The detailed route then runs with the
-guides of every other net cleared, so that the router reads their wires as
-routed and keeps them. With the guides kept, it routed the whole block again
-on the small block of ``tests/hold_fix``. The round is extracted and checked
-again, since on that block a repair to +4.1 ps came out at -1.6 ps once its
-buffers were routed. A detailed-route attempt that stops on a pin without an
-access point (DRT-1231) names the pin, and the next attempt reroutes that
-pin's net too. A round whose route leaves a violation, or stops a fourth time,
-is dropped, and the miss is left to sign-off. The step has run on the small
-block only, not yet at full size.
+mended, so hold at FF can fall below zero again on the final wires. The last
+step of the ECO (``flow/eco_fix_hold.tcl``) mends such misses on the final
+wires, in up to three rounds. Only the nets of the failing paths, less those
+of the setup-critical list, are open to ``repair_timing -hold`` (margin 4 ps).
+An endpoint that the repair leaves gets a delay buffer at its pin. The new
+cells are legalized with every other cell locked, and their nets lose their
+wires. A net whose old guides do not cover its pins gets guides over its pins'
+gcells (``flow/eco_guides.tcl``). The detailed route then runs with the guides
+of every other net cleared, so that the router reads their wires as routed and
+keeps them. With the guides kept, it routes every net again. The round is
+extracted and checked again, since the repair times the new nets without their
+routed wires (in a trial on the small block of ``tests/hold_fix`` with one
+flop pair, a repair to +4.1 ps came out at -1.6 ps once its buffers were
+routed; record *Closure pass 10*). A detailed-route attempt
+that stops on a pin without an access point (DRT-1231) names the pin, and the
+next attempt reroutes that pin's net too. A round whose route leaves a
+violation, or stops a fourth time, is dropped, and the miss is left to
+sign-off.
 
 The earlier routed ECO rerouted only the changed nets (311 on run
 ``clean_12``) in the same way, and its detailed route did not converge (74
 violations, M2 shorts and line-end spacing inside the guide boxes). Clearing
 the guides of every other net leaves the router no way to move their wires,
 which is the likely cause. The hold step reroutes a few short nets beside
-their endpoints, where that matters less. The earlier ECO stays in
-``flow/eco_incremental``, outside the flow, and ran in the flow up to commit
-``82d593a`` (record *Closure pass 5*). Its guide check is the flow's
-``flow/eco_guides.tcl``, tested on a small routed block by ``make
-eco-guides-test`` in CI.
+their endpoints, where that matters less, but it has not run at full size. The
+earlier ECO stays in ``flow/eco_incremental``, outside the flow, and ran in
+the flow up to commit ``82d593a`` (record *Closure pass 5*). Its guide check
+is the flow's ``flow/eco_guides.tcl``, tested on a small routed block by
+``make eco-guides-test`` in CI.
 
 Scan
 ----

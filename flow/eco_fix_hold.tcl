@@ -2,13 +2,11 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/eco_guides.tcl
 source $flow_dir/hold_buffers.tcl
 
-# Hold on the final wires at FF, with the test inputs free as in the other hold sessions. The whole block
-# was routed again after the ECO's delay buffers, so its last hold misses are mended here on the routed
-# wires: delay buffers with the nets of setup-critical paths dont-touch, placed without moving any other
-# cell and routed by themselves, then extracted and checked again in the next round. On a small routed
-# block a repair to +4.1 ps came out at -1.6 ps once its buffers were routed (tests/hold_fix), so a round
-# that leaves a miss is followed by another, three in all. A round whose detailed route does not come out
-# clean is dropped (FIX_STOP=1): the database it started from is kept and its hold miss is reported.
+# Hold at FF on the final wires, with the test inputs free. Delay buffers go on the failing paths, off
+# the setup-critical nets, placed without moving any other cell and routed by themselves. The repair
+# times the new nets without their wires (a repair to +4.1 ps came out at -1.6 ps once routed, in a
+# trial on the small block of tests/hold_fix), so each round is extracted and checked again, three in
+# all. A round whose detailed route fails is dropped (FIX_STOP=1), keeping the database it started from.
 set round [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
 set stop [expr {[info exists ::env(FIX_STOP)] && $::env(FIX_STOP)}]
 if {$round == 1} {

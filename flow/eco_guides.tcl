@@ -1,8 +1,3 @@
-# Guides for nets that a routed ECO reroutes. On a routed database the incremental global route gives a net
-# that the ECO made no guides, and keeps the old guides of a net that existed even where a pin now lies
-# outside them. Such a net gets guides over the gcells of its pins' bounding box on M1 to M4, and a port's
-# net on M5 as well (the layer of the north and south pins). A box wider or taller than the span (100 um by
-# default, about a quarter of the core's width; ECO_BOX_SPAN_UM) stops the stage.
 proc gcell_span {lines lo hi value} {
   set start $lo
   set end $hi
@@ -12,6 +7,11 @@ proc gcell_span {lines lo hi value} {
   return [list $start $end]
 }
 
+# Guides for nets that a routed ECO reroutes. On a routed database the incremental global route gives a net
+# that the ECO made no guides, and keeps the old guides of a net that existed even where a pin now lies
+# outside them. Such a net gets guides over the gcells of its pins' bounding box on M1 to M4, and a port's
+# net on M5 as well (the layer of the north and south pins). A box wider or taller than the span (100 um by
+# default, about a quarter of the core's width; ECO_BOX_SPAN_UM) stops the stage.
 proc guide_rerouted_nets {reroute} {
   set block [ord::get_db_block]
   set gcells [$block getGCellGrid]

@@ -1,5 +1,3 @@
-# delay buffers for hold misses on routed wires, placed and rerouted without moving any other cell or wire
-
 proc hold_endpoints {margin} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -110,7 +108,7 @@ proc reroute_new_cells {added} {
 }
 
 # The detailed route of the marked nets. The guides of every other net go, so that the router reads their
-# wires as routed and leaves them; with the guides kept it routed the whole block again. A pin that the
+# wires as routed and leaves them; with the guides kept it routes every net again. A pin that the
 # router finds without an access point (DRT-1231, also on nets not touched) is returned, for the caller to
 # reroute its net too.
 proc route_marked_nets {reroute drc_report tee} {
