@@ -144,7 +144,7 @@ $(B)/5_2_eco.odb: $(B)/stamps/eco.sig
 	  attempt=1; \
 	  until $(OPENROAD) flow/eco_fix_hold_dr.tcl > $(B)/logs/5_2_eco_fix_dr_$${round}_$$attempt.log 2>&1; do \
 	    status=$$?; \
-	    if [ $$status -ne 3 ] || [ $$attempt -ge 4 ]; then \
+	    if [ $$status -ne 3 ] || [ $$attempt -ge 6 ]; then \
 	      tail -5 $(B)/logs/5_2_eco_fix_dr_$${round}_$$attempt.log; \
 	      FIX_ROUND=$$round FIX_STOP=1 $(OPENROAD) flow/eco_fix_hold.tcl > $(B)/logs/5_2_eco_fix_stop.log 2>&1 || { tail -30 $(B)/logs/5_2_eco_fix_stop.log; exit 1; }; \
 	      tail -1 $(B)/logs/5_2_eco_fix_stop.log; exit 0; \

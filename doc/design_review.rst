@@ -521,5 +521,7 @@ the records *Closure pass 3* to *Closure pass 6*.
      - ``make hold-fix-test`` in CI (a small routed block: the miss is
        found, only the failing paths get buffers, every other wire is kept,
        hold is met on the extracted wires, also with the data net
-       dont-touch); no full-size run yet, so the two hold items stay in
+       dont-touch, or an unrelated net without a wire); trial
+       ``hold_trial_1`` on the full block, stopped in its detailed route
+       (record *Closure pass 10*), so the two hold items stay in
        ``signoff/pending``

@@ -645,19 +645,20 @@ flop pair, a repair to +4.1 ps came out at -1.6 ps once its buffers were
 routed; record *Closure pass 10*). A detailed-route attempt
 that stops on a pin without an access point (DRT-1231) names the pin, and the
 next attempt reroutes that pin's net too. A round whose route leaves a
-violation, or stops a fourth time, is dropped, and the miss is left to
-sign-off.
+violation, or stops a sixth time, is dropped, and the miss is left to
+sign-off. Each attempt spends about ten minutes on pin access at full size.
 
 The earlier routed ECO rerouted only the changed nets (311 on run
 ``clean_12``) in the same way, and its detailed route did not converge (74
 violations, M2 shorts and line-end spacing inside the guide boxes). Clearing
 the guides of every other net leaves the router no way to move their wires,
 which is the likely cause. The hold step reroutes a few short nets beside
-their endpoints, where that matters less, but it has not run at full size. The
-earlier ECO stays in ``flow/eco_incremental``, outside the flow, and ran in
-the flow up to commit ``82d593a`` (record *Closure pass 5*). Its guide check
-is the flow's ``flow/eco_guides.tcl``, tested on a small routed block by
-``make eco-guides-test`` in CI.
+their endpoints, where that matters less, but no full-size run has taken it to
+the end (record *Closure pass 10*). The earlier ECO stays in
+``flow/eco_incremental``, outside the flow, and ran in the flow up to commit
+``82d593a`` (record *Closure pass 5*). Its guide check is the flow's
+``flow/eco_guides.tcl``, tested on a small routed block by ``make
+eco-guides-test`` in CI.
 
 Scan
 ----

@@ -23,7 +23,7 @@ slot's last reader; the present RTL mends both and has no final layout on
 record (run ``ring_6`` was stopped in its ECO). A clean ``make signoff`` of
 commit 14cf9d6, with the present RTL, failed on hold at FF by 3.1 ps on
 three endpoints in both modes, which the routed ECO now mends on its final
-wires; that step has not run at full size.
+wires; that step has not run to the end at full size.
 
 Content
 -------
@@ -176,7 +176,8 @@ ECO on the routed database             The routed ECO routes the whole block
                                        swaps but added no cell, and hold at FF
                                        is met by 1.1 ps. The ECO now ends with
                                        delay buffers for the hold misses of the
-                                       final wires, not yet run at full size.
+                                       final wires, not yet run to the end at
+                                       full size.
 bench start state                      In the ``random`` run the bench's cycle
                                        counts depend on the start state, since its
                                        status polling draws from the stream that

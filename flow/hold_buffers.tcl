@@ -102,8 +102,17 @@ proc reroute_new_cells {added} {
       incr destroyed
     }
   }
+
+  # any other net that has lost its wire is routed with them
+  set lost 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $reroute [$net getName]]} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2 || [$net getWire] ne "NULL"} continue
+    dict set reroute [$net getName] $net
+    incr lost
+  }
   guide_rerouted_nets $reroute
-  puts "hold buffers: [llength $added] cells placed, [dict size $reroute] nets to reroute, $destroyed routed wires removed"
+  puts "hold buffers: [llength $added] cells placed, [dict size $reroute] nets to reroute, $destroyed routed wires removed, $lost other nets without a wire"
   return $reroute
 }
 

@@ -6,8 +6,9 @@ b6c0950. A clean ``make signoff`` from an empty build folder, run on two
 machines with the same result, failed on hold at FF in both modes, the only
 failures outside ``signoff/pending``. And a one-line fault in the intake
 passed every bench run although it changes the block's ports. The RTL is
-unchanged. No layout was run in this pass, so the flow's new hold step has
-run on a small routed block only.
+unchanged. No full layout was run in this pass. The flow's new hold step ran to
+the end on a small routed block, and on the full block in a trial that was
+stopped in its detailed route.
 
 Hold at FF after the routed ECO
 -------------------------------
@@ -61,22 +62,55 @@ repair to +4.1 ps, one pair, margin 4  -1.6 ps once extracted, met by the second
                                        round (+8.0 ps)
 =====================================  ==========================================
 
-``make hold-fix-test`` (in ``make ci``, 41 s) on the final scripts, at a
-test margin of 8 ps so that the pair that meets hold by 5.3 ps lies under
-it::
+``make hold-fix-test`` (in ``make ci``, under a minute) on the final
+scripts, at a test margin of 8 ps so that the pair that meets hold by 5.3 ps
+lies under it::
 
     pass: the routed block misses hold and the check stops: worst -43.2 ps
     pass: repair: round 1: added: hold1 hold2 hold3 hold4 hold5 hold6, 8 nets rerouted, every other wire kept; met, worst 3.9 ps
     pass: tight: round 1: added: hold1 hold_fix_02 hold_fix_03 hold_fix_04 hold_fix_05 hold_fix_06 hold_fix_07, 9 nets rerouted, every other wire kept; met, worst 4.4 ps
+    pass: lost: round 1: added: hold1 hold2 hold3 hold4 hold5 hold6, 9 nets rerouted, every other wire kept; met, worst 3.9 ps
 
 With every net open to the repair (a copy of the procedures with the
-dont-touch step removed), the test stopped in both cases on ``f4, which
-meets hold, got a delay buffer``. ``make eco-guides-test`` passed its four
+dont-touch step removed), the test stopped on ``f4, which meets hold, got a
+delay buffer``. With the step that takes up nets without a wire removed, the
+``lost`` case stopped on ``unmarked nets rerouted: q2``. ``make eco-guides-test`` passed its four
 cases on the guide check moved into ``flow/eco_guides.tcl``. The Makefile's
 rounds, the retry after DRT-1231 and the dropped round were run with a
 stand-in for openroad, which showed the order of the sessions and logs.
 
-Not done: the step has not run at full size. The earlier incremental ECO
+Trial ``hold_trial_1`` (a build folder of its own, not committed) ran the
+step on the full block as far as time allowed. ``make global_route`` of the
+present tree (12 threads, 19:22 to 21:13) gave every figure of ``ring_6``
+(-112.6 ps and -3,738.3 ps at SS after the repair). A detailed route cut to
+five passes (14 threads) left 1,145 violations (91,623 after the first
+pass, as in ``ring_6``). The ECO's extraction and swap pass then took setup
+from -124.9 to -7.4 ps (1,029 setup and 169 slew swaps, 169 setup-critical
+nets). Their database and parasitics stood in for the final wires. The
+hold step's first round, on the scripts before the step that takes up nets
+without a wire::
+
+    eco fix hold round 1: worst hold slack at FF -6.4 ps, 11 endpoints under 0 ps
+    hold buffers: 11 endpoints under 0 ps, 76 nets of their paths open to the repair
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+    eco fix hold round 1: 14 delay buffers, worst 0.1 ps before their routes
+    eco route: 27 nets to reroute without guides over every pin given guides over their pins' gcells on M1 to M4: ...
+    hold buffers: 14 cells placed, 28 nets to reroute, 0 routed wires removed
+
+The failing endpoints were the frame controller's configuration registers
+(``u_frame_ctrl.cfg_block_size[28]`` the worst), and the session took two
+minutes. Its detailed route spent about ten minutes of each attempt on pin
+access. The first attempt stopped on DRT-1231 at the scan enable pin of
+``u_vertex_window.buf_record[1][54]``, an untouched flop, and the second on
+that of ``u_axi_master.m_axi_wdata[61]``, each after about 18 minutes. The
+third, with both nets also rerouted, passed the point where they had
+stopped, and its violation count went 1,282 and 1,164 after its first two
+passes, against the 1,145 that the short route had left. It was stopped
+there, at 23:48, to land. Because the short route's violations remain in the
+count, the trial cannot tell whether the marked nets routed clean. After it,
+the Makefile allows six attempts instead of four.
+
+Not done: no run has taken the step to the end at full size. The earlier incremental ECO
 also cleared the other nets' guides and did not converge with 311 rerouted
 nets on ``clean_12`` (record *Closure pass 5*); the hold step reroutes a
 few short nets beside their endpoints. The two hold items stand in

@@ -19,6 +19,8 @@ set tight {}
 foreach name $::env(TIGHT) { lappend tight [$block findNet $name] }
 puts [format "hold before: %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 set added [add_hold_buffers 8.0 $tight BUFx2_ASAP7_75t_L]
+# a net that lost its wire elsewhere, which the reroute must take up
+if {[info exists ::env(LOSE)] && $::env(LOSE) ne ""} { odb::dbWire_destroy [[$block findNet $::env(LOSE)] getWire] }
 puts "added: [lmap inst $added {$inst getName}]"
 if {[[[$block findInst f4] findITerm D] getNet] ne [$block findNet q5]} { error "hold fix test: f4, which meets hold, got a delay buffer" }
 set reroute [reroute_new_cells $added]

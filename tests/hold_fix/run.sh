@@ -9,6 +9,7 @@
 #     and the rounds go on until hold is met
 #  3. with the data net dont-touch, as a setup-critical net is, the repair leaves the endpoint and delay
 #     buffers go at the endpoint pin, until hold is met
+#  4. with an unrelated net's wire removed (q2), the reroute takes that net up as well
 # Usage: tests/hold_fix/run.sh [out folder]
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -28,15 +29,17 @@ elif grep -q "HOLD UNMET" "$OUT/check_routed.log"; then
   echo "pass: the routed block misses hold and the check stops: $(grep -o 'worst .* ps' "$OUT/check_routed.log")"
 else echo "FAIL: the hold check of the routed block stopped for another reason (see $OUT/check_routed.log)"; status=1; fi
 
-for case in repair tight; do
+for case in repair tight lost; do
   tight=""
+  lose=""
   [ $case = tight ] && tight=q0
+  [ $case = lost ] && lose=q2
   from=routed
   result=""
   for round in 1 2 3; do
     stage=${case}_$round
     log=$OUT/fix_$stage.log
-    if ! FROM=$from STAGE=$stage TIGHT="$tight" openroad -no_init -exit "$here/fix.tcl" > "$log" 2>&1 \
+    if ! FROM=$from STAGE=$stage TIGHT="$tight" LOSE="$lose" openroad -no_init -exit "$here/fix.tcl" > "$log" 2>&1 \
       || ! STAGE=$stage openroad -no_init -exit "$here/extract.tcl" > "$OUT/extract_$stage.log" 2>&1; then
       result="FAIL: $case: round $round stopped (see $log)"; break
     fi
@@ -51,6 +54,8 @@ for case in repair tight; do
     echo "${result:-FAIL: $case: hold unmet after three rounds}"; status=1
   elif [ $case = tight ] && ! grep -q "a delay buffer at each" $OUT/fix_${case}_*.log; then
     echo "FAIL: $case: the endpoint was not buffered at its pin"; status=1
+  elif [ $case = lost ] && ! grep -q " 1 other nets without a wire" $OUT/fix_${case}_1.log; then
+    echo "FAIL: $case: the net without a wire was not taken up"; status=1
   else
     echo "pass: $case: round $round: $(grep '^added:' "$log"), $(grep -o '[0-9]* nets rerouted, every other wire kept' "$log"); $(grep -o 'met, worst .* ps' "$OUT/check_$stage.log")"
   fi
