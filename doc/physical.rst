@@ -590,6 +590,15 @@ session took setup at SS from -12.2 to -40.4 ps with its 2,362 buffers
 works from placement estimates, and after routing it had left 25 ps of hold
 at FF and 10,637 pins over the slew limit (run records, *routed pass*).
 
+The first detailed route (``flow/detail_route.tcl``) runs five passes. It
+serves the routed ECO's extraction alone, since the ECO removes every wire
+and routes the whole block again after its repairs, and the violations that
+it leaves send the block to that route in any case. After five passes the
+wires stand where the router put them apart from local shorts and spacing
+(run ``hold_trial_1``: 91,623 violations after the first pass, 1,145 after
+the fifth, in 1 h 12 min at 14 threads), against 44 passes and 2 h 55 min
+to no violation in run ``ring_6``.
+
 The kit's technology file has no antenna rules, so no antenna repair runs.
 Decap and filler cells fill the rows after detailed routing; with them in
 the rows the router's pin access took about twice as long.

@@ -40,7 +40,9 @@ set f [open $build/reports/5_route_drc.rpt]
 while {[gets $f line] >= 0} {
   if {[string match "violation type:*" $line]} { incr drc_count }
   if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-  foreach source $sources {
+  # split on blanks, not as a Tcl list: the report escapes brackets in net names as the database does
+  # (net:vertex_read_data\[85\]), and a list read drops the backslashes
+  foreach source [regexp -all -inline {\S+} $sources] {
     if {![regexp {^net:(.+)$} $source -> name]} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "eco route: net $name of the route's violations not found" }
