@@ -43,28 +43,28 @@ set_load 8.0 $south_outputs
 set_load 8.0 $west_outputs
 
 # port budgets from the mean clock arrival at the registers
-# the budgets of clk_core count from u_ref_coder.asm_open$_SDFFE_PP0P_/CLK, the register nearest its mean arrival,
-# reached 217.654 ps early and 263.060 ps late
-# the budgets of clk_reg count from u_regs.aw_word[4]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# reached 208.533 ps early and 249.480 ps late
+# the budgets of clk_core count from u_intake.tq_slot[0][26]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# reached 221.769 ps early and 267.883 ps late
+# the budgets of clk_reg count from u_regs.reg_chunk_count[3]$_SDFF_PP0_/CLK, the register nearest its mean arrival,
+# reached 211.393 ps early and 251.971 ps late
 
 # north edge, culler streams
-set_input_delay -clock clk_core -max 763.060 $north_inputs
-set_input_delay -clock clk_core -min 217.654 $north_inputs
-set_output_delay -clock clk_core -max 236.940 $north_outputs
-set_output_delay -clock clk_core -min -217.654 $north_outputs
+set_input_delay -clock clk_core -max 767.883 $north_inputs
+set_input_delay -clock clk_core -min 221.769 $north_inputs
+set_output_delay -clock clk_core -max 232.117 $north_outputs
+set_output_delay -clock clk_core -min -221.769 $north_outputs
 
 # south edge, fabric write port
-set_input_delay -clock clk_core -max 888.060 $south_inputs
-set_input_delay -clock clk_core -min 217.654 $south_inputs
-set_output_delay -clock clk_core -max 361.940 $south_outputs
-set_output_delay -clock clk_core -min -217.654 $south_outputs
+set_input_delay -clock clk_core -max 892.883 $south_inputs
+set_input_delay -clock clk_core -min 221.769 $south_inputs
+set_output_delay -clock clk_core -max 357.117 $south_outputs
+set_output_delay -clock clk_core -min -221.769 $south_outputs
 
 # west edge, register port and scan
-set_input_delay -clock clk_reg -max 1349.480 $west_inputs
-set_input_delay -clock clk_reg -min 208.533 $west_inputs
-set_output_delay -clock clk_reg -max 850.520 $west_outputs
-set_output_delay -clock clk_reg -min -208.533 $west_outputs
+set_input_delay -clock clk_reg -max 1351.971 $west_inputs
+set_input_delay -clock clk_reg -min 211.393 $west_inputs
+set_output_delay -clock clk_reg -max 848.029 $west_outputs
+set_output_delay -clock clk_reg -min -211.393 $west_outputs
 
 # resets
 # both resets are asynchronous at their pins and enter two-stage synchronizers, so the pin's wire is bounded and has no hold check

@@ -43,28 +43,28 @@ set_load 8.0 $south_outputs
 set_load 8.0 $west_outputs
 
 # port budgets from the mean clock arrival at the registers
-# the budgets of clk_core count from u_block_assembler.box_q[3985]$_DFF_P_/CLK, the register nearest its mean arrival,
-# reached 318.593 ps early and 392.734 ps late
-# the budgets of clk_reg count from u_regs.reg_chunk_count[3]$_SDFF_PP0_/CLK, the register nearest its mean arrival,
-# reached 305.883 ps early and 368.831 ps late
+# the budgets of clk_core count from u_block_assembler.box_q[2188]$_DFF_P_/CLK, the register nearest its mean arrival,
+# reached 316.807 ps early and 391.888 ps late
+# the budgets of clk_reg count from u_regs.reg_dump_base[11]$_SDFF_PP0_/CLK, the register nearest its mean arrival,
+# reached 308.043 ps early and 371.284 ps late
 
 # north edge, culler streams
-set_input_delay -clock clk_core -max 892.734 $north_inputs
-set_input_delay -clock clk_core -min 318.593 $north_inputs
-set_output_delay -clock clk_core -max 107.266 $north_outputs
-set_output_delay -clock clk_core -min -318.593 $north_outputs
+set_input_delay -clock clk_core -max 891.888 $north_inputs
+set_input_delay -clock clk_core -min 316.807 $north_inputs
+set_output_delay -clock clk_core -max 108.112 $north_outputs
+set_output_delay -clock clk_core -min -316.807 $north_outputs
 
 # south edge, fabric write port
-set_input_delay -clock clk_core -max 1017.734 $south_inputs
-set_input_delay -clock clk_core -min 318.593 $south_inputs
-set_output_delay -clock clk_core -max 232.266 $south_outputs
-set_output_delay -clock clk_core -min -318.593 $south_outputs
+set_input_delay -clock clk_core -max 1016.888 $south_inputs
+set_input_delay -clock clk_core -min 316.807 $south_inputs
+set_output_delay -clock clk_core -max 233.112 $south_outputs
+set_output_delay -clock clk_core -min -316.807 $south_outputs
 
 # west edge, register port and scan
-set_input_delay -clock clk_reg -max 1468.831 $west_inputs
-set_input_delay -clock clk_reg -min 305.883 $west_inputs
-set_output_delay -clock clk_reg -max 731.169 $west_outputs
-set_output_delay -clock clk_reg -min -305.883 $west_outputs
+set_input_delay -clock clk_reg -max 1471.284 $west_inputs
+set_input_delay -clock clk_reg -min 308.043 $west_inputs
+set_output_delay -clock clk_reg -max 728.716 $west_outputs
+set_output_delay -clock clk_reg -min -308.043 $west_outputs
 
 # resets
 # both resets are asynchronous at their pins and enter two-stage synchronizers, so the pin's wire is bounded and has no hold check

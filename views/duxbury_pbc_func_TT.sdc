@@ -43,28 +43,28 @@ set_load 8.0 $south_outputs
 set_load 8.0 $west_outputs
 
 # port budgets from the mean clock arrival at the registers
-# the budgets of clk_core count from u_block_assembler.box_q[1703]$_DFF_P_/CLK, the register nearest its mean arrival,
-# reached 253.493 ps early and 297.814 ps late
-# the budgets of clk_reg count from u_regs.aw_word[7]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# reached 244.589 ps early and 282.329 ps late
+# the budgets of clk_core count from u_block_assembler.box_q[1488]$_DFF_P_/CLK, the register nearest its mean arrival,
+# reached 255.113 ps early and 299.313 ps late
+# the budgets of clk_reg count from u_regs.s_axil_rdata[26]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# reached 246.858 ps early and 285.097 ps late
 
 # north edge, culler streams
-set_input_delay -clock clk_core -max 797.814 $north_inputs
-set_input_delay -clock clk_core -min 253.493 $north_inputs
-set_output_delay -clock clk_core -max 202.186 $north_outputs
-set_output_delay -clock clk_core -min -253.493 $north_outputs
+set_input_delay -clock clk_core -max 799.313 $north_inputs
+set_input_delay -clock clk_core -min 255.113 $north_inputs
+set_output_delay -clock clk_core -max 200.687 $north_outputs
+set_output_delay -clock clk_core -min -255.113 $north_outputs
 
 # south edge, fabric write port
-set_input_delay -clock clk_core -max 922.814 $south_inputs
-set_input_delay -clock clk_core -min 253.493 $south_inputs
-set_output_delay -clock clk_core -max 327.186 $south_outputs
-set_output_delay -clock clk_core -min -253.493 $south_outputs
+set_input_delay -clock clk_core -max 924.313 $south_inputs
+set_input_delay -clock clk_core -min 255.113 $south_inputs
+set_output_delay -clock clk_core -max 325.687 $south_outputs
+set_output_delay -clock clk_core -min -255.113 $south_outputs
 
 # west edge, register port and scan
-set_input_delay -clock clk_reg -max 1382.329 $west_inputs
-set_input_delay -clock clk_reg -min 244.589 $west_inputs
-set_output_delay -clock clk_reg -max 817.671 $west_outputs
-set_output_delay -clock clk_reg -min -244.589 $west_outputs
+set_input_delay -clock clk_reg -max 1385.097 $west_inputs
+set_input_delay -clock clk_reg -min 246.858 $west_inputs
+set_output_delay -clock clk_reg -max 814.903 $west_outputs
+set_output_delay -clock clk_reg -min -246.858 $west_outputs
 
 # resets
 # both resets are asynchronous at their pins and enter two-stage synchronizers, so the pin's wire is bounded and has no hold check

@@ -42,36 +42,36 @@ set_load 8.0 $south_outputs
 set_load 8.0 $west_outputs
 
 # port budgets from the mean clock arrival at the registers
-# the budgets of clk_core count from u_block_writer.first_lane[0][194]$_SDFF_PN0_/CLK, the register nearest its mean arrival,
-# reached 219.976 ps early and 264.803 ps late
-# the budgets of clk_reg count from u_regs.aw_word[4]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# reached 208.533 ps early and 249.480 ps late
+# the budgets of clk_core count from u_axi_master.aq_addr[0][13]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# reached 220.352 ps early and 268.439 ps late
+# the budgets of clk_reg count from u_regs.irq$_SDFF_PP0_/CLK, the register nearest its mean arrival,
+# reached 211.276 ps early and 252.760 ps late
 
 # north edge, culler streams
-set_input_delay -clock clk_core -max 764.803 $north_inputs
-set_input_delay -clock clk_core -min 219.976 $north_inputs
-set_output_delay -clock clk_core -max 235.197 $north_outputs
-set_output_delay -clock clk_core -min -219.976 $north_outputs
+set_input_delay -clock clk_core -max 768.439 $north_inputs
+set_input_delay -clock clk_core -min 220.352 $north_inputs
+set_output_delay -clock clk_core -max 231.561 $north_outputs
+set_output_delay -clock clk_core -min -220.352 $north_outputs
 
 # south edge, fabric write port
-set_input_delay -clock clk_core -max 889.803 $south_inputs
-set_input_delay -clock clk_core -min 219.976 $south_inputs
-set_output_delay -clock clk_core -max 360.197 $south_outputs
-set_output_delay -clock clk_core -min -219.976 $south_outputs
+set_input_delay -clock clk_core -max 893.439 $south_inputs
+set_input_delay -clock clk_core -min 220.352 $south_inputs
+set_output_delay -clock clk_core -max 356.561 $south_outputs
+set_output_delay -clock clk_core -min -220.352 $south_outputs
 
 # west edge, register port and scan
-set_input_delay -clock clk_reg -max 1349.480 $west_inputs
-set_input_delay -clock clk_reg -min 208.533 $west_inputs
-set_output_delay -clock clk_reg -max 850.520 $west_outputs
-set_output_delay -clock clk_reg -min -208.533 $west_outputs
+set_input_delay -clock clk_reg -max 1352.760 $west_inputs
+set_input_delay -clock clk_reg -min 211.276 $west_inputs
+set_output_delay -clock clk_reg -max 847.240 $west_outputs
+set_output_delay -clock clk_reg -min -211.276 $west_outputs
 
 # resets
 # scan shift deselects every D input, so the reset pins reach no timed endpoint in this mode; they get the
 # west edge's budget on their own clocks so that no input is left without a delay
-set_input_delay -clock clk_core -max 1364.803 [get_ports rst_core_n]
-set_input_delay -clock clk_core -min 219.976 [get_ports rst_core_n]
-set_input_delay -clock clk_reg -max 1349.480 [get_ports rst_reg_n]
-set_input_delay -clock clk_reg -min 208.533 [get_ports rst_reg_n]
+set_input_delay -clock clk_core -max 1368.439 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 220.352 [get_ports rst_core_n]
+set_input_delay -clock clk_reg -max 1352.760 [get_ports rst_reg_n]
+set_input_delay -clock clk_reg -min 211.276 [get_ports rst_reg_n]
 
 # on-chip variation on cells and nets
 set_timing_derate -early 0.95 -cell_delay

@@ -42,36 +42,36 @@ set_load 8.0 $south_outputs
 set_load 8.0 $west_outputs
 
 # port budgets from the mean clock arrival at the registers
-# the budgets of clk_core count from u_ref_coder.asm_vtx1[98]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# reached 321.256 ps early and 394.157 ps late
-# the budgets of clk_reg count from u_regs.s_axil_rdata[22]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# reached 305.317 ps early and 369.291 ps late
+# the budgets of clk_core count from u_block_writer.first_lane[0][175]$_SDFFCE_PN0N_/CLK, the register nearest its mean arrival,
+# reached 320.260 ps early and 390.083 ps late
+# the budgets of clk_reg count from u_regs.w_data[23]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# reached 307.085 ps early and 371.992 ps late
 
 # north edge, culler streams
-set_input_delay -clock clk_core -max 894.157 $north_inputs
-set_input_delay -clock clk_core -min 321.256 $north_inputs
-set_output_delay -clock clk_core -max 105.843 $north_outputs
-set_output_delay -clock clk_core -min -321.256 $north_outputs
+set_input_delay -clock clk_core -max 890.083 $north_inputs
+set_input_delay -clock clk_core -min 320.260 $north_inputs
+set_output_delay -clock clk_core -max 109.917 $north_outputs
+set_output_delay -clock clk_core -min -320.260 $north_outputs
 
 # south edge, fabric write port
-set_input_delay -clock clk_core -max 1019.157 $south_inputs
-set_input_delay -clock clk_core -min 321.256 $south_inputs
-set_output_delay -clock clk_core -max 230.843 $south_outputs
-set_output_delay -clock clk_core -min -321.256 $south_outputs
+set_input_delay -clock clk_core -max 1015.083 $south_inputs
+set_input_delay -clock clk_core -min 320.260 $south_inputs
+set_output_delay -clock clk_core -max 234.917 $south_outputs
+set_output_delay -clock clk_core -min -320.260 $south_outputs
 
 # west edge, register port and scan
-set_input_delay -clock clk_reg -max 1469.291 $west_inputs
-set_input_delay -clock clk_reg -min 305.317 $west_inputs
-set_output_delay -clock clk_reg -max 730.709 $west_outputs
-set_output_delay -clock clk_reg -min -305.317 $west_outputs
+set_input_delay -clock clk_reg -max 1471.992 $west_inputs
+set_input_delay -clock clk_reg -min 307.085 $west_inputs
+set_output_delay -clock clk_reg -max 728.008 $west_outputs
+set_output_delay -clock clk_reg -min -307.085 $west_outputs
 
 # resets
 # scan shift deselects every D input, so the reset pins reach no timed endpoint in this mode; they get the
 # west edge's budget on their own clocks so that no input is left without a delay
-set_input_delay -clock clk_core -max 1494.157 [get_ports rst_core_n]
-set_input_delay -clock clk_core -min 321.256 [get_ports rst_core_n]
-set_input_delay -clock clk_reg -max 1469.291 [get_ports rst_reg_n]
-set_input_delay -clock clk_reg -min 305.317 [get_ports rst_reg_n]
+set_input_delay -clock clk_core -max 1490.083 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 320.260 [get_ports rst_core_n]
+set_input_delay -clock clk_reg -max 1471.992 [get_ports rst_reg_n]
+set_input_delay -clock clk_reg -min 307.085 [get_ports rst_reg_n]
 
 # on-chip variation on cells and nets
 set_timing_derate -early 0.95 -cell_delay
