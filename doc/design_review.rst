@@ -521,7 +521,7 @@ the records *Closure pass 3* to *Closure pass 6*.
      - ``make hold-fix-test`` in CI (a small routed block: the miss is
        found, only the failing paths get buffers, every other wire is kept,
        hold is met on the extracted wires, also with the data net
-       dont-touch, or an unrelated net without a wire); trial
-       ``hold_trial_1`` on the full block, stopped in its detailed route
-       (record *Closure pass 10*), so the two hold items stay in
-       ``signoff/pending``
+       dont-touch, or an unrelated net without a wire); run ``ring_8`` on
+       the full block: two rounds (6 and 1 endpoints under 0 ps, six delay
+       buffers, each route clean), and its ``make signoff`` met hold in both
+       modes at every corner (+0.025 ps at FF; record *Closure pass 11*)

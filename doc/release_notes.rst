@@ -9,21 +9,13 @@ Grade 1 settings with aging applied.
 
 The release has not been made. It needs a release run, a ``make signoff``
 from a clean checkout whose sign-off passes under the release bars with
-nothing open. No release run exists yet. The layout figures below are those
-of run ``eco_14``, the last layout to reach sign-off (``SIGNOFF OPEN``: the
-transition limit is open), whose RTL is that of commit d889852, before the
-vertex ring of 58d113d. The bench figures are the present RTL's, from
-sign-off's function checks at commit fc5b413 (RTL b6c0950), the same on
-the bench of commit c1ee727.
-The release run replaces them all. ``eco_14`` began from the routed
-database of run ``clean_12`` and is not a run from a clean checkout. Its
-netlist still pays a restart twice when a block holds more restarts than
-the blocks after it, and stops the strip behind a vertex write held for its
-slot's last reader; the present RTL mends both and has no final layout on
-record (run ``ring_6`` was stopped in its ECO). A clean ``make signoff`` of
-commit 14cf9d6, with the present RTL, failed on hold at FF by 3.1 ps on
-three endpoints in both modes, which the routed ECO now mends on its final
-wires; that step has not run to the end at full size.
+nothing open. No release run exists yet. The figures below are those of
+run ``ring_8``, the layout of the present RTL (commit b6c0950) through the
+routed ECO and its hold step, whose ``make signoff`` at commit 56562ad
+ended ``SIGNOFF OPEN``: the transition limit is open. ``ring_8`` took its
+stages up to the first detailed route from an earlier trial's build
+folder, whose stage signatures match the present tree's, so it is not a
+run from a clean checkout. The release run replaces its figures.
 
 Content
 -------
@@ -58,13 +50,13 @@ must supply them.
 Figures against targets
 -----------------------
 
-The figure column holds the present RTL's bench figures and run
-``eco_14``'s layout figures, to be replaced by the release run's. The status
+The figure column holds run ``ring_8``'s figures, to be replaced by the
+release run's. The status
 is each figure against the target.
 
 ==============================  ===================  ==========================  ==========
-target                          limit                b6c0950 bench, eco_14       status
-                                                     layout
+target                          limit                ring_8 (b6c0950)            status
+
 ==============================  ===================  ==========================  ==========
 strip rate, cycles a triangle   at most 1.0          1.0000                      met
 restart rate                    at most 3.0          2.9917                      met
@@ -83,66 +75,69 @@ comparison with the RTL         pass                 pass                       
 line and branch coverage        90%                  99.7%, 99.0%                met
 mutants caught (all, control)   85%, 70%             96.7%, 85.0%                met
 die area                        at most 35,961 um2   35,960.2 um2                met
-instances                       about 48,000         127,263 placed              missed
+instances                       about 48,000         131,126 placed              missed
 SLVT share                      at most 25%          5.5%                        met
-scan chains balanced            within 10%           2,483 to 2,486              met
+scan chains balanced            within 10%           2,470 to 2,473              met
 scan shift, final netlist       all chains           8 of 8                      met
 reset, four-state, netlist      no unknown           pass                        met
-setup slack, SS                 at least 0           +5.5 ps                     met
-hold slack, FF                  at least 0           +1.1 ps                     met
+setup slack, SS                 at least 0           +11.3 ps                    met
+hold slack, FF                  at least 0           +0.025 ps                   met
 slack, every mode and corner    at least 0           36 of 36                    met
-register clock pins, TT         40 ps                34.1 ps, none over          met
-clock skew, SS                  80 ps                63.5 ps                     met
-clock insertion, SS             420 ps               417.8 ps                    met
-clock slew at tree pins, SS     40 ps                106.1 ps, 76 over           missed
-clock wire on M6 and M7         at least 90%         85.6%                       missed
-data and clock slew, SS         80 ps                106.1 ps, 23 pins over      missed
+register clock pins, TT         40 ps                pass                        met
+clock skew, SS                  80 ps                70.1 ps                     met
+clock insertion, SS             420 ps               428.3 ps                    missed
+clock slew at tree pins, SS     40 ps                144.6 ps, 133 over          missed
+clock wire on M6 and M7         at least 90%         84.6%                       missed
+data and clock slew, SS         80 ps                144.6 ps, 27 pins over      missed
 detailed routing violations     none                 0                           met
 grid, LVS, DRC, routing rules   pass                 pass                        met
-power, TT workload              measured             96.1 mW                     pass
-static IR drop                  2% on each rail      1.40%                       met
-timing models against layout    5 ps or 2%           none of 6,468 checks off    met
+power, TT workload              measured             98.6 mW                     pass
+static IR drop                  2% on each rail      1.41%                       met
+timing models against layout    5 ps or 2%           not run on ``ring_8``       open
 committed views rebuilt         equal                equal (built by the same    open
                                                      run)
 sign-off                        SIGNOFF PASS         SIGNOFF OPEN                open
 ==============================  ===================  ==========================  ==========
 
-The figures are sign-off's, except the instance count, the SLVT share, the
+The figures are sign-off's, except the SLVT share, the
 chain balance and the clock tree figures, which are the project's checks on
 the final database, and the scan shift and four-state reset simulations of
 the final netlist, and the model check (``scripts/model_check.py``, as ``make
 model-check`` runs it) of the five timing models against the flat timing of
-the same layout. The committed views were built
-by ``eco_14`` itself, so sign-off compared them with themselves.
+the same layout, which has not run on ``ring_8``. The committed views were
+built by ``ring_8`` itself, so sign-off compared them with themselves.
 
 Listed misses
 -------------
 
 These items are open in the sign-off record. Each gives the figure of run
-``eco_14`` and the reason.
+``ring_8`` and the reason.
 
 ==========================  ==================================  ==================================
-miss                        eco_14                              reason
+miss                        ring_8                              reason
 ==========================  ==================================  ==================================
-transition limit            23 pins over 80 ps at SS in both    13 are on ``clk_core``'s east
-                            modes, 12 at TT and FF; worst       branch line, where one ``BUFx24``
-                            106.1 ps                            drives 15 loads over 100 um; the
+transition limit            27 pins over 80 ps at SS in both    16 are on ``clk_core``'s east
+                            modes, 20 at TT, 17 at FF; worst    branch line, where one ``BUFx24``
+                            144.6 ps at SS                      drives 15 loads over 100 um; the
                                                                 mend is a repeater in the line,
-                                                                from the clock tree stage. 10 are
-                                                                data pins up to 98.7 ps that the
+                                                                from the clock tree stage. 11 are
+                                                                data pins up to 130.4 ps that the
                                                                 routed ECO's new detailed route
                                                                 left over the limit, with drivers
                                                                 already of the super-low flavour.
-clock tree slew             76 pins over 40 ps at SS, 38 at     The same branch line, and the
-                            FF, worst 106.1 ps                  100 um pieces of the express and
+clock tree slew             133 pins over 40 ps at SS, 55 at    The same branch line, and the
+                            FF, worst 144.6 ps at SS            100 um pieces of the express and
                                                                 branch lines at their ends.
-clock wire on M6 and M7     85.6% of 10,535 um                  The drops from the ribs to the
+clock insertion, SS         ``clk_core`` 428.3 ps against 420   Not analysed yet; the RTL before
+                            at ``u_block_writer.acc_data``      the vertex ring met it in
+                                                                ``eco_14`` (417.8 ps).
+clock wire on M6 and M7     84.6% of 13,076 um                  The drops from the ribs to the
                                                                 leaf drivers' and gates' pins run
                                                                 on M2 to M5.
 fishbone structure          the wide rule on the express and    On the trunk segments and ribs the
                             branch lines alone                  rule left the global route with
                                                                 overflow.
-instances                   103,593 at synthesis, 127,263       The function at the
+instances                   105,065 at synthesis, 131,126       The function at the
                             placed, about 48,000 required       specification's sizes takes about
                                                                 twice the plan's cells; no cut of
                                                                 function is made to meet it.
@@ -170,14 +165,11 @@ repeater count of the express line     The count steps with the position of the
                                        took one more repeater and the clock came
                                        about 30 ps later.
 ECO on the routed database             The routed ECO routes the whole block
-                                       again after its repairs (about 50 minutes
-                                       at 14 threads). In ``eco_14`` its hold
-                                       check after that route reverted threshold
-                                       swaps but added no cell, and hold at FF
-                                       is met by 1.1 ps. The ECO now ends with
-                                       delay buffers for the hold misses of the
-                                       final wires, not yet run to the end at
-                                       full size.
+                                       again after its repairs (3 h 56 min in
+                                       ``ring_8`` at 14 threads, with its hold
+                                       step's two rounds), and hold at FF is
+                                       met by 0.025 ps: the hold step ends once
+                                       no endpoint is under 0 ps.
 bench start state                      In the ``random`` run the bench's cycle
                                        counts depend on the start state, since its
                                        status polling draws from the stream that

@@ -462,10 +462,8 @@ W therefore stays at 12. Placement adds about 14,000 buffers for slew and
 fanout.
 
 The present design (commit b6c0950) synthesises to 105,079 cells and 19,774
-flops. It has no final layout yet. After the global route's repairs of run
-ring_6 it has 129,740 standard cells besides the 2,898 taps and the 14
-memories. The last final layout, of the RTL of commit d889852, has 127,263
-placed instances (run eco_14).
+flops with the flow's script (105,065 cells in sign-off's count). Its final
+layout, run ring_8, has 131,126 placed cells in sign-off's count.
 
 RTL freeze
 ----------

@@ -139,3 +139,4 @@ ring_6,"make of 3e7666a (RTL b6c0950) from an empty build folder: global_route a
 ring_6_eco,"make eco (14 threads) on ring_6's routed database",eco (stopped),0.1,0.0,8.0,,,,"extracted routed layout -124.9 ps at SS before the ECO (cfg_chunk_base to oq_addr); 1,028 setup and 168 slew swaps to -7.4 ps; 190 hold buffers, FF hold +8.0 ps; +0.1 ps at SS at the start of the new route's session; 248 cells new or resized, 130,488 wires removed for the new route of the whole block; stopped in that route to land"
 signoff_14cf9d6,"make signoff of commit 14cf9d6 (RTL b6c0950) from a clean checkout, on two machines with the same result",signoff,,,-3.1,,,,"only the two failing items are on record here: hold/func/FF and hold/shift/FF -3.1 ps at FF, u_block_assembler.in_box[0] to box_q[2496], 3 endpoints under 0 ps, 5.8 ps in all; the routed ECO's last pass had reported the misses of its new wires and added no cell (closure_pass_10.rst)"
 hold_trial_1,"make global_route of the present tree (12 threads), a detailed route cut to five passes and the ECO's hold step (14 threads), in a build folder of its own",eco hold step (stopped),-7.4,,-6.4,,1145,,"global route stage as ring_6 (-112.6 ps, tns -3,738.3 ps); detailed route 91,623 -> 1,145 in five passes; extraction and swaps -124.9 -> -7.4 ps; hold step round 1: 11 endpoints under 0 ps at FF (worst -6.4 ps, u_frame_ctrl.cfg_block_size[28]), 14 delay buffers, 28 nets to reroute; its detailed route stopped twice on DRT-1231 at untouched scan enable pins, the third attempt stood at 1,164 violations after two passes (1,145 left by the short route) and was stopped to land (closure_pass_10.rst)"
+ring_8,"make views and make signoff (14 threads) of commit 56562ad on hold_trial_1's build folder (stages to the global route at 12 threads, five-pass first route at 14), RTL b6c0950",signoff,11.3,0.0,0.025,,0,18616.7,"SIGNOFF OPEN, 28 passed, electrical open (27 pins over 80 ps at SS, 16 on clk_core's east branch line, worst 144.6 ps); routed ECO: -124.9 -> -7.4 ps by swaps, 198 hold buffers, 255 cells new or resized, new route 74,546 -> 0 in 17 passes (1 h 50 min), swaps to +11.3 ps, hold -1.6 ps; hold step rounds 1 and 2 (5 and 1 delay buffers, routes clean) to 0.0 ps; sign-off hold +0.025 ps at FF; clock report FAIL (insertion 428.3 ps, 133 pins over 40 ps, 84.6% on M6/M7) (closure_pass_11.rst)"
