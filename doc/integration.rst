@@ -476,11 +476,11 @@ Hand-off views
 ``make views`` builds the views from the final routed database, and ``make
 signoff`` builds them on its way. The LEF, the timing models and the
 constraints are committed under ``views/``, and sign-off compares them with
-those just built. The views committed now were built from run ``eco_14``'s
-final database (run ``clean_12``'s routed layout of commit d889852 through the
-routed ECO of commit 2358641), which did not pass sign-off (23 pins over the
-80 ps transition limit at SS, 13 of them on a clock line), so they are not
-yet the views of a signed-off layout.
+those just built. The views committed now were built from run ``ring_8``'s
+final database (the RTL of commit b6c0950 through the routed ECO and its
+hold step), whose sign-off ended SIGNOFF OPEN (27 pins over the 80 ps
+transition limit at SS, 16 of them on a clock line), so they are not yet
+the views of a signed-off layout.
 
 ======================================  =========  =====================================
 view                                    committed  content
@@ -594,7 +594,7 @@ capture cycle in test mode          No mode times ``test_mode`` at 1 with ``scan
 memory test                         The block has none, and the SRAMs are not in the
                                     chains.
 MX, MY and R180                     No chip-level run has placed the block so.
-committed views against a rebuild   Run ``eco_14`` built the committed views, so
+committed views against a rebuild   Run ``ring_8`` built the committed views, so
                                     its comparison was with themselves; a later
                                     clean run makes the first real comparison.
 ==================================  ===================================================

@@ -145,7 +145,11 @@ is met in both modes at every corner. That run's other lines are not on
 record here, so only the verdict can be compared: every check other than
 the pending items passed in both.
 
-Not done in this pass: ``make model-check`` of the five timing models
-against the flat timing; an analysis of ``clk_core``'s insertion, which
+The model check (``make model-check``, 5 jobs of 2 threads, after the
+sign-off, 05:52 to 05:59) timed each of the five models against the flat
+timing of the same layout: 1,296 port checks in each func model and 1,288
+in each shift model, 6,464 in all, none off by more than 5 ps or 2%.
+
+Not done in this pass: an analysis of ``clk_core``'s insertion, which
 ``eco_14`` met at 417.8 ps; a ``make signoff`` of the present flow from an
 empty build folder, which at ``ring_8``'s stage times takes about 8 hours.
